@@ -1,0 +1,434 @@
+Bardolino-TCR specification
+===========================
+
+Bardolino-TCR receives spread-spectrum telecommands for up to eight users at
+once. Each user spreads BPSK symbols with its own 1,023-chip Gold code at
+3.069 Mcps. The chip takes 6-bit I and Q samples from an external ADC at
+12.276 MS/s (four samples per chip), finds each user's code phase and Doppler
+offset, tracks the user with carrier and code loops, decides its symbols,
+finds the CLTU start sequence, decodes BCH(63,56) codeblocks and passes the
+bytes to a command processor over an 8-bit port. A host sets it up over SPI.
+Symbols last 1 to 8 code periods (3 ksps divided by 1 to 8).
+
+The pads, the registers and the behaviour seen at them are given in the
+Bardolino-TCR interface. This page gives the function behind them, exactly
+enough for the reference model (``model/``) to match the RTL bit for bit in
+the input chain, the acquisition and the framer, and the plan of the
+implementation: units, memories, clocks, floorplan and budgets.
+
+Numbers used throughout
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - ADC sample rate f\ :sub:`s`
+     - 12.276 MHz, four samples per chip
+   * - Chip rate
+     - 3.069 Mcps
+   * - Code period
+     - 1,023 chips, 4,092 samples, 333.3 us
+   * - Acquisition samples
+     - two per chip (half chips), 2,046 per code period
+   * - Core clock
+     - 115 MHz (8.695 ns), 9.37 core cycles per ADC sample
+   * - Core cycles per code period
+     - 38,333
+   * - Correlators ``ACQ_CORRELATORS`` (N)
+     - set at the first synthesis, see section Sizing
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Logic
+   * - ``core_clk``
+     - pad
+     - 8.695 ns
+     - all logic but the two below, every SRAM
+   * - ``adc_clk``
+     - pad
+     - 81.46 ns, asynchronous
+     - ADC capture registers, FIFO write side
+   * - ``spi_sclk``
+     - pad
+     - 100 ns, asynchronous, runs only in a frame
+     - SPI frame logic
+   * - ``cmd_clk``
+     - ``core_clk`` / 4
+     - 34.78 ns
+     - none inside, forwarded with the command port
+
+The command port's divider is a 2-bit counter ``cmd_phase`` that counts
+0, 1, 2, 3 on every ``core_clk`` edge. The ``cmd_clk`` register is high while
+``cmd_phase`` is 2 or 3, so ``cmd_clk`` rises at the core edge that ends a
+cycle with ``cmd_phase`` 1 and falls at the edge that ends a cycle with
+``cmd_phase`` 3. Logic that must change "on the falling edge of
+``cmd_clk``" is a register enabled when ``cmd_phase`` is 3. The divider and
+the command port take the core reset synchronously, so ``cmd_clk`` never has
+a phase shorter than one core period.
+
+In the ``shift`` mode ``test_mode`` is 1, a clock mux in the core feeds the
+``adc_clk`` and ``spi_sclk`` domains from ``core_clk`` (40 ns), every
+asynchronous reset and clear comes from ``rst_n`` alone, the reset
+synchronizers are bypassed, the ``ADC_RESET`` bit and the ``spi_cs_n`` clear
+are gated off, and every clock gate is forced open.
+
+Resets
+~~~~~~
+
+``rst_n`` is asserted asynchronously in every domain. The ``core_clk`` and
+``adc_clk`` domains release it through two-stage reset synchronizers. The
+ADC domain's synchronizer is also held by ``CONTROL.ADC_RESET``, which holds
+the FIFO's read side in reset too (a synchronous clear in the core domain).
+The SPI frame logic has no synchronizer, because ``spi_sclk`` does not run
+between frames: it is reset asynchronously while ``spi_cs_n`` is high,
+while ``rst_n`` is low, and while a frame-arming flag is clear. ``rst_n``
+low clears the flag and ``spi_cs_n`` high sets it, so a frame that was
+running when ``rst_n`` rose is ignored to its end. The falling edge of
+``spi_cs_n`` releases the frame logic, and that release is timed as recovery
+against the first rising edge of ``spi_sclk`` (a lead of 20 ns or more).
+The registers that carry a finished word from the frame logic to the core
+are reset only by ``rst_n``.
+
+Input chain
+-----------
+
+The ADC capture registers take ``adc_i`` and ``adc_q`` at every rising edge
+of ``adc_clk`` and write them into an eight-word FIFO with Gray-coded
+pointers. The core reads one sample from the FIFO in a cycle in which the
+FIFO is not empty and the read slot is open. The read slot is open in one
+cycle of every four, at a fixed value of ``cmd_phase``, so that every dump
+and every symbol decision falls at a fixed phase of ``cmd_clk`` (section
+Strobe). Samples arrive every 9.37 cycles on average, so the FIFO never
+holds more than two. A write into a full FIFO is dropped.
+
+Every sample read from the FIFO is numbered by a free-running sample count:
+``index`` (0 to 4,091, the position in the code period) and ``period`` (a
+16-bit count of code periods, which wraps). Both start at 0 at reset and
+stop while ``ADC_RESET`` is set. The count is the chip's time base: a code
+phase is always a position in this period.
+
+DC removal
+~~~~~~~~~~
+
+Each rail x (6-bit, -32 to 31) has a 19-bit signed accumulator ``acc``,
+0 at reset. For every sample::
+
+    est = acc >>> 12                 (arithmetic shift, rounds down)
+    y   = sat6(x - est)              (saturate to -32 .. 31)
+    acc = acc + x - est
+
+``acc`` cannot overflow: it settles at 4,096 times the input's mean, and
+its magnitude stays below 32 x 4,096 = 131,072. The tracking channels take
+y at the full rate, four samples per chip.
+
+Decimation
+~~~~~~~~~~
+
+Samples with an even ``index`` are paired with the next sample. For each
+rail::
+
+    s = y[2k] + y[2k+1]                       (-64 .. 62)
+    a = sat3(s >>> ACQ_SHIFT)                 (-4 .. 3)
+
+``ACQ_SHIFT`` is the field of the ``INPUT`` register (0 to 7). The half-chip
+sample number is ``m = index / 2`` (0 to 2,045).
+
+Snapshot
+--------
+
+A snapshot is one code period of acquisition samples, m = 0 to 2,045, taken
+from a single period of the sample count: it always starts at index 0, so
+snapshots start whole code periods apart. Sample m is stored in word m / 5
+of the buffer, in bits [6j+2:6j] for I and [6j+5:6j+3] for Q with
+j = m mod 5. Bits 31 and 30 are 0. The snapshot uses words 0 to 409.
+
+There are two buffers (``u_snap0``, ``u_snap1``). The capture writes one
+buffer while the acquisition may read the other:
+
+* After reset the capture waits for the next index 0, fills buffer 0 and
+  marks it complete, with the ``period`` of its first sample as its stamp.
+* A capture never writes into the buffer that a dwell is reading, nor
+  over a complete buffer that no dwell has taken yet. When it has no free
+  buffer it waits, and starts again at the next index 0 after one is freed.
+* Each dwell takes the most recent complete buffer and frees it when its
+  passes end. A dwell that finds no complete buffer waits for one.
+* ``ADC_RESET`` discards a capture in progress.
+
+Acquisition
+-----------
+
+A search looks for one user over ``BINS`` Doppler bins, with ``DWELLS``
+snapshots added in each bin, and tests the best code phase of each bin.
+
+Doppler wipe-off
+~~~~~~~~~~~~~~~~
+
+Bin b (0 to ``BINS`` - 1) has the 16-bit frequency word
+``f = ACQ_DOPP_START + b * ACQ_DOPP_STEP`` (modulo 2^16, two's complement,
+93.66 Hz per LSB). Sample m of a snapshot has the phase
+``theta(m) = (m * f) mod 2^16``, so the phase follows the sample number and
+restarts at zero at sample 0. With ``k = theta[15:13]``, the tables::
+
+    cos_t[k] = 2, 1, -1, -2, -2, -1, 1, 2      (k = 0 .. 7)
+    sin_t[k] = 1, 2, 2, 1, -1, -2, -2, -1
+
+give the wiped sample::
+
+    wi(m) = a_i(m) * cos_t[k] + a_q(m) * sin_t[k]      (-12 .. 12)
+    wq(m) = a_q(m) * cos_t[k] - a_i(m) * sin_t[k]
+
+Correlation
+~~~~~~~~~~~
+
+The half-chip code of a user is ``c[j] = +1`` if chip j / 2 of its code is 0
+and -1 if it is 1, for j = 0 to 2,045. Code phase p (0 to 2,045) means that
+the user's chip 0 begins at sample p of the snapshot. A symbol can change
+only where the code restarts, which is at sample p, so the correlation for
+phase p is split there into two coherent segments::
+
+    A(p) = samples m = p .. 2045,   B(p) = samples m = 0 .. p-1
+    IA(p) = sum over A of wi(m) * c[(m - p) mod 2046]     (QA, IB, QB alike)
+    metric(p) = (|IA| + |QA| + |IB| + |QB|) >> 3
+
+Each segment holds one symbol, so a symbol change inside the snapshot
+cannot cancel the peak. B is empty for p = 0.
+
+Sums
+~~~~
+
+Each bin starts with all 2,046 sums at 0. Each dwell adds its metric::
+
+    S(p) = min(65535, S(p) + metric(p))
+
+One metric is at most (2 x 2,046 x 12) >> 3 = 6,138, so up to 10 dwells
+can never saturate, even at full scale. ``DWELLS`` is limited to 10 for that
+reason. Sums for phases 0 to 1,023 are in ``u_sum0`` and 1,024 to 2,045 in
+``u_sum1``, two to a word, the even phase in bits [15:0].
+
+Peak test
+~~~~~~~~~
+
+After the last dwell of a bin::
+
+    P     = max S(p);  peak phase p0 = the lowest p with S(p) = P
+    Next  = max S(p) over p with d(p, p0) > 2,
+            d(p, q) = min(|p - q|, 2046 - |p - q|)
+    pass  = (P >= ACQ_THRESHOLD) and (16 * P >= ACQ_RATIO * Next)
+
+The half-chip phases beside a true peak belong to the same correlation
+triangle, so they are left out of the next peak, with phases 2,045 and 0 as
+neighbours.
+
+Result and hand-off
+~~~~~~~~~~~~~~~~~~~
+
+The result is the passing bin with the largest P. If no bin passes, it is
+the bin with the largest P, and ``FOUND`` is clear. Ties go to the lower bin.
+The result's bin, phase, P, Next and the stamp of the snapshot of its last
+dwell are reported in ``ACQ_STATUS``, ``ACQ_PHASE``, ``ACQ_PEAK``,
+``ACQ_NEXT`` and ``ACQ_STAMP``. ``ACQ_DONE`` is set when the search ends.
+
+If ``HANDOFF`` was set, ``FOUND`` is set and the user's channel is not
+enabled, the channel is started with the carrier word
+``sign_extend(f) << 15`` (the same frequency in the channel's 32-bit units,
+section Tracking) and code phase p0, and ``HANDED_OFF`` is set.
+
+Correlator array
+~~~~~~~~~~~~~~~~
+
+N correlators each compute one phase per pass. Pass q (0 to
+ceil(2046 / N) - 1) computes phases qN to qN + N - 1. Its 2,046 cycles read
+the snapshot from sample qN, wrapping to 0 after 2,045, and broadcast one
+wiped sample per cycle. The code stream restarts at half-chip 0 in every
+pass and runs down a delay line, so correlator k sees ``c[(t - k) mod
+2046]`` in cycle t. The delay line holds the end of the previous pass's
+stream, so it never refills between passes; before the first pass of a bin
+it is filled with the last N half-chips of the code. Correlator k adds into
+segment A from its code restart (t = k) until the read wraps to sample 0,
+and into segment B otherwise. At the end of a pass every correlator copies
+its four sums into shadow registers in one cycle and starts the next pass.
+The shadow registers shift out to the sums logic, which computes the metric
+and updates the sums memory. In the last pass the correlators whose phase is
+2,046 or more are masked: they write no sum and take no part in the peak
+test. Idle correlators are clock-gated, but the shadow registers keep their
+clock until the last results have shifted out.
+
+One bin with one dwell takes ceil(2046 / N) passes of 2,046 cycles, plus
+the delay line fill and the drain of the last pass. N is taken only among
+the counts for which ceil(2046 / N) x N is at most 2,070, so that the
+measured cycles per bin times N stay within the specification's limit of
+4,266,000.
+
+Tracking
+--------
+
+Channel n tracks user n. It runs while ``CHAN_ENABLE[n]`` is set. A start
+(``CH_START`` or a hand-off) gives it a 32-bit carrier word F and a code
+phase p in half chips. The channel waits for the first sample with
+``index = 2p``, and takes that sample as the first sample of chip 0, with
+both NCO phases at 0.
+
+For every sample (6-bit y from the DC removal):
+
+* Carrier NCO: a 32-bit phase, advanced by F after each sample. Its top
+  three bits k select ``cos_t[k]`` and ``sin_t[k]`` from the tables of the
+  acquisition, and the sample is wiped as there (-96 to 96).
+* Code NCO: a 32-bit chip fraction, advanced by the code word C after each
+  sample, and a chip count 0 to 1,022 that steps on each carry and wraps to
+  0 at the end of the code period (the epoch). The start value of C is 2^30
+  (exactly four samples per chip).
+* Replicas: prompt is chip ``c``; early is chip c + 1 when the fraction's
+  top bit is set and chip c otherwise; late is chip c - 1 when that bit is
+  clear and chip c otherwise. The early-late spacing is one chip.
+* Six sums IE, QE, IP, QP, IL, QL of 20 bits, wide enough for a full-scale
+  input over one code period (96 x 4,092 = 392,832).
+
+At each epoch the channel dumps: each sum is shifted right by
+``DUMP_SHIFT`` and saturated to 16 bits, giving 96 dump bits, and the sums
+restart with the epoch's sample. The loop engine then updates F and C.
+
+Loop engine
+-----------
+
+One loop engine serves the dumps of all channels with one registered
+16x16 multiplier and keeps each user's state in ``u_loop_state``. The
+service schedule, cycle by cycle, and the loop equations are in the
+Bardolino-TCR loop engine. The requirements on it are:
+
+* From the cycle in which a channel's dump registers are loaded to the
+  cycle in which its new carrier and code words are written into the
+  channel, at most 17 core cycles when no other dump waits.
+* Dumps that meet are served in user order.
+* A Costas loop (carrier), a delay-locked loop (code) and symbol timing
+  for symbols of 1 to 8 code periods, per user.
+* A symbol decision, ``1`` when the sum of the prompt in-phase dumps of the
+  symbol is negative and ``0`` otherwise, written into the decision register
+  at the next edge at which ``cmd_clk`` falls.
+* A lock indicator per user.
+
+Framing
+-------
+
+Each user has its own framer, fed one decision per symbol.
+
+Start sequence
+~~~~~~~~~~~~~~
+
+The framer keeps the last 16 symbols, the latest in bit 0. It finds a start
+sequence when they differ from 0xEB90 in at most one bit (upright) or from
+0x146F in at most one bit (inverted). After an inverted start sequence every
+following symbol is inverted before use. The window is cleared when a CLTU
+ends, so 16 new symbols are needed before the next match.
+
+Codeblocks
+~~~~~~~~~~
+
+After the start sequence, each 64 symbols form a codeblock: 56 information
+bits i[0..55] (i[0] first), 7 parity bits and a filler bit. The parity is
+the complement of the remainder of ``i(x) * x^7`` divided by
+``g(x) = x^7 + x^6 + x^2 + 1``, where i[0] is the coefficient of x^62, sent
+highest power first. The filler bit is not checked.
+
+The decoder complements the received parity bits and divides the 63 bits by
+g(x). A zero syndrome passes the codeblock. A syndrome equal to
+``x^e mod g(x)`` for some e in 0 to 62 corrects bit e. Any other syndrome
+makes the codeblock uncorrectable, which ends the CLTU; the tail sequence
+0xC5C5C5C5C5C5C579 is built to do that.
+
+Records and rings
+~~~~~~~~~~~~~~~~~
+
+Each codeblock that passes becomes a record of eight bytes: seven bytes of
+information (byte 0 = i[0..7], i[0] in bit 7) and a flag byte with bit 0
+``FIRST`` (the CLTU's first codeblock), bit 1 ``LAST`` and bit 2
+``TRUNCATED``. The framer holds the newest record until the next codeblock
+is decided. If that codeblock passes, the held record goes to the ring and
+the new one is held; if it is uncorrectable, the held record goes to the
+ring with ``LAST`` set and the framer returns to the search. A CLTU whose
+first codeblock is uncorrectable leaves no record.
+
+Each user's ring holds 64 records (512 bytes). Users 0 to 3 are in
+``u_ring0`` and users 4 to 7 in ``u_ring1``, at word
+``(user mod 4) x 128 + 2 x record + half``; word 0 of a record holds bytes
+0 to 3 (byte 0 in bits [31:24]) and word 1 holds bytes 4 to 6 in bits [31:8]
+and the flags in bits [7:0]. A full ring is handled as the Bardolino-TCR
+interface says (section Requests that meet).
+
+Command port and strobe
+-----------------------
+
+The command port reads one record at a time from the rings, in the user
+order that the interface gives, and sends its seven bytes. Its outputs are
+registers enabled when ``cmd_phase`` is 3, and ``cmd_ready`` is sampled when
+``cmd_phase`` is 1.
+
+Strobe
+~~~~~~
+
+The decision register is written only at edges where ``cmd_clk`` falls.
+The read slot of the FIFO is placed so that, without contention, the loop
+engine's decision is ready exactly for such an edge, so the decision is
+never held back. From the decision register the result reaches the
+``sync_strobe`` pad register in exactly four core cycles for every user:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 0
+     - decision register (``cmd_clk`` falls)
+   * - 1
+     - the user's search register (last 16 symbols)
+   * - 2
+     - the user's start-found register
+   * - 3
+     - OR of the eight start-found registers
+   * - 4
+     - ``sync_strobe`` pad register (``cmd_clk`` falls), held for 4 cycles
+
+From the engine's decision to the pad register this is five cycles, within
+the specification's six.
+
+Memories
+--------
+
+Every SRAM is a single-port IHP macro behind the wrapper ``sram_sp``, with
+its BIST port tied off and ``A_DLY`` tied to 1. The 512x32 macro gives read
+data 6.4 ns after the clock at the slow corner, so its output goes straight
+into a register. The 256x32 and 64x64 give it after 5.2 ns and allow one
+2:1 mux before the register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``u_snap0``, ``u_snap1``
+     - 512x32
+     - snapshot buffers, five samples a word
+   * - ``u_sum0``, ``u_sum1``
+     - 512x32
+     - acquisition sums, two phases a word
+   * - ``u_acq_code``
+     - 256x32
+     - codes for acquisition, 32 words per user
+   * - ``u_trk_code``
+     - 256x32
+     - codes for tracking, the same contents
+   * - ``u_loop_state``
+     - 64x64
+     - loop state, eight words per user
+   * - ``u_ring0``, ``u_ring1``
+     - 512x32
+     - command rings, four users each

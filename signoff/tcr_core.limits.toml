@@ -1,0 +1,72 @@
+# Bardolino-TCR core partition: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+
+# planned size: a ceiling at twice the estimate of about 31,000 cells
+cells = 62000
+
+[limits]
+# 3% static drop per rail, shared as 2.0% here and 1.0% at the chip
+ir_drop_pct = 2.0
+
+[routing]
+# signals on Metal1 to Metal5; TopMetal1 and TopMetal2 carry supply only
+top_layer = "Metal5"
+
+# corners: slow for setup, fast for hold, typical for power
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+
+# functional clocks
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 8.695
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = ["adc_clk"]
+modes = ["func"]
+period_ns = 81.46
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = ["spi_sclk"]
+modes = ["func"]
+period_ns = 100.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = ["cmd_clk"]
+modes = ["func"]
+period_ns = 34.78
+uncertainty_ns = [0.05, 0.26]
+optional = true
+
+# scan shift: every clock from the core clock pad at 25 MHz
+[[timing.clock]]
+name = ["cmd_clk"]
+modes = ["shift"]
+period_ns = 160.0
+uncertainty_ns = [0.05, 0.26]
+optional = true
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+# any other clock in either mode
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.05, 0.26]
