@@ -154,8 +154,9 @@ j = m mod 5. Bits 31 and 30 are 0. The snapshot uses words 0 to 409.
 There are two buffers (``u_snap0``, ``u_snap1``). The capture writes one
 buffer while the acquisition may read the other:
 
-* After reset the capture waits for the next index 0, fills buffer 0 and
-  marks it complete, with the ``period`` of its first sample as its stamp.
+* After reset the capture starts with the first sample read, whose index
+  is 0, fills buffer 0 and marks it complete, with the ``period`` of its
+  first sample (0) as its stamp.
 * A capture never writes into the buffer that a dwell is reading, nor
   over a complete buffer that no dwell has taken yet. When it has no free
   buffer it waits, and starts again at the next index 0 after one is freed.
@@ -197,10 +198,13 @@ phase p is split there into two coherent segments::
 
     A(p) = samples m = p .. 2045,   B(p) = samples m = 0 .. p-1
     IA(p) = sum over A of wi(m) * c[(m - p) mod 2046]     (QA, IB, QB alike)
-    metric(p) = (|IA| + |QA| + |IB| + |QB|) >> 3
+    mag(I, Q) = max(|I|, |Q|) + (min(|I|, |Q|) >> 1)
+    metric(p) = (mag(IA, QA) + mag(IB, QB)) >> 3
 
 Each segment holds one symbol, so a symbol change inside the snapshot
-cannot cancel the peak. B is empty for p = 0.
+cannot cancel the peak. B is empty for p = 0. The magnitude estimate varies
+by 12% with the carrier phase (|I| + |Q| would vary by 41% and blur the
+choice between neighbouring bins).
 
 Sums
 ~~~~
@@ -209,9 +213,9 @@ Each bin starts with all 2,046 sums at 0. Each dwell adds its metric::
 
     S(p) = min(65535, S(p) + metric(p))
 
-One metric is at most (2 x 2,046 x 12) >> 3 = 6,138, so up to 10 dwells
-can never saturate, even at full scale. ``DWELLS`` is limited to 10 for that
-reason. Sums for phases 0 to 1,023 are in ``u_sum0`` and 1,024 to 2,045 in
+One metric is at most (1.5 x 12 x 2,046) >> 3 = 4,603, so 10 dwells can
+never saturate, even at full scale, and ``DWELLS`` is limited to 10. All
+sums, thresholds and ratios are unsigned. Sums for phases 0 to 1,023 are in ``u_sum0`` and 1,024 to 2,045 in
 ``u_sum1``, two to a word, the even phase in bits [15:0].
 
 Peak test
@@ -326,8 +330,9 @@ Start sequence
 The framer keeps the last 16 symbols, the latest in bit 0. It finds a start
 sequence when they differ from 0xEB90 in at most one bit (upright) or from
 0x146F in at most one bit (inverted). After an inverted start sequence every
-following symbol is inverted before use. The window is cleared when a CLTU
-ends, so 16 new symbols are needed before the next match.
+following symbol is inverted before use. When a CLTU ends the window is
+emptied: the framer counts the symbols received since, and tests the window
+only once it holds 16 of them.
 
 Codeblocks
 ~~~~~~~~~~
@@ -354,7 +359,9 @@ information (byte 0 = i[0..7], i[0] in bit 7) and a flag byte with bit 0
 is decided. If that codeblock passes, the held record goes to the ring and
 the new one is held; if it is uncorrectable, the held record goes to the
 ring with ``LAST`` set and the framer returns to the search. A CLTU whose
-first codeblock is uncorrectable leaves no record.
+first codeblock is uncorrectable leaves no record. ``TRUNCATED`` is set,
+with ``LAST``, only on a record kept back because its ring was full. The
+filler bit is sent as 0.
 
 Each user's ring holds 64 records (512 bytes). Users 0 to 3 are in
 ``u_ring0`` and users 4 to 7 in ``u_ring1``, at word

@@ -1,0 +1,170 @@
+Bardolino-TCR design review
+===========================
+
+The plan was reviewed before design work began, by working concrete cases
+through it. Each row below is a fault that a case showed, with its fix and
+the test or run that covers it. Rows R1 to R13 come from that review, and
+R14 to R17 from a later reading of the corrected plan. Rows P1 to P3 were
+found while the specification was written. Test runs are those of the
+testbench plan (Bardolino-TCR testbench); "sign-off" names a check of the
+sign-off command, and "script" one of the project's own scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The SPI reset was released through a synchronizer on ``spi_sclk``,
+       which only runs in a frame, so the first two bits of the first frame
+       after reset were lost.
+     - high
+     - The frame logic is reset asynchronously while ``spi_cs_n`` is high
+       or ``rst_n`` is low and released by ``spi_cs_n`` falling, timed as
+       recovery. The least lead is 20 ns.
+     - run ``regs`` (first frame after reset at the least lead, and every
+       later frame); sign-off recovery
+   * - R2
+     - A full-scale user overflows 16-bit tracking sums, and acquisition
+       sums wrap after a few dwells.
+     - high
+     - Tracking sums are 20 bits and dumped as 16 bits after a shift with
+       saturation. Acquisition sums saturate, and ``DWELLS`` is limited to
+       10, the most that can never saturate at full scale.
+     - runs ``fullscale_track`` and ``acq_limits`` (case ``fullscale``)
+   * - R3
+     - A strobe launched at any core edge misses the command processor's
+       window at two of the four ``cmd_clk`` phases.
+     - high
+     - Decisions are written only at ``cmd_clk`` falling edges, and the
+       strobe reaches its pad register four cycles later, as a ``cmd_clk``
+       output.
+     - assertion in every run; run ``cltu`` with users at all four phases;
+       sign-off port budgets
+   * - R4
+     - No output pad is rated for the 10 pF board load.
+     - high
+     - The command port uses ``sg13g2_IOPadOut30mA``, and every output
+       pad's outside pin is held to its tables under the pad-pin exception.
+     - sign-off electrical and slack at the chip
+   * - R5
+     - The testbench budget did not hold a CLTU, so the framer, rings and
+       command port were untested at sign-off.
+     - high
+     - Every run has a budget in core cycles, and one run carries a
+       shortest CLTU from the ADC pads. The framer is also fed through the
+       injection registers.
+     - runs ``cltu`` and ``frame``; simulator rates in the run records
+   * - R6
+     - The next peak was taken beside the peak, so a real user's ratio
+       looked like a cross-correlation.
+     - high
+     - The next peak leaves out phases within two half chips of the peak,
+       circularly.
+     - run ``acq`` (cases ``quarter`` and ``crosscorr``)
+   * - R7
+     - The last pass computed phases past 2,045, which aliased phases 0 to
+       17.
+     - medium
+     - Correlators whose phase is 2,046 or more are masked in the last
+       pass.
+     - run ``acq`` (cases ``phase0``, ``phase17``, ``phase2045``)
+   * - R8
+     - Some correlator counts miss the acquisition budget.
+     - medium
+     - N is taken only where ceil(2046 / N) x N is at most 2,070.
+     - sizing record of the first synthesis; sign-off goal
+       ``acq_correlator_cycles``
+   * - R9
+     - The wipe-off phase ran from the pass start and stepped where the
+       read wraps.
+     - medium
+     - The phase follows the sample number and restarts at sample 0.
+     - run ``acq`` (case ``midbin``)
+   * - R10
+     - Resets and clears stayed active in scan shift.
+     - medium
+     - In ``shift`` every asynchronous reset comes from ``rst_n`` alone,
+       the synchronizers are bypassed, ``ADC_RESET`` and the ``spi_cs_n``
+       clear are gated off, and clock gates are forced open.
+     - script: scan shift simulation through every chain with
+       ``ADC_RESET`` shifted in as 1 and ``spi_cs_n`` high
+   * - R11
+     - The kit has no SRAM view at -40 C.
+     - medium
+     - The -55 C view stands in at the fast corner, and every SRAM hold
+       figure says so.
+     - sign-off timing at the fast corner
+   * - R12
+     - An asynchronous reset cut ``cmd_clk`` to a runt.
+     - low
+     - The divider and the command port take the core reset
+       synchronously, and a transfer cut by reset is void.
+     - run ``resets`` (reset at each ``cmd_clk`` phase)
+   * - R13
+     - Clock gates could stop the shadow registers before the last
+       results shifted out.
+     - low
+     - The shadow registers keep their clock until the drain ends.
+     - run ``acq`` (case ``phase2045``, whose peak lies in the last pass)
+   * - R14
+     - A symbol change inside a snapshot cancels the peak at the right
+       Doppler, and a neighbouring bin passes instead, so the Costas loop
+       can lock half a symbol rate off.
+     - high
+     - Each phase's correlation is split at the user's code restart into
+       two coherent segments, which are added non-coherently, so a symbol
+       change cannot cancel it. This doubles the correlator registers, and
+       the correlator count was set after that.
+     - run ``acq_limits`` (case ``symflip``)
+   * - R15
+     - ``rst_n`` released during an SPI frame let the frame logic start
+       mid-frame and write a wrong register.
+     - high
+     - A frame-arming flag, cleared by ``rst_n`` low and set by
+       ``spi_cs_n`` high, holds the frame logic in reset until a new frame.
+     - run ``regs`` (``rst_n`` released in the middle of a long frame)
+   * - R16
+     - The decision waited for the next ``cmd_clk`` falling edge, so one
+       user's strobe latency varied from 4 to 7 cycles while its test,
+       measured after the wait, always read 4.
+     - high
+     - The FIFO is read in one fixed cycle of every four, so an
+       uncontended decision is always ready for a falling edge. The
+       latency is measured from the engine's decision.
+     - run ``cltu`` (users at all four phases); script: strobe latency
+       from the decision
+   * - R17
+     - Rings of plain bytes had no room for CLTU boundaries, so a backlog
+       merged or split commands.
+     - high
+     - Each codeblock is an eight-byte record with a flag byte, and a
+       record is released only once its ``LAST`` flag is known.
+     - run ``frame`` (two CLTUs held back by ``cmd_ready`` low)
+   * - P1
+     - A Costas loop updated at 3 kHz pulls in only within about 750 Hz,
+       so a hand-off from a 1.5 kHz bin step could fail to lock.
+     - medium
+     - The bin step resets to 749 Hz, and the carrier loop has a
+       frequency-locked assist.
+     - run ``acq_limits`` (hand-off that locks)
+   * - P2
+     - A read frame must return a core register within one SPI bit time
+       after its address, across the clock crossing.
+     - medium
+     - Read frames have eight turnaround bits, and the answer comes back
+       through a two-stage synchronizer on ``spi_sclk``.
+     - run ``regs``; sign-off crossings
+   * - P3
+     - A hand-off must give the tracking channel a code phase that stays
+       true after the search, which can end many periods after the
+       snapshot was taken.
+     - medium
+     - Snapshots start at index 0 of the sample count, so a code phase is
+       a position in every later period, and the channel starts at the next
+       sample with that position.
+     - run ``acq_limits`` (hand-off that locks)
