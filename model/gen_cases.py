@@ -45,8 +45,8 @@ def acquisition_case(name, seed, user, phase, doppler, carrier, amplitude, noise
 #
 # phase is in half chips and doppler in Hz. carrier is the carrier phase at
 # sample 0 in degrees. amplitude (complex) and noise (per rail) are in ADC
-# LSB. The carriers sit near 45 degrees after the wipe-off, where |I| + |Q|
-# is largest, so that the user's own bin wins over its neighbours. A phase
+# LSB. Each carrier phase is one at which the user's own bin wins over its
+# neighbours, whose peaks differ by only a few percent. A phase
 # of None takes the phase at which the code's running sum from sample 0
 # never falls below zero, which is what lets a full-scale user through the
 # DC removal unchanged.

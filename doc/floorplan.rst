@@ -1,0 +1,470 @@
+Core partition floorplan
+========================
+
+The core partition ``tcr_core`` holds the nine SRAMs in three horizontal strips
+and the standard cells in the bands between them. Data enters on the west edge
+and leaves on the east edge, the host and the clock come in from the north, and
+the scan ports sit on the south edge. The floorplan script sizes the core from
+the netlist, so that the cells and SRAMs fill 52% of it, and places every macro
+and pin by rule. With the first full synthesis (55,826 cells, 11,457
+flip-flops) the core is 1,621.92 by 2,109.24 um in a die of 1,631.52 by
+2,116.80 um. The scripts are in ``flow/``, and the settings named here are in
+``flow/tcr_core/setup.tcl``.
+
+Size
+----
+
+The core area is the cell area, with every flip-flop counted at the size of its
+scan twin, plus the SRAM area, divided by the utilization target of 52%. The
+width is the square root of that area over the aspect ratio of 1.30, rounded
+up to whole sites of 0.48 um. The height is the area over the width, rounded
+to whole rows of 3.78 um. The die is 4.80 um wider than the core on each side
+and 3.78 um taller at each end, so the core starts on a site and on a row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - 6
+     - 478,319
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - 2
+     - 98,977
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36
+     - 1
+     - 50,489
+   * - Total
+     -
+     - 9
+     - 627,786
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells with scan (um2)
+     - Core (um)
+     - Utilization
+   * - Plan, about 31,000 cells
+     - 755,519
+     - 1,430.40 x 1,859.76
+     - 52%
+   * - First full synthesis, 55,826 cells
+     - 1,150,509
+     - 1,621.92 x 2,109.24
+     - 52%
+
+A strip of three macros of 416.64 um needs at least 1,249.92 um plus its gaps,
+so the width never drops below what the middle strip needs with gaps of
+40.32 um (1,431.36 um). The core then grows in height alone.
+
+The floorplan check accepts a utilization of 47 to 57% after scan insertion and
+before any buffer is added, and a core of 1.2:1 to 1.4:1.
+
+Strips and bands
+----------------
+
+Each SRAM has all its pins on one long edge and blocks Metal1 to Metal4, so
+signals cross a strip north to south only in the gaps between macros, and west
+to east only on Metal5 above it. Each macro turns its pins towards the logic
+that uses it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Wrappers from the west
+     - Orientation
+     - Pins face
+     - Placed
+   * - North
+     - ``u_snap0``, ``u_snap1``, ``u_acq_code``
+     - R0
+     - South
+     - flush with the core's top, four equal gaps
+   * - Middle
+     - ``u_sum0``, ``u_sum1``
+     - MX
+     - North
+     - on the top of the tracking band, west gap 1.5 times the others
+   * - Middle
+     - ``u_trk_code``
+     - R0
+     - South
+     - as above, its bottom level with the sums'
+   * - Tracking band
+     - ``u_loop_state``
+     - MX
+     - North
+     - centred, on the bottom of the tracking band
+   * - South
+     - ``u_ring0``, ``u_ring1``
+     - MX
+     - North
+     - flush with the core's bottom and the east gap, gaps as in the north
+       strip
+
+The north strip's gaps carry the north pins and the clock. The middle strip's
+wider west gap carries the input chain's path to the snapshot buffers.
+``u_trk_code`` is shorter than the sums, and its bottom is level with theirs,
+so that its pins face the tracking channels directly. The south strip leaves
+the west end free for the scan ports and the framing logic. No gap may be
+under 40 um.
+
+The bands take the cells of the units by the first name in their hierarchy,
+and each band's height is set so that all three are equally full. The room that
+a strip leaves beside its macros counts to the band next to it (the north
+strip's to acquisition, half of the middle strip's to each neighbour, the south
+strip's to framing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Units
+     - Placed
+   * - Acquisition
+     - ``u_acq``
+     - snapshot control, feed, correlator array, sums and peak along the
+       middle strip
+   * - Tracking
+     - ``u_track``, ``u_input``
+     - input chain at the west edge, channels on both sides of the loop engine,
+       ``u_loop_state`` below the engine
+   * - Framing
+     - all others
+     - framer, decoder, rings control, command port and strobe in the east,
+       SPI and registers in the north-east
+
+The bands are not fences. They set where the strips lie, and the placer puts
+each unit where its pins and macros pull it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First full synthesis
+     - Value
+   * - Band heights (acquisition, tracking, framing)
+     - 609.0, 744.8 and 181.4 um
+   * - North strip gaps
+     - 92.64 um
+   * - Middle strip gaps
+     - 124.32 um in the west, 82.56 um between and in the east
+   * - ``u_snap0``, ``u_snap1``, ``u_acq_code``
+     - x 97.44, 606.72 and 1,116.00 um at y 1,921.50, 1,921.50 and 1,994.16 um
+   * - ``u_sum0``, ``u_sum1``, ``u_trk_code``
+     - x 129.12, 628.32 and 1,127.52 um at y 1,120.98 um
+   * - ``u_loop_state``
+     - 423.36, 376.32 um
+   * - ``u_ring0``, ``u_ring1``
+     - x 608.16 and 1,117.44 um at y 3.78 um
+
+Keep-outs
+---------
+
+Every macro has a keep-out of 10.08 um (21 sites) at its sides and 11.34 um
+(3 rows) at its ends, stored as the macro's halo. The rows inside it are cut,
+so no cell can be placed there. This leaves room for the pin escapes on the pin
+edge and keeps cells off the macros' other edges.
+
+Pins
+----
+
+Every port sits on the edge that faces its pad, within the stretch of that edge
+that faces the logic behind it. The stretches lie between the macros' keep-outs.
+Pins on the west and east edges are on Metal3, and pins on the north and south
+edges on Metal4. Within a stretch the pin placer orders them for the shortest
+wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stretch
+     - First full synthesis (um)
+     - Ports
+   * - West
+     - tracking band
+     - 452.02 to 1,109.64
+     - ``adc_clk``, ``adc_i``, ``adc_q``
+   * - East
+     - framing band, from the south strip to the top of ``u_loop_state``
+     - 206.46 to 440.68
+     - ``cmd_clk``, ``cmd_data``, ``cmd_user``, ``cmd_start``, ``cmd_end``,
+       ``cmd_valid``, ``cmd_ready``, ``sync_strobe``
+   * - North
+     - gap between ``u_snap0`` and ``u_snap1``
+     - 524.16 to 596.64
+     - ``core_clk``, ``rst_n``
+   * - North
+     - gap between ``u_snap1`` and ``u_acq_code``
+     - 1,033.44 to 1,105.92
+     - ``irq``, ``lock``
+   * - North
+     - east gap
+     - 1,542.72 to 1,626.72
+     - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``,
+       ``spi_miso_oe``
+   * - South
+     - west of ``u_ring0``
+     - 4.80 to 598.08
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+
+Routing layers
+--------------
+
+Signals route on Metal2 to Metal5, and Metal1 is used inside the cells and for
+their pin access. TopMetal1 and TopMetal2 carry supply only. Tracks on Metal1
+to Metal5 are 0.48 um apart in x and 0.42 um in y, starting at the die's
+corner. The sites and rows are multiples of these, so every cell pin lies on a
+track. Macros are placed on this grid too.
+
+Power grid
+----------
+
+The grid has three layers:
+
+* Metal1 rails of 0.44 um along the rows.
+* TopMetal1 stripes of 2.20 um at a pitch of 100.80 um, VDD and VSS
+  alternating 50.40 um apart and joined to the rails by stacked vias. These
+  stripes are the partition's supply pins, and the chip joins them from
+  TopMetal2.
+* Metal5 stripes of 1.80 um at a pitch of 15.12 um across every SRAM. They
+  join the SRAM's Metal4 pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and are
+  joined to the TopMetal1 stripes above them. ``VDDARRAY!`` is on VDD.
+
+The static drop inside the partition must stay under 2.0% of 1.20 V, which is
+24 mV on each rail. The grid was derived from the following estimate of the
+power, for about 31,000 cells at 115 MHz at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Assumption
+     - Power (mW)
+   * - Clock pins and clock tree
+     - 7,000 flip-flops clocked in every cycle, 34 fJ each, tree one third
+       more
+     - 36
+   * - Logic
+     - 24,000 cells and the flip-flop outputs switching in 15% of the cycles
+     - 10
+   * - SRAMs
+     - two accesses in every cycle at 40 pJ
+     - 9
+   * - Total, with margin
+     -
+     - 60
+
+The cells then draw 42 mA over about 2.0 mm2 of rows, or 21 nA per um2. A VDD
+rail feeds one row height, 79 nA per um of rail. Take four times that for the
+busiest part of the correlator array. Each stack of vias from a rail to a
+TopMetal1 stripe then carries the current of 100.80 um of rail, 32 uA, through
+about 22 ohm (four levels of four cuts at the kit's 20 ohm, and the top via),
+which is 0.7 mV. Along the rail between two VDD stripes the drop is
+i x r x pitch^2 / 8, with r = 0.135 / 0.44 = 0.31 ohm per um, which adds
+0.1 mV. An SRAM accessed in every cycle draws 4 mA, which its Metal5 stripes
+spread over 416 um, and their drop is under 0.3 mV.
+
+The estimate is about 1 mV, well inside 24 mV, so the drop does not set the
+pitch. Two other needs set it. Every SRAM must be crossed by at least four
+stripes of each net (four across a 416.64 um macro), and the via stacks must
+block few signal tracks (two stacks of 2.20 um in every 100.80 um take 4% of
+the vertical tracks). The rest of the 2.0% budget is left to the chip, whose
+TopMetal2 stripes feed these pins.
+
+The report stage also analyzes the grid of the placed layout, fed over the
+whole of each supply pin, with the kit's resistances and an activity of 15% at
+the inputs. This is an estimate too, because the clock tree is not built. On
+the first full synthesis it gives 89 mW at the slow corner and a worst drop of
+6.3 mV on VDD and 7.0 mV on VSS (0.58% and 0.65% of 1.08 V), in the loop
+engine's multiplier just above ``u_loop_state``.
+
+Scan
+----
+
+After the floorplan every flip-flop is replaced by its scan twin, before the
+power grid is built. A flip-flop that is a scan cell already
+(``sg13g2_sdfbbp_1``) keeps its master and gets the same wiring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flip-flop
+     - Scan twin
+   * - ``sg13g2_dfrbp_1``
+     - ``sg13g2_sdfrbp_1``
+   * - ``sg13g2_dfrbp_2``
+     - ``sg13g2_sdfrbp_2``
+   * - ``sg13g2_dfrbpq_1``
+     - ``sg13g2_sdfrbpq_1``
+   * - ``sg13g2_dfrbpq_2``
+     - ``sg13g2_sdfrbpq_2``
+
+Every ``SCE`` pin is joined to ``scan_en``. Until the chains are stitched,
+each ``SCD`` pin is joined to its own flip-flop's ``Q``, which holds the
+flip-flop in shift and adds no tie net of 11,000 loads to the placement.
+
+The chains are stitched after global placement. The flip-flops are cut into
+four columns of equal count from west to east, one chain each. A chain starts
+at its ``scan_in`` port, runs up the east half of its column and down the west
+half in bands of 40 um, and ends at its ``scan_out`` port, so it ends near the
+scan pins. The four chains differ by one flip-flop at most.
+
+Each flip-flop's clock is traced back through buffers, inverters and clock
+gates to a clock port or to a clock mux. This is its clock branch. Gated clocks
+of one root are one branch, and the ``adc_clk`` and ``spi_sclk`` domains,
+which take ``core_clk`` through muxes in shift, are branches of their own, as
+is an inverted clock. The flip-flops of a smaller branch are gathered where
+the chain first meets them. A lockup latch (``sg13g2_dllrq_1`` with
+``RESET_B`` tied high, transparent while the launching clock is low) is put
+between two flip-flops of different branches.
+
+No chain ends on a synchronizer's first stage. A flip-flop is taken as one if
+its name contains ``.stage1`` (``sync_2ff`` and ``reset_sync``) or if its
+``D`` comes straight from a flip-flop of another branch. The file
+``scan_chains.txt`` in the build folder lists each chain's length, lockup
+latches and ends.
+
+Running the flow
+----------------
+
+The stages run in order. Each saves its database as ``.odb`` and ``.def``, and
+its netlist as ``.v``, in the build folder, and the next stage starts from
+them. A stage reruns only when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Checks that stop the flow
+   * - ``floorplan``
+     - netlist, SRAM and cell views at the slow and fast corners, constraints,
+       core size, rows, tracks, macros and keep-outs, pins, supply
+       connections, one tie cell for each load
+     - constraint that matches nothing, unconstrained endpoint, illegal macro
+   * - ``scan_swap``
+     - scan twins
+     - constraint that matches nothing, unconstrained endpoint
+   * - ``pdn``
+     - power grid
+     - supply pin off its net, grid with loose parts
+   * - ``global_place``
+     - global placement, timing and routability driven, netlist left as
+       synthesized
+     - unconstrained endpoint, illegal macro, supply pin off its net
+   * - ``scan_stitch``
+     - scan chains
+     - unconstrained endpoint, supply pin off its net
+   * - ``detail_place``
+     - port buffers, repair of slew, load and fanout (which builds the
+       ``scan_en`` and ``test_mode`` trees), legal placement, setup repair with
+       ideal clocks
+     - illegal placement, unconstrained endpoint, illegal macro, supply pin
+       off its net, grid with loose parts
+   * - ``report``
+     - worst setup slack and the 20 worst paths at the slow corner,
+       electrical limits, utilization, static drop
+     -
+
+A macro is legal when it is fixed, in its planned orientation, on the track
+grid, inside the core, and clear of every other macro and its keep-out. Every
+stage reads the functional constraints and stops if a name in them matches
+nothing.
+
+You run the stages through make, which includes ``flow/flow.mk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``layout-global``
+     - stages up to ``scan_stitch``, as CI runs them
+   * - ``layout-place``
+     - all stages, and the reports in ``reports/`` of the build folder
+   * - ``layout-picture``
+     - ``doc/img/tcr_core_placed.png``
+   * - ``floorplan-check``
+     - the self-test of the floorplan check, then the check on
+       ``scan_stitch.def``
+
+If the timing-driven placement stops with an error, the stage places again
+without timing and says so. If it crashes instead, set ``timing_driven`` to 0
+in ``setup.tcl``.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` reads the settings and a placed DEF and holds
+them to the targets above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - ``layers``
+     - no signal or pin layer in the settings lies above Metal5
+   * - ``utilization``
+     - cells and SRAMs fill 47 to 57% of the core, without the cells that
+       repair added, and the core is 1.2:1 to 1.4:1
+   * - ``keepouts``
+     - every macro has its keep-out, no row enters one, and under 0.5% of the
+       cells stand on a macro (global placement spills a few, which
+       legalizing moves)
+   * - ``pins``
+     - every port is on its edge and within its stretch
+   * - ``macros``
+     - every macro is fixed, in its planned orientation, its strip and its
+       place from the west, and the strips lie north to south
+   * - ``chains``
+     - four chains run from ``scan_in[k]`` to ``scan_out[k]`` through every
+       scan flip-flop, their lengths differ by one at most, and none ends on
+       a synchronizer's first stage
+
+``--only`` picks some checks. ``--self-test`` runs the check on two small bad
+inputs in ``tests/cases/`` (a DEF with ``u_sum1`` facing the wrong way, and
+settings with signals up to TopMetal1) and passes only if each fails on the
+check it was made for.
+
+Placed result
+-------------
+
+.. image:: img/tcr_core_placed.png
+   :width: 60%
+
+The first full synthesis placed as below. Clocks are ideal, the functional
+constraints were read with one output delay added on ``cmd_clk``, and the
+figures are at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Utilization, after scan and before buffering
+     - 52.0%
+   * - Utilization after repair
+     - 53.0%
+   * - Worst setup slack
+     - +0.164 ns
+   * - Total negative slack
+     - 0
+   * - Worst paths
+     - ``u_regs.lock_state[1]`` to ``lock`` (+0.164 ns), then the loop
+       engine's ``user`` register to its early, late and symbol registers
+       (+0.31 to +0.35 ns)
+   * - Slew, load and fanout
+     - no limit broken
+   * - Scan chains
+     - 2,865, 2,864, 2,864 and 2,864 flip-flops, 10 lockup latches in all

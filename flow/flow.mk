@@ -1,0 +1,97 @@
+# Layout stages of the core partition
+
+LAYOUT_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+LAYOUT_BLOCK ?= tcr_core
+BUILD ?= build/$(LAYOUT_BLOCK)
+THREADS ?= 4
+SYNTH_NETLIST ?= $(BUILD)/synth/$(LAYOUT_BLOCK).v
+FUNC_SDC ?= constraints/$(LAYOUT_BLOCK).func.sdc
+PDK_ROOT ?= /opt/pdk
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+PLACED_PICTURE ?= doc/img/$(LAYOUT_BLOCK)_placed.png
+
+LAYOUT_SCRIPTS := $(LAYOUT_DIR)/$(LAYOUT_BLOCK)
+LAYOUT_COMMON := $(wildcard $(LAYOUT_DIR)/lib/*.tcl) $(LAYOUT_SCRIPTS)/setup.tcl
+LAYOUT_ENV = BUILD=$(BUILD) THREADS=$(THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) \
+    PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR)
+
+# Outputs that other parts of the build use
+LAYOUT_STITCHED := $(BUILD)/scan_stitch.odb
+LAYOUT_NETLIST := $(BUILD)/scan_stitch.v
+LAYOUT_PLACED := $(BUILD)/detail_place.odb
+LAYOUT_REPORTS := $(BUILD)/reports/place_timing.rpt
+
+.PHONY: layout-global layout-place layout-picture floorplan-check floorplan-check-self-test
+
+layout-global: $(LAYOUT_STITCHED)
+layout-place: $(LAYOUT_PLACED) $(LAYOUT_REPORTS)
+layout-picture: $(PLACED_PICTURE)
+
+$(BUILD)/logs:
+	@mkdir -p $@
+
+# Rewrite a stage's input sum only when their content changes, so that a stage reruns by content
+define input_sum
+	@sha256sum $^ > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run one stage, show its progress lines, and its last lines if it fails
+define run_stage
+	@echo "layout: $(1)"
+	@$(if $(PNR),,echo "PNR is not set: include the tools' make file first" && exit 1)
+	@status=0; \
+	$(LAYOUT_ENV) $(PNR) $(LAYOUT_SCRIPTS)/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || status=$$?; \
+	grep -E '^(floorplan|check|stage|scan|macro|global placement|worst|tns|electrical|utilization|Percentage)' \
+	    $(BUILD)/logs/$(1).log || true; \
+	if [ $$status -ne 0 ]; then tail -n 20 $(BUILD)/logs/$(1).log; echo "layout: $(1) failed, see $(BUILD)/logs/$(1).log"; fi; \
+	exit $$status
+endef
+
+# Input sums
+$(BUILD)/floorplan.sum: $(SYNTH_NETLIST) $(FUNC_SDC) $(LAYOUT_SCRIPTS)/floorplan.tcl $(LAYOUT_COMMON) | $(BUILD)/logs
+	$(input_sum)
+$(BUILD)/scan_swap.sum: $(BUILD)/floorplan.odb $(FUNC_SDC) $(LAYOUT_SCRIPTS)/scan_swap.tcl $(LAYOUT_COMMON)
+	$(input_sum)
+$(BUILD)/pdn.sum: $(BUILD)/scan_swap.odb $(FUNC_SDC) $(LAYOUT_SCRIPTS)/pdn.tcl $(LAYOUT_COMMON)
+	$(input_sum)
+$(BUILD)/global_place.sum: $(BUILD)/pdn.odb $(FUNC_SDC) $(LAYOUT_SCRIPTS)/global_place.tcl $(LAYOUT_COMMON)
+	$(input_sum)
+$(BUILD)/scan_stitch.sum: $(BUILD)/global_place.odb $(FUNC_SDC) $(LAYOUT_SCRIPTS)/scan_stitch.tcl $(LAYOUT_COMMON)
+	$(input_sum)
+$(BUILD)/detail_place.sum: $(BUILD)/scan_stitch.odb $(FUNC_SDC) $(LAYOUT_SCRIPTS)/detail_place.tcl $(LAYOUT_COMMON)
+	$(input_sum)
+$(BUILD)/report.sum: $(BUILD)/detail_place.odb $(FUNC_SDC) $(LAYOUT_SCRIPTS)/report.tcl $(LAYOUT_COMMON)
+	$(input_sum)
+
+# Stages
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
+	$(call run_stage,floorplan)
+$(BUILD)/scan_swap.odb: $(BUILD)/scan_swap.sum
+	$(call run_stage,scan_swap)
+$(BUILD)/pdn.odb: $(BUILD)/pdn.sum
+	$(call run_stage,pdn)
+$(BUILD)/global_place.odb: $(BUILD)/global_place.sum
+	$(call run_stage,global_place)
+$(BUILD)/scan_stitch.odb $(BUILD)/scan_stitch.v $(BUILD)/scan_stitch.def &: $(BUILD)/scan_stitch.sum
+	$(call run_stage,scan_stitch)
+$(BUILD)/detail_place.odb $(BUILD)/detail_place.def &: $(BUILD)/detail_place.sum
+	$(call run_stage,detail_place)
+$(LAYOUT_REPORTS): $(BUILD)/report.sum
+	$(call run_stage,report)
+
+# Placed picture, drawn by a session with a viewer because the router draws none
+$(PLACED_PICTURE): $(BUILD)/detail_place.def $(LAYOUT_SCRIPTS)/picture.tcl
+	@echo "layout: picture $@"
+	@$(if $(DRAW),,echo "DRAW is not set: include the tools' make file first" && exit 1)
+	@mkdir -p $(dir $@)
+	@BUILD=$(BUILD) PDK_ROOT=$(PDK_ROOT) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(DRAW) $(LAYOUT_SCRIPTS)/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || \
+	    (tail -n 20 $(BUILD)/logs/picture.log; exit 1)
+
+# Floorplan and scan targets, after the self-test has shown the check failing on a bad input
+floorplan-check-self-test:
+	@scripts/check_floorplan.tcl --self-test
+
+floorplan-check: floorplan-check-self-test $(BUILD)/scan_stitch.def
+	@scripts/check_floorplan.tcl --settings $(LAYOUT_SCRIPTS)/setup.tcl --def $(BUILD)/scan_stitch.def

@@ -1,0 +1,130 @@
+# Flow checks
+
+# Read an SDC and fail on any name or list that matches nothing
+proc read_constraints {sdc} {
+    utl::redirectStringBegin
+    set failed [catch {read_sdc $sdc} message]
+    set log [utl::redirectStringEnd]
+    puts -nonewline $log
+    if {$failed} {
+        utl::error FLW 20 "$sdc: $message"
+    }
+    set misses [regexp -all -line {not found|does nothing|matches nothing} $log]
+    if {$misses} {
+        utl::error FLW 21 "$sdc: $misses constraint(s) match nothing"
+    }
+    puts "check constraints: every name in $sdc matches"
+}
+
+# Fail on any endpoint that no constraint times
+proc check_constrained {} {
+    utl::redirectStringBegin
+    set clean [check_setup -verbose -unconstrained_endpoints]
+    set log [utl::redirectStringEnd]
+    puts -nonewline $log
+    if {!$clean} {
+        utl::error FLW 22 "unconstrained endpoints"
+    }
+    puts "check endpoints: all constrained"
+}
+
+# Fail on a macro that is loose, off grid, outside the core or on another
+proc check_macros {} {
+    global macro_halo track_pitch
+    set block [ord::get_db_block]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set core [$block getCoreArea]
+    set step_x [dbu [lindex $track_pitch 0]]
+    set step_y [dbu [lindex $track_pitch 1]]
+    set halo_x [dbu [lindex $macro_halo 0]]
+    set halo_y [dbu [lindex $macro_halo 1]]
+    set faults {}
+    set macros {}
+
+    # Each macro on its own
+    dict for {wrapper orient} [macro_orientations] {
+        set inst [find_macro $wrapper]
+        set name [$inst getName]
+        set box [$inst getBBox]
+        lassign [$inst getLocation] lx ly
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is not fixed"
+        }
+        if {[$inst getOrient] ne $orient} {
+            lappend faults "$name is [$inst getOrient], planned $orient"
+        }
+        if {$lx % $grid || $ly % $grid || $lx % $step_x || $ly % $step_y} {
+            lappend faults "$name at ($lx $ly) is off the track grid"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        set halo [$inst getHalo]
+        if {$halo eq "NULL" || [$halo xMin] < $halo_x || [$halo yMin] < $halo_y ||
+            [$halo xMax] < $halo_x || [$halo yMax] < $halo_y} {
+            lappend faults "$name has no keep-out of [join $macro_halo { x }] um"
+        }
+        lappend macros $inst
+    }
+
+    # Pairs, with the keep-out of the first
+    foreach first $macros {
+        set box [$first getBBox]
+        set x0 [expr {[$box xMin] - $halo_x}]
+        set y0 [expr {[$box yMin] - $halo_y}]
+        set x1 [expr {[$box xMax] + $halo_x}]
+        set y1 [expr {[$box yMax] + $halo_y}]
+        foreach second $macros {
+            if {$second eq $first} continue
+            set other [$second getBBox]
+            if {[$other xMin] < $x1 && [$other xMax] > $x0 && [$other yMin] < $y1 && [$other yMax] > $y0} {
+                lappend faults "[$first getName] and its keep-out overlap [$second getName]"
+            }
+        }
+    }
+
+    foreach fault $faults {
+        puts "macro fault: $fault"
+    }
+    if {[llength $faults]} {
+        utl::error FLW 23 "[llength $faults] macro fault(s)"
+    }
+    puts "check macros: [llength $macros] placed, fixed, on grid and apart"
+}
+
+# Fail on a supply pin off its net, or on a grid with loose parts
+# The grid is judged alone before placement, and with the cells once they are legal.
+proc check_supplies {stage} {
+    global power_net ground_net
+    set block [ord::get_db_block]
+    set loose 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            set wanted [expr {$type eq "POWER" ? $power_net : $ground_net}]
+            if {$net eq "NULL" || [$net getName] ne $wanted} {
+                if {$loose < 10} {
+                    puts "supply fault: [$inst getName]/[[$iterm getMTerm] getName] is not on $wanted"
+                }
+                incr loose
+            }
+        }
+    }
+    if {$loose} {
+        utl::error FLW 24 "$loose supply pin(s) off their net"
+    }
+    foreach net [list $power_net $ground_net] {
+        switch $stage {
+            floorplan {
+                check_power_grid -net $net -floorplanning
+            }
+            legal {
+                check_power_grid -net $net
+            }
+        }
+    }
+    puts "check supplies: every supply pin on its net[expr {$stage ne {placed} ? {, grid joined} : {}}]"
+}

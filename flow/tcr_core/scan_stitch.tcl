@@ -1,0 +1,28 @@
+# Core partition scan chains
+
+set block_dir [file dirname [info script]]
+source $block_dir/setup.tcl
+source $block_dir/../lib/stage.tcl
+source $block_dir/../lib/checks.tcl
+source $block_dir/../lib/scan.tcl
+
+open_stage global_place
+
+# Stitch by location
+set chains [scan_stitch $scan_in_ports $scan_out_ports $scan_band]
+
+# Record the chains
+set file [open $build_dir/scan_chains.txt w]
+puts $file "chain flops lockups first last"
+foreach chain $chains {
+    puts $file $chain
+}
+close $file
+
+# Supply pins of the new cells
+global_connect
+
+check_constrained
+check_supplies placed
+
+save_stage scan_stitch

@@ -1,0 +1,121 @@
+# Core partition settings
+
+set design tcr_core
+
+# Kit
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_cells {
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+set sram_lefs {}
+foreach cell $sram_cells {
+    lappend sram_lefs $kit_dir/sg13g2_sram/lef/$cell.lef
+}
+
+# Timing views
+# The SRAMs have no fast view at -40 C, so their -55 C view stands in at the fast corner.
+set corners {slow fast}
+set liberty(slow) [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set liberty(fast) [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach cell $sram_cells {
+    lappend liberty(slow) $kit_dir/sg13g2_sram/lib/${cell}_slow_1p08V_125C.lib
+    lappend liberty(fast) $kit_dir/sg13g2_sram/lib/${cell}_fast_1p32V_m55C.lib
+}
+set report_corner slow
+set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Floorplan
+set site CoreSite
+set utilization_target 52
+set utilization_band {47 57}
+set aspect_ratio 1.30
+set core_margin {4.80 3.78}
+
+# Routing layers and tracks
+set signal_layers {Metal2 Metal5}
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch {0.48 0.42}
+
+# Macro strips from north to south, each from west to east, by wrapper instance and orientation
+set macro_strips {
+    north  {u_snap0 R0 u_snap1 R0 u_acq_code R0}
+    middle {u_sum0 MX u_sum1 MX u_trk_code R0}
+    loop   {u_loop_state MX}
+    south  {u_ring0 MX u_ring1 MX}
+}
+set macro_halo {10.08 11.34}
+set min_gap 40.0
+
+# The middle strip's west gap carries the input chain's path to the snapshot buffers, so it is wider
+set middle_west_gap 1.5
+
+# Units by band, from the first name in their hierarchy, with all others in framing
+set band_units {
+    acquisition {u_acq}
+    tracking    {u_track u_input}
+}
+
+# Pins by edge and by the stretch that faces their logic
+set pin_layers {Metal3 Metal4}
+set pin_groups {
+    left   tracking {adc_clk adc_i[*] adc_q[*]}
+    right  framing  {cmd_clk cmd_data[*] cmd_user[*] cmd_start cmd_end cmd_valid cmd_ready sync_strobe}
+    top    gap1     {core_clk rst_n}
+    top    gap2     {irq lock}
+    top    gap3     {spi_sclk spi_cs_n spi_mosi spi_miso spi_miso_oe}
+    bottom west     {scan_in[*] scan_out[*] scan_en test_mode}
+}
+
+# Supplies
+set power_net VDD
+set ground_net VSS
+set power_pins {^VDD$ ^VDD!$ ^VDDARRAY!$}
+set ground_pins {^VSS$ ^VSS!$}
+
+# Power grid
+set rail_width 0.44
+set top_stripe {layer TopMetal1 width 2.20 pitch 100.80 offset 25.20}
+set macro_stripe {layer Metal5 width 1.80 pitch 15.12 offset 3.78}
+set macro_grid_halo 2.0
+
+# Tie cells
+set tie_cells {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
+set tie_separation 2.0
+
+# Global placement
+set place_density 0.60
+set timing_driven 1
+
+# Scan
+set scan_twins {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+    sg13g2_sdfbbp_1  sg13g2_sdfbbp_1
+}
+set scan_enable_port scan_en
+set test_ports {scan_en test_mode}
+set scan_in_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
+set scan_out_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+set scan_balance 1
+set scan_band 40.0
+set scan_lockup {cell sg13g2_dllrq_1 data D gate GATE_N out Q reset RESET_B}
+set scan_tie_high {cell sg13g2_tiehi out L_HI}
+set scan_out_buffer {cell sg13g2_buf_1 in A out X}
+set scan_no_chain_end {*.stage1*}
+
+# Clock cells that a clock branch passes through: master pattern, input pin, inverts
+set clock_pass_cells {
+    sg13g2_buf_*   A   0
+    sg13g2_inv_*   A   1
+    sg13g2_slgcp_* CLK 0
+    sg13g2_lgcp_*  CLK 0
+}
+
+# Reports
+set report_paths 20
