@@ -360,8 +360,13 @@ is decided. If that codeblock passes, the held record goes to the ring and
 the new one is held; if it is uncorrectable, the held record goes to the
 ring with ``LAST`` set and the framer returns to the search. A CLTU whose
 first codeblock is uncorrectable leaves no record. ``TRUNCATED`` is set,
-with ``LAST``, only on a record kept back because its ring was full. The
-filler bit is sent as 0.
+with ``LAST``, only on a record kept back because the ring was full when a
+later codeblock passed, so that codeblock was lost. A record kept back
+while the codeblock after it was uncorrectable is a normal ``LAST``, since
+nothing was lost. While a record is kept back the framer ignores its user's
+symbols, and it searches again, with an empty window, once the record is
+written. A codeblock is decided at its 64th symbol. The filler bit is sent
+as 0.
 
 Each user's ring holds 64 records (512 bytes). Users 0 to 3 are in
 ``u_ring0`` and users 4 to 7 in ``u_ring1``, at word
@@ -376,7 +381,11 @@ Command port and strobe
 The command port reads one record at a time from the rings, in the user
 order that the interface gives, and sends its seven bytes. Its outputs are
 registers enabled when ``cmd_phase`` is 3, and ``cmd_ready`` is sampled when
-``cmd_phase`` is 1.
+``cmd_phase`` is 1. The divider and the port's pad registers are cleared
+synchronously by the core reset, so ``core_clk`` must run while ``rst_n`` is
+low for them to reach their reset values. The port reads the rings in the
+cycles with ``cmd_phase`` 0 and 1 and the framers write them in the cycles
+with ``cmd_phase`` 2 and 3, so neither waits for the other.
 
 Strobe
 ~~~~~~
