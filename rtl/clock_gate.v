@@ -1,0 +1,16 @@
+// Clock gate
+module clock_gate (
+    input wire clk,
+    input wire enable,
+    input wire test_en,
+    output wire gclk
+);
+
+    sg13g2_slgcp_1 u_cell (
+        .CLK(clk),
+        .GATE(enable),
+        .SCE(test_en),
+        .GCLK(gclk)
+    );
+
+endmodule
