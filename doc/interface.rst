@@ -100,7 +100,8 @@ enable of the ``spi_miso`` pad. The bond order is kept in the pad list
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - ``core_clk``
-     - Scan chain ends. ``scan_out`` is low in functional mode.
+     - Scan chain ends. In functional mode ``scan_out`` follows the last
+       flip-flop of its chain and carries no meaning.
    * - ``scan_en``
      - in
      - static

@@ -91,8 +91,9 @@ the FIFO's read side in reset too (a synchronous clear in the core domain).
 The SPI frame logic has no synchronizer, because ``spi_sclk`` does not run
 between frames: it is reset asynchronously while ``spi_cs_n`` is high,
 while ``rst_n`` is low, and while a frame-arming flag is clear. ``rst_n``
-low clears the flag and ``spi_cs_n`` high sets it, so a frame that was
-running when ``rst_n`` rose is ignored to its end. The falling edge of
+low clears the flag and each falling edge of ``spi_cs_n`` sets it (the flag
+is a flip-flop clocked by ``spi_cs_n``), so a frame that was running when
+``rst_n`` rose is ignored to its end. The falling edge of
 ``spi_cs_n`` releases the frame logic, and that release is timed as recovery
 against the first rising edge of ``spi_sclk`` (a lead of 20 ns or more).
 The registers that carry a finished word from the frame logic to the core
