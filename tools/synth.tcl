@@ -34,6 +34,12 @@ set_keep_hierarchy {input_chain acq_engine track_engine frame_engine spi_slave r
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
+# Take the frame logic's recovery from spi_cs_n out of synthesis's view
+# With those paths in view, the layout estimate starts every rst_n path about 0.9 ns late, and the core_clk
+# logic came out 0.9 ns slower (worst slack -1.94 against -1.03 ns). They have some 16 ns to spare, and the
+# layout flow and sign-off time them.
+set_false_path -from [get_clocks spi_cs_n] -to [get_clocks spi_sclk]
+
 # Keep clock gates and clock muxes as instantiated, an always open gate included
 set_dont_touch [get_cells -hierarchical -filter {ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_mux2_2}]
 

@@ -11,6 +11,9 @@ EQCHECK = eqcheck
 # The router draws no pictures, so a viewer session draws them
 DRAW = openroad -no_init -no_splash -threads $(THREADS) -exit
 
+# Synthesis queries give no module names, so an open elaborator lists the synchronizers for the scan stitch
+ELABORATE = yosys -c
+
 # Synthesis of the core partition into $@, beside its stages and reports
 define synthesize
 @rm -rf $(@D)/stages
