@@ -6,9 +6,9 @@ and the standard cells in the bands between them. Data enters on the west edge
 and leaves on the east edge, the host and the clock come in from the north, and
 the scan ports sit on the south edge. The floorplan script sizes the core from
 the netlist, so that the cells and SRAMs fill 52% of it, and places every macro
-and pin by rule. With the first full synthesis (55,826 cells, 11,457
-flip-flops) the core is 1,621.92 by 2,109.24 um in a die of 1,631.52 by
-2,116.80 um. The scripts are in ``flow/``, and the settings named here are in
+and pin by rule. With the integrated RTL (46,010 cells, 11,239 flip-flops)
+the core is 1,572.48 by 2,044.98 um in a die of 1,582.08 by 2,052.54 um. The
+scripts are in ``flow/``, and the settings named here are in
 ``flow/tcr_core/setup.tcl``.
 
 Size
@@ -59,6 +59,10 @@ and 3.78 um taller at each end, so the core starts on a site and on a row.
    * - First full synthesis, 55,826 cells
      - 1,150,509
      - 1,621.92 x 2,109.24
+     - 52%
+   * - Integrated RTL, 46,010 cells
+     - 1,043,322
+     - 1,572.48 x 2,044.98
      - 52%
 
 A strip of three macros of 416.64 um needs at least 1,249.92 um plus its gaps,
@@ -149,22 +153,22 @@ each unit where its pins and macros pull it.
 .. list-table::
    :header-rows: 1
 
-   * - First full synthesis
+   * - Integrated RTL
      - Value
    * - Band heights (acquisition, tracking, framing)
-     - 609.0, 744.8 and 181.4 um
+     - 653.7, 619.6 and 197.7 um
    * - North strip gaps
-     - 92.64 um
+     - 80.64 um
    * - Middle strip gaps
-     - 124.32 um in the west, 82.56 um between and in the east
+     - 108.00 um in the west, 71.52 um between and in the east
    * - ``u_snap0``, ``u_snap1``, ``u_acq_code``
-     - x 97.44, 606.72 and 1,116.00 um at y 1,921.50, 1,921.50 and 1,994.16 um
+     - x 85.44, 582.72 and 1,080.00 um at y 1,857.24, 1,857.24 and 1,929.90 um
    * - ``u_sum0``, ``u_sum1``, ``u_trk_code``
-     - x 129.12, 628.32 and 1,127.52 um at y 1,120.98 um
+     - x 112.80, 600.96 and 1,089.12 um at y 1,012.20 um
    * - ``u_loop_state``
-     - 423.36, 376.32 um
+     - 398.40, 392.70 um
    * - ``u_ring0``, ``u_ring1``
-     - x 608.16 and 1,117.44 um at y 3.78 um
+     - x 582.72 and 1,080.00 um at y 3.78 um
 
 Keep-outs
 ---------
@@ -188,33 +192,33 @@ wires.
 
    * - Edge
      - Stretch
-     - First full synthesis (um)
+     - Integrated RTL (um)
      - Ports
    * - West
      - tracking band
-     - 452.02 to 1,109.64
+     - 468.40 to 1,000.86
      - ``adc_clk``, ``adc_i``, ``adc_q``
    * - East
      - framing band, from the south strip to the top of ``u_loop_state``
-     - 206.46 to 440.68
+     - 206.46 to 457.06
      - ``cmd_clk``, ``cmd_data``, ``cmd_user``, ``cmd_start``, ``cmd_end``,
        ``cmd_valid``, ``cmd_ready``, ``sync_strobe``
    * - North
      - gap between ``u_snap0`` and ``u_snap1``
-     - 524.16 to 596.64
+     - 512.16 to 572.64
      - ``core_clk``, ``rst_n``
    * - North
      - gap between ``u_snap1`` and ``u_acq_code``
-     - 1,033.44 to 1,105.92
+     - 1,009.44 to 1,069.92
      - ``irq``, ``lock``
    * - North
      - east gap
-     - 1,542.72 to 1,626.72
+     - 1,506.72 to 1,577.28
      - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``,
        ``spi_miso_oe``
    * - South
      - west of ``u_ring0``
-     - 4.80 to 598.08
+     - 4.80 to 572.64
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
 
 Routing layers
@@ -324,15 +328,41 @@ gates to a clock port or to a clock mux. This is its clock branch. Gated clocks
 of one root are one branch, and the ``adc_clk`` and ``spi_sclk`` domains,
 which take ``core_clk`` through muxes in shift, are branches of their own, as
 is an inverted clock. The flip-flops of a smaller branch are gathered where
-the chain first meets them. A lockup latch (``sg13g2_dllrq_1`` with
-``RESET_B`` tied high, transparent while the launching clock is low) is put
-between two flip-flops of different branches.
+the chain first meets them, and the group is put between two flip-flops of
+the column's main branch (``core_clk`` in every column). A lockup latch
+(``sg13g2_dllrq_1`` with ``RESET_B`` tied high, transparent while the
+launching clock is low) is put between two flip-flops of different branches.
 
-No chain ends on a synchronizer's first stage. A flip-flop is taken as one if
-its name contains ``.stage1`` (``sync_2ff`` and ``reset_sync``) or if its
-``D`` comes straight from a flip-flop of another branch. The file
-``scan_chains.txt`` in the build folder lists each chain's length, lockup
-latches and ends.
+The scan flops' ``SCD`` checks hold in functional mode too, although
+``scan_en`` is 0 there. Because every group sits between ``core_clk``
+flip-flops, a shift path crosses only between ``core_clk`` and one other
+clock, and the functional constraints bound each such crossing. This also
+covers the frame-arming flag, the only flip-flop of ``spi_cs_n``.
+
+A synchronizer stage must neither end a chain nor drive a lockup latch,
+because either puts a second load on a stage that may feed only the next
+one. The flow finds the synchronizers in the RTL by their wrapper modules,
+and guards these stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Guarded stages
+   * - ``sync_2ff``
+     - ``stage1``
+   * - ``reset_sync``
+     - ``stage1``, ``stage2``
+
+The stitch puts each synchronizer's guarded stages right ahead of the
+flip-flop that follows them, which is the next stage where one exists (the
+``q`` of a ``sync_2ff``), and otherwise the nearest flip-flop of the same
+clock branch. The group stays together when the die is cut into columns, so
+a column that it would overfill passes it to the next one. The list is
+written by an elaboration of the RTL with its hierarchy into
+``synchronizers.txt`` in the build folder, one line for each instance with
+its wrapper and path. The file ``scan_chains.txt`` lists each chain's
+length, lockup latches and ends.
 
 Running the flow
 ----------------
@@ -340,6 +370,14 @@ Running the flow
 The stages run in order. Each saves its database as ``.odb`` and ``.def``, and
 its netlist as ``.v``, in the build folder, and the next stage starts from
 them. A stage reruns only when the content of its inputs changes.
+
+Every stage reads the technology, cell and SRAM LEFs from the platform folder
+of the flow scripts (``$FLOW_HOME/platforms/ihp-sg13g2``, or ``PLATFORM_DIR``),
+because sign-off reads the DEF with those. The kit's own technology LEF names
+via rules (``viaTop1Array``) that the platform's lacks, and a grid built with
+it leaves a DEF that sign-off can't read. An SRAM that the platform has no LEF
+for is read from the kit, as sign-off does. The make files stop at once if
+``FLOW_HOME`` is unset or the platform folder has no technology LEF.
 
 .. list-table::
    :header-rows: 1
@@ -351,10 +389,12 @@ them. A stage reruns only when the content of its inputs changes.
      - netlist, SRAM and cell views at the slow and fast corners, constraints,
        core size, rows, tracks, macros and keep-outs, pins, supply
        connections, one tie cell for each load
-     - constraint that matches nothing, unconstrained endpoint, illegal macro
+     - constraint that matches nothing, unconstrained endpoint or unclocked
+       register, illegal macro
    * - ``scan_swap``
      - scan twins
-     - constraint that matches nothing, unconstrained endpoint
+     - constraint that matches nothing, unconstrained endpoint or unclocked
+       register
    * - ``pdn``
      - power grid
      - supply pin off its net, grid with loose parts
@@ -363,8 +403,9 @@ them. A stage reruns only when the content of its inputs changes.
        synthesized
      - unconstrained endpoint, illegal macro, supply pin off its net
    * - ``scan_stitch``
-     - scan chains
-     - unconstrained endpoint, supply pin off its net
+     - synchronizer list, scan chains
+     - synchronizer stage at a chain's end or before a lockup latch,
+       unconstrained endpoint, supply pin off its net
    * - ``detail_place``
      - port buffers, repair of slew, load and fanout (which builds the
        ``scan_en`` and ``test_mode`` trees), legal placement, setup repair with
@@ -379,7 +420,9 @@ them. A stage reruns only when the content of its inputs changes.
 A macro is legal when it is fixed, in its planned orientation, on the track
 grid, inside the core, and clear of every other macro and its keep-out. Every
 stage reads the functional constraints and stops if a name in them matches
-nothing.
+nothing. The check for unconstrained endpoints passes over the ``cmd_clk``
+port, because it is the source of the forwarded clock and sign-off takes it as
+one, and over no other port.
 
 You run the stages through make, which includes ``flow/flow.mk``:
 
@@ -396,7 +439,7 @@ You run the stages through make, which includes ``flow/flow.mk``:
      - ``doc/img/tcr_core_placed.png``
    * - ``floorplan-check``
      - the self-test of the floorplan check, then the check on
-       ``scan_stitch.def``
+       ``scan_stitch.def``, guarded synchronizer stages included
 
 If the timing-driven placement stops with an error, the stage places again
 without timing and says so. If it crashes instead, set ``timing_driven`` to 0

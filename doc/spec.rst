@@ -140,8 +140,11 @@ rail::
     s = y[2k] + y[2k+1]                       (-64 .. 62)
     a = sat3(s >>> ACQ_SHIFT)                 (-4 .. 3)
 
-``ACQ_SHIFT`` is the field of the ``INPUT`` register (0 to 7). The half-chip
-sample number is ``m = index / 2`` (0 to 2,045).
+``ACQ_SHIFT`` is the field of the ``INPUT`` register (0 to 7), applied to
+each pair as it is made: a write takes effect from the next pair, in the
+snapshot being captured. The first snapshot after reset therefore starts
+with the reset value. The half-chip sample number is ``m = index / 2`` (0 to
+2,045).
 
 Snapshot
 --------

@@ -9,6 +9,12 @@ FUNC_SDC ?= constraints/$(LAYOUT_BLOCK).func.sdc
 PDK_ROOT ?= /opt/pdk
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 PLACED_PICTURE ?= doc/img/$(LAYOUT_BLOCK)_placed.png
+LAYOUT_RTL ?= $(wildcard rtl/*.v)
+
+# The LEFs come from the platform, so a missing one must stop the flow here
+ifeq ($(wildcard $(PLATFORM_DIR)/lef/sg13g2_tech.lef),)
+$(error PLATFORM_DIR ($(PLATFORM_DIR)) holds no lef/sg13g2_tech.lef; set FLOW_HOME or PLATFORM_DIR)
+endif
 
 LAYOUT_SCRIPTS := $(LAYOUT_DIR)/$(LAYOUT_BLOCK)
 LAYOUT_COMMON := $(wildcard $(LAYOUT_DIR)/lib/*.tcl) $(LAYOUT_SCRIPTS)/setup.tcl
@@ -48,6 +54,15 @@ define run_stage
 	exit $$status
 endef
 
+# Synchronizer instances, by their wrapper modules in the RTL
+$(BUILD)/synchronizers.txt: $(LAYOUT_RTL) $(LAYOUT_SCRIPTS)/synchronizers.tcl $(LAYOUT_SCRIPTS)/setup.tcl | $(BUILD)/logs
+	@echo "layout: synchronizers"
+	@$(if $(ELABORATE),,echo "ELABORATE is not set: include the tools' make file first" && exit 1)
+	@PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_RTL="$(LAYOUT_RTL)" SYNCHRONIZERS=$@ \
+	    $(ELABORATE) $(LAYOUT_SCRIPTS)/synchronizers.tcl > $(BUILD)/logs/synchronizers.log 2>&1 || \
+	    (tail -n 20 $(BUILD)/logs/synchronizers.log; exit 1)
+	@grep '^synchronizers:' $(BUILD)/logs/synchronizers.log
+
 # Input sums
 $(BUILD)/floorplan.sum: $(SYNTH_NETLIST) $(FUNC_SDC) $(LAYOUT_SCRIPTS)/floorplan.tcl $(LAYOUT_COMMON) | $(BUILD)/logs
 	$(input_sum)
@@ -57,7 +72,7 @@ $(BUILD)/pdn.sum: $(BUILD)/scan_swap.odb $(FUNC_SDC) $(LAYOUT_SCRIPTS)/pdn.tcl $
 	$(input_sum)
 $(BUILD)/global_place.sum: $(BUILD)/pdn.odb $(FUNC_SDC) $(LAYOUT_SCRIPTS)/global_place.tcl $(LAYOUT_COMMON)
 	$(input_sum)
-$(BUILD)/scan_stitch.sum: $(BUILD)/global_place.odb $(FUNC_SDC) $(LAYOUT_SCRIPTS)/scan_stitch.tcl $(LAYOUT_COMMON)
+$(BUILD)/scan_stitch.sum: $(BUILD)/global_place.odb $(BUILD)/synchronizers.txt $(FUNC_SDC) $(LAYOUT_SCRIPTS)/scan_stitch.tcl $(LAYOUT_COMMON)
 	$(input_sum)
 $(BUILD)/detail_place.sum: $(BUILD)/scan_stitch.odb $(FUNC_SDC) $(LAYOUT_SCRIPTS)/detail_place.tcl $(LAYOUT_COMMON)
 	$(input_sum)
@@ -85,7 +100,7 @@ $(PLACED_PICTURE): $(BUILD)/detail_place.def $(LAYOUT_SCRIPTS)/picture.tcl
 	@echo "layout: picture $@"
 	@$(if $(DRAW),,echo "DRAW is not set: include the tools' make file first" && exit 1)
 	@mkdir -p $(dir $@)
-	@BUILD=$(BUILD) PDK_ROOT=$(PDK_ROOT) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	@BUILD=$(BUILD) PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(DRAW) $(LAYOUT_SCRIPTS)/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || \
 	    (tail -n 20 $(BUILD)/logs/picture.log; exit 1)
 
@@ -93,5 +108,6 @@ $(PLACED_PICTURE): $(BUILD)/detail_place.def $(LAYOUT_SCRIPTS)/picture.tcl
 floorplan-check-self-test:
 	@scripts/check_floorplan.tcl --self-test
 
-floorplan-check: floorplan-check-self-test $(BUILD)/scan_stitch.def
-	@scripts/check_floorplan.tcl --settings $(LAYOUT_SCRIPTS)/setup.tcl --def $(BUILD)/scan_stitch.def
+floorplan-check: floorplan-check-self-test $(BUILD)/scan_stitch.def $(BUILD)/synchronizers.txt
+	@scripts/check_floorplan.tcl --settings $(LAYOUT_SCRIPTS)/setup.tcl --def $(BUILD)/scan_stitch.def \
+	    --synchronizers $(BUILD)/synchronizers.txt

@@ -49,10 +49,12 @@ def acquisition_case(name, seed, user, phase, doppler, carrier, amplitude, noise
 # neighbours, whose peaks differ by only a few percent. A phase
 # of None takes the phase at which the code's running sum from sample 0
 # never falls below zero, which is what lets a full-scale user through the
-# DC removal unchanged.
+# DC removal unchanged. The phase0 case is searched on the first snapshot
+# after reset, which is taken before INPUT can be written, so it keeps the
+# reset value of ACQ_SHIFT.
 ACQUISITION_CASES = [
     acquisition_case("phase0", 101, user=0, phase=0, doppler=0.0, carrier=45,
-                     amplitude=6.0, noise=6.0, acq_shift=2,
+                     amplitude=12.0, noise=12.0, acq_shift=3,
                      dopp_start=0, dopp_step=8, bins=1, dwells=1,
                      threshold=0x0300, ratio=0x20, found=True, result_bin=0),
     acquisition_case("phase17", 102, user=3, phase=17, doppler=-8 * HZ_PER_LSB, carrier=45,

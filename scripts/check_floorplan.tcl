@@ -1,7 +1,7 @@
 #!/usr/bin/env tclsh
 # Floorplan and scan target check
 
-set usage "usage: check_floorplan.tcl --settings FILE ... --def FILE \[--only CHECKS\] | --self-test"
+set usage "usage: check_floorplan.tcl --settings FILE ... --def FILE \[--synchronizers FILE\] \[--only CHECKS\] | --self-test"
 set all_checks {layers utilization keepouts pins macros chains}
 set orient_names {R0 N R90 W R180 S R270 E MX FS MY FN MXR90 FW MYR90 FE}
 set signal_order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
@@ -401,9 +401,38 @@ proc net_of {def inst pin} {
     return ""
 }
 
-proc check_chains {def} {
-    global scan_in_ports scan_out_ports scan_twins scan_balance scan_lockup scan_no_chain_end
+# Guarded synchronizer stages by component name, from a file of wrapper module and instance path lines
+proc guarded_stages {def file} {
+    global scan_synchronizers
+    set by_name {}
+    dict for {name item} [dict get $def components] {
+        dict set by_name [lindex [split [string map {\\ {}} $name] \$] 0] $name
+    }
+    set guarded {}
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        lassign $line module path
+        if {$module eq ""} continue
+        foreach stage [dict get $scan_synchronizers $module] {
+            if {[dict exists $by_name $path.$stage]} {
+                dict set guarded [dict get $by_name $path.$stage] "$module $path"
+            } else {
+                fault chains "$module $path has no flop $stage"
+            }
+        }
+    }
+    close $channel
+    return $guarded
+}
+
+proc check_chains {def synchronizers} {
+    global scan_in_ports scan_out_ports scan_twins scan_balance scan_lockup
     set scan_masters [dict values $scan_twins]
+    set guarded {}
+    if {$synchronizers ne ""} {
+        set guarded [guarded_stages $def $synchronizers]
+        puts "  guarded synchronizer stages: [dict size $guarded]"
+    }
     set total 0
     dict for {name item} [dict get $def components] {
         if {[dict get $item master] in $scan_masters} {
@@ -439,6 +468,9 @@ proc check_chains {def} {
                 set net [net_of $def $name Q]
             } else {
                 incr lockups
+                if {[dict exists $guarded $last]} {
+                    fault chains "a lockup latch follows the synchronizer stage $last"
+                }
                 set net [net_of $def $name [dict get $scan_lockup out]]
             }
             if {$net eq "" || $flops > $total} {
@@ -449,10 +481,8 @@ proc check_chains {def} {
         if {$ended ne "" && $ended ne $out_port} {
             fault chains "chain from $in_port ends on $ended, not $out_port"
         }
-        foreach pattern $scan_no_chain_end {
-            if {$last ne "" && [string match $pattern $last]} {
-                fault chains "chain from $in_port ends on a synchronizer's first stage $last"
-            }
+        if {[dict exists $guarded $last]} {
+            fault chains "chain from $in_port ends on the synchronizer stage $last"
         }
         puts "  chain $in_port -> $ended: $flops flops, $lockups lockup latches"
         lappend lengths $flops
@@ -470,7 +500,7 @@ proc check_chains {def} {
 }
 
 # Run the checks on one DEF with the given settings
-proc run_checks {settings def_file only} {
+proc run_checks {settings def_file synchronizers only} {
     global faults
     foreach file $settings {
         uplevel #0 [list source $file]
@@ -487,7 +517,7 @@ proc run_checks {settings def_file only} {
             keepouts { check_keepouts $def $sizes }
             pins { check_pins $def $sizes }
             macros { check_macros $def $sizes }
-            chains { check_chains $def }
+            chains { check_chains $def $synchronizers }
         }
     }
     return $faults
@@ -526,6 +556,7 @@ proc self_test {} {
 
 set settings {}
 set def_file ""
+set synchronizers ""
 set only $all_checks
 set run_self_test 0
 for {set index 0} {$index < $argc} {incr index} {
@@ -533,6 +564,7 @@ for {set index 0} {$index < $argc} {incr index} {
     switch -- $arg {
         --settings { lappend settings [lindex $argv [incr index]] }
         --def { set def_file [lindex $argv [incr index]] }
+        --synchronizers { set synchronizers [lindex $argv [incr index]] }
         --only { set only [split [lindex $argv [incr index]] ,] }
         --self-test { set run_self_test 1 }
         default {
@@ -552,6 +584,6 @@ if {![llength $settings] || $def_file eq ""} {
     exit 2
 }
 puts "floorplan check of $def_file"
-set count [run_checks $settings $def_file $only]
+set count [run_checks $settings $def_file $synchronizers $only]
 puts "floorplan check: $count fault(s)"
 exit [expr {$count ? 1 : 0}]

@@ -16,16 +16,54 @@ proc read_constraints {sdc} {
     puts "check constraints: every name in $sdc matches"
 }
 
-# Fail on any endpoint that no constraint times
+# Fail on any endpoint that no constraint times, and on any register without a clock
+# A generated clock's own source port is no endpoint, because sign-off takes it as the clock's source.
 proc check_constrained {} {
     utl::redirectStringBegin
-    set clean [check_setup -verbose -unconstrained_endpoints]
+    set clean [check_setup -verbose -unconstrained_endpoints -no_clock]
     set log [utl::redirectStringEnd]
     puts -nonewline $log
-    if {!$clean} {
-        utl::error FLW 22 "unconstrained endpoints"
+
+    # Collect the source pins of generated clocks
+    set sources {}
+    foreach clock [all_clocks] {
+        if {[get_property $clock is_generated]} {
+            foreach source [get_property $clock sources] {
+                lappend sources [get_full_name $source]
+            }
+        }
     }
-    puts "check endpoints: all constrained"
+
+    # Read the names listed under each warning
+    set faults {}
+    set skipped 0
+    set listing 0
+    foreach line [split $log "\n"] {
+        if {[regexp {^Warning: There (is|are) \d+ (.*)\.$} $line -> verb what]} {
+            set listing 1
+            continue
+        }
+        if {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
+            if {[regexp {unconstrained endpoint} $what] && $name in $sources} {
+                puts "check endpoints: $name is the source of a generated clock"
+                incr skipped
+                continue
+            }
+            lappend faults "$what: $name"
+        } else {
+            set listing 0
+        }
+    }
+    foreach fault [lrange $faults 0 19] {
+        puts "constraint fault: $fault"
+    }
+    if {[llength $faults]} {
+        utl::error FLW 22 "[llength $faults] unconstrained endpoint(s) or unclocked register pin(s)"
+    }
+    if {!$clean && !$skipped} {
+        utl::error FLW 25 "check_setup found faults that this check can't read"
+    }
+    puts "check endpoints: all constrained and clocked"
 }
 
 # Fail on a macro that is loose, off grid, outside the core or on another

@@ -124,19 +124,72 @@ proc net_driver {net} {
     return "NULL"
 }
 
-# A flop that must not end a chain: a synchronizer's first stage
-proc first_stage {inst branch} {
-    global scan_no_chain_end flop_branch
-    foreach pattern $scan_no_chain_end {
-        if {[string match $pattern [$inst getName]]} {
-            return 1
+# Guarded synchronizer stages by instance path, from a file of wrapper module and instance path lines
+proc guarded_stages {file} {
+    global scan_synchronizers
+    set by_name {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        dict set by_name [lindex [split $name \$] 0] $inst
+    }
+    set guarded {}
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        lassign $line module path
+        if {$module eq ""} continue
+        set stages {}
+        foreach stage [dict get $scan_synchronizers $module] {
+            if {![dict exists $by_name $path.$stage]} {
+                utl::error FLW 32 "$module $path has no flop $stage"
+            }
+            lappend stages [dict get $by_name $path.$stage]
+        }
+        lappend guarded $stages
+    }
+    close $channel
+    return $guarded
+}
+
+# Flop that follows a group of guarded stages: the one that the last stage feeds, else the nearest of its branch
+proc guard_follower {stages free} {
+    global flop_branch
+    set last [lindex $stages end]
+    set branch $flop_branch($last)
+    foreach iterm [[[$last findITerm Q] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "D" && [dict exists $free $inst] && $flop_branch($inst) eq $branch} {
+            return $inst
         }
     }
-    set source [net_driver [[$inst findITerm D] getNet]]
-    if {$source ne "NULL" && [info exists flop_branch($source)]} {
-        return [expr {$flop_branch($source) ne $branch}]
+    lassign [$last getLocation] x0 y0
+    set nearest "NULL"
+    set best {}
+    dict for {inst unused} $free {
+        if {$flop_branch($inst) ne $branch} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$best eq {} || $distance < $best} {
+            set nearest $inst
+            set best $distance
+        }
     }
-    return 0
+    if {$nearest eq "NULL"} {
+        utl::error FLW 33 "no flop of the clock branch of [$last getName] can follow it"
+    }
+    return $nearest
+}
+
+# Nearest place after a main flop for a block of another branch: not after the last, a guarded stage or another block
+proc free_slot {mains wanted taken guarded} {
+    set last [expr {[llength $mains] - 2}]
+    for {set step 0} {$step <= [llength $mains]} {incr step} {
+        foreach slot [list [expr {$wanted + $step}] [expr {$wanted - $step}]] {
+            if {$slot < 0 || $slot > $last || [dict exists $taken $slot]} continue
+            if {[dict exists $guarded [lindex $mains $slot]]} continue
+            return $slot
+        }
+    }
+    utl::error FLW 36 "no place between main-branch flops for a block of another clock branch"
 }
 
 # Order a group of flops up its east half and down its west half, in bands, to end near the scan pins
@@ -172,7 +225,8 @@ proc chain_order {flops band} {
 }
 
 # Stitch the scan flops into chains from the scan inputs to the scan outputs
-proc scan_stitch {in_ports out_ports band} {
+# Guarded synchronizer stages go right before a flop of their own branch, so none ends a chain or drives a lockup latch.
+proc scan_stitch {in_ports out_ports band synchronizer_file} {
     global scan_twins scan_lockup scan_tie_high scan_out_buffer flop_branch tie_cells
     set block [ord::get_db_block]
     set scan_masters [dict values $scan_twins]
@@ -194,26 +248,76 @@ proc scan_stitch {in_ports out_ports band} {
         puts "scan branch [lindex $branch 0] ([expr {[lindex $branch 1] ? {inverted} : {direct}}]): $count flops"
     }
 
-    # Cut the die into columns of equal flop count, one per chain
+    # Put each group of guarded stages in front of the flop that follows it
+    set groups [guarded_stages $synchronizer_file]
+    set free {}
+    foreach inst $flops {
+        dict set free $inst 1
+    }
+    set guarded {}
+    foreach stages $groups {
+        foreach inst $stages {
+            if {![info exists flop_branch($inst)]} {
+                utl::error FLW 34 "synchronizer stage [$inst getName] is no scan flop"
+            }
+            dict unset free $inst
+            dict set guarded $inst 1
+        }
+    }
+    set ahead {}
+    foreach stages $groups {
+        dict lappend ahead [guard_follower $stages $free] {*}$stages
+    }
+    puts "scan guard: [dict size $guarded] synchronizer stages in [llength $groups] synchronizers"
+
+    # Cut the die into columns of equal flop count, one per chain, taking each follower with the stages ahead of it
     set chains [llength $out_ports]
     set by_x {}
-    foreach inst $flops {
+    dict for {inst unused} $free {
         lappend by_x [list $inst [lindex [$inst getLocation] 0]]
     }
-    set by_x [lsort -integer -index 1 $by_x]
-    set total [llength $by_x]
-    set start 0
+    set by_x [lmap item [lsort -integer -index 1 $by_x] {lindex $item 0}]
+    set total [llength $flops]
+    set position 0
+    set deferred {}
     set report {}
     for {set chain 0} {$chain < $chains} {incr chain} {
         set size [expr {$total / $chains + ($chain < $total % $chains)}]
         set group {}
-        foreach item [lrange $by_x $start [expr {$start + $size - 1}]] {
-            lappend group [lindex $item 0]
-        }
-        incr start $size
-        set order [chain_order $group $band]
+        set count 0
 
-        # Gather each smaller clock branch where the path first meets it, so it needs two latches at most
+        # Defer a follower whose stages would overfill the column to the next one
+        set waiting $deferred
+        set deferred {}
+        while {$count < $size} {
+            if {[llength $waiting]} {
+                set inst [lindex $waiting 0]
+                set waiting [lrange $waiting 1 end]
+            } elseif {$position < [llength $by_x]} {
+                set inst [lindex $by_x $position]
+                incr position
+            } else {
+                utl::error FLW 35 "chain $chain can't be filled to $size flops"
+            }
+            set weight [expr {1 + ([dict exists $ahead $inst] ? [llength [dict get $ahead $inst]] : 0)}]
+            if {$count + $weight > $size} {
+                lappend deferred $inst
+                continue
+            }
+            lappend group $inst
+            incr count $weight
+        }
+        lappend deferred {*}$waiting
+        set order {}
+        foreach inst [chain_order $group $band] {
+            if {[dict exists $ahead $inst]} {
+                lappend order {*}[dict get $ahead $inst]
+            }
+            lappend order $inst
+        }
+
+        # Gather each smaller clock branch where the path first meets it, between two flops of the main branch
+        # A scan path then crosses only between the main clock and one other, which the functional constraints bound.
         set members {}
         foreach inst $order {
             dict lappend members $flop_branch($inst) $inst
@@ -226,28 +330,36 @@ proc scan_stitch {in_ports out_ports band} {
                 set most [llength $list]
             }
         }
-        set gathered {}
+        set mains {}
+        set blocks {}
         foreach inst $order {
             set branch $flop_branch($inst)
             if {$branch eq $main} {
-                lappend gathered $inst
+                lappend mains $inst
             } elseif {[dict exists $members $branch]} {
-                lappend gathered {*}[dict get $members $branch]
+                lappend blocks [expr {max([llength $mains] - 1, 0)}] [dict get $members $branch]
                 dict unset members $branch
             }
         }
-        set order $gathered
+        set slots {}
+        foreach {wanted others} $blocks {
+            dict set slots [free_slot $mains $wanted $slots $guarded] $others
+        }
+        set order {}
+        for {set index 0} {$index < [llength $mains]} {incr index} {
+            lappend order [lindex $mains $index]
+            if {[dict exists $slots $index]} {
+                lappend order {*}[dict get $slots $index]
+            }
+        }
 
-        # Keep a synchronizer's first stage off the chain's end
-        set last [expr {[llength $order] - 1}]
-        for {set index $last} {$index >= 0} {incr index -1} {
-            set inst [lindex $order $index]
-            if {![first_stage $inst $flop_branch($inst)]} break
+        # Stop on a guarded stage at the end or before another branch
+        foreach inst $order follower [lrange $order 1 end] {
+            if {![dict exists $guarded $inst]} continue
+            if {$follower eq "" || $flop_branch($follower) ne $flop_branch($inst)} {
+                utl::error FLW 30 "chain $chain puts synchronizer stage [$inst getName] at its end or before a lockup latch"
+            }
         }
-        if {$index < 0} {
-            utl::error FLW 30 "chain $chain has only synchronizer first stages"
-        }
-        set order [linsert [lreplace $order $index $index] end [lindex $order $index]]
 
         # Join the flops, with a lockup latch where the clock branch changes
         set in_port [$block findBTerm [lindex $in_ports $chain]]

@@ -8,8 +8,8 @@ source $block_dir/../lib/scan.tcl
 
 open_stage global_place
 
-# Stitch by location
-set chains [scan_stitch $scan_in_ports $scan_out_ports $scan_band]
+# Stitch by location, with the synchronizers found in the RTL
+set chains [scan_stitch $scan_in_ports $scan_out_ports $scan_band $build_dir/synchronizers.txt]
 
 # Record the chains
 set file [open $build_dir/scan_chains.txt w]

@@ -2,18 +2,31 @@
 
 set design tcr_core
 
-# Kit
+# Kit and platform
+# The layout takes its LEFs from the platform, as sign-off reads them. The kit's own technology LEF
+# names via rules (viaTop1Array) that the platform's lacks, and a DEF made with it can't be read there.
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+if {[info exists ::env(PLATFORM_DIR)]} {
+    set platform_lef_dir $::env(PLATFORM_DIR)/lef
+} else {
+    set platform_lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+}
+set tech_lef $platform_lef_dir/sg13g2_tech.lef
+set cell_lef $platform_lef_dir/sg13g2_stdcell.lef
 set sram_cells {
     RM_IHPSG13_1P_512x32_c2_bm_bist
     RM_IHPSG13_1P_256x32_c2_bm_bist
     RM_IHPSG13_1P_64x64_c2_bm_bist
 }
+
+# Take an SRAM's LEF from the platform, or from the kit where the platform has none
 set sram_lefs {}
 foreach cell $sram_cells {
-    lappend sram_lefs $kit_dir/sg13g2_sram/lef/$cell.lef
+    set lef $platform_lef_dir/$cell.lef
+    if {![file exists $lef]} {
+        set lef $kit_dir/sg13g2_sram/lef/$cell.lef
+    }
+    lappend sram_lefs $lef
 }
 
 # Timing views
@@ -107,7 +120,12 @@ set scan_band 40.0
 set scan_lockup {cell sg13g2_dllrq_1 data D gate GATE_N out Q reset RESET_B}
 set scan_tie_high {cell sg13g2_tiehi out L_HI}
 set scan_out_buffer {cell sg13g2_buf_1 in A out X}
-set scan_no_chain_end {*.stage1*}
+
+# Synchronizer wrappers and their stages that may neither end a chain nor drive a lockup latch
+set scan_synchronizers {
+    sync_2ff   {stage1}
+    reset_sync {stage1 stage2}
+}
 
 # Clock cells that a clock branch passes through: master pattern, input pin, inverts
 set clock_pass_cells {

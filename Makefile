@@ -1,0 +1,129 @@
+# Bardolino-TCR build
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+.DEFAULT_GOAL = check
+
+THREADS ?= 4
+
+# Design
+CORE_TOP = tcr_core
+CHIP_TOP = tcr_chip
+CORE_PERIOD = 8.695
+RTL := $(sort $(wildcard rtl/*.v))
+CHIP_RTL := rtl/tcr_chip.v $(wildcard rtl/pad_*.v)
+CORE_RTL := $(filter-out $(CHIP_RTL),$(RTL))
+FUNC_SDC = constraints/tcr_core.func.sdc
+SHIFT_SDC = constraints/tcr_core.shift.sdc
+SCAN_OUTPUTS = scan_out
+
+# Kit and platform
+# The layout and sign-off read the platform's LEFs, so the flow scripts' folder must be known.
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME is not set: point it at the flow scripts' folder, whose platforms/ihp-sg13g2 holds the LEFs that the layout and sign-off read)
+endif
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_CELLS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Build folder and netlist of the core partition, shared with the layout stages
+BUILD = build/tcr_core
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(CORE_TOP).v
+LAYOUT_RTL = $(CORE_RTL)
+
+export THREADS BUILD SYNTH_NETLIST FUNC_SDC SHIFT_SDC PLATFORM_DIR
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: synth chip-netlist bench place equiv early check check-function FORCE
+
+# Content stamps
+# A stamp is rewritten only when the sums of its inputs change, so a stage reruns on content and not on dates.
+%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+
+FORCE:
+
+# Synthesis of the core partition
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: STAMP_INPUTS = $(CORE_RTL) $(FUNC_SDC) /opt/signoff/sdc.tcl tools/tools.mk tools/synth.tcl
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(synthesize)
+
+# The chip's netlist is its pad RTL mapped as written, with the core partition as a box
+CHIP_DIR = build/tcr_chip/synth
+CHIP_NETLIST = $(CHIP_DIR)/$(CHIP_TOP).v
+
+chip-netlist: $(CHIP_NETLIST)
+
+$(CHIP_DIR)/inputs.sha256: STAMP_INPUTS = $(CHIP_RTL) rtl/$(CORE_TOP).v tools/tools.mk tools/chip_netlist.tcl
+
+$(CHIP_NETLIST): $(CHIP_DIR)/inputs.sha256
+	$(write_chip_netlist)
+
+# Chip-level bench on the RTL, each run of design.json, with the kit's models
+BENCH_DIR = build/bench
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach cell,$(SRAM_CELLS),$(KIT_REF)/sg13g2_sram/verilog/$(cell).v) \
+	$(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+bench:
+	@mkdir -p $(BENCH_DIR)
+	@printf '%s\n' $(BENCH_MODELS) $(RTL) $(BENCH_FILES) > $(BENCH_DIR)/files.f
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@failed=0; count=0; \
+	while read -r args; do \
+		count=$$((count + 1)); log=$(BENCH_DIR)/run$$count.log; \
+		echo "bench: run $$count: $$args"; \
+		if $(call simulate,$$log,$$args) && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+			echo "bench: run $$count passed"; \
+		else \
+			echo "bench: run $$count failed, see $$log"; tail -n 5 $$log; failed=$$((failed + 1)); \
+		fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	echo "$$((count - failed)) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Layout of the core partition through detailed placement
+place: layout-place
+
+# Equivalence of the placed and stitched netlist with the RTL, in functional mode
+PLACED_DB = $(BUILD)/scan_stitch.odb
+EQUIV_DB = $(PLACED_DB)
+EQUIV_DIR = $(BUILD)/equiv
+
+equiv: $(EQUIV_DIR)/passed
+
+$(EQUIV_DIR)/inputs.sha256: $(EQUIV_DB) $(SYNTH_NETLIST)
+$(EQUIV_DIR)/inputs.sha256: STAMP_INPUTS = $(EQUIV_DB) $(SYNTH_NETLIST) $(CORE_RTL) tools/tools.mk tools/equiv_netlist.tcl tools/equiv.yaml
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
+	$(check_equivalence)
+
+# Early sign-off: constraints of both levels, the core on its placed layout
+PLACED_DEF = $(BUILD)/scan_stitch.def
+SIGNOFF_DIR = build/signoff
+
+early: $(PLACED_DEF) $(CHIP_NETLIST)
+	signoff run signoff/$(CORE_TOP).toml -j $(THREADS) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/$(CORE_TOP).early
+	signoff run signoff/$(CHIP_TOP).toml -j $(THREADS) --early $(CHIP_NETLIST) --out $(SIGNOFF_DIR)/$(CHIP_TOP).early
+
+# Function checks of both levels
+CHECK_ONLY = lock,design,bench
+
+check-function:
+	signoff run signoff/$(CORE_TOP).toml -j $(THREADS) --only $(CHECK_ONLY) --out $(SIGNOFF_DIR)/$(CORE_TOP).function
+	signoff run signoff/$(CHIP_TOP).toml -j $(THREADS) --only $(CHECK_ONLY) --out $(SIGNOFF_DIR)/$(CHIP_TOP).function
+
+# Everything CI runs: the flow through global placement and scan stitching, then its checks
+check: check-function layout-global equiv early floorplan-check

@@ -1,0 +1,39 @@
+# Chip, scan shift mode
+
+# Clocks
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+
+# The core's divider drives the cmd_clk pad, so the forwarded clock is defined on that port
+create_generated_clock -name cmd_clk -source [get_ports core_clk] -divide_by 4 [get_ports cmd_clk]
+
+set_clock_uncertainty -setup 0.26 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Select core_clk in the clock muxes, bypass the reset synchronizers and open the clock gates
+set_case_analysis 1 [get_ports test_mode]
+# Shift through every chain
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Tester drivers and board loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+# Core clock: the tester drives 5 to 10 ns after the rising edge and strobes 10 ns before the next
+set_input_delay -clock core_clk -max 10.0 [get_ports {scan_in* adc_i* adc_q* spi_mosi spi_cs_n cmd_ready}]
+set_input_delay -clock core_clk -min 5.0 [get_ports {scan_in* adc_i* adc_q* spi_mosi spi_cs_n cmd_ready}]
+set_output_delay -clock core_clk -max 10.0 [get_ports {scan_out* irq lock spi_miso cmd_data* cmd_user* cmd_start cmd_end cmd_valid sync_strobe}]
+set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out* irq lock spi_miso cmd_data* cmd_user* cmd_start cmd_end cmd_valid sync_strobe}]
+
+# rst_n clears every register straight in this mode, and the tester holds it while it shifts
+set_max_delay 9.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+# Through the MISO pad enable, rst_n also takes the tristate pad's enable delay
+set_max_delay 14.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports spi_miso]
+
+# spi_cs_n drives the MISO pad enable through gates alone, within 16 ns of its tester arrival
+set_max_delay 26.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_ports spi_miso]
+set_false_path -hold -from [get_ports spi_cs_n] -to [get_ports spi_miso]

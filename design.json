@@ -1,0 +1,75 @@
+{
+  "top": "tcr_chip",
+  "files": [
+    "rtl/*.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "adc_clk",
+      "period_ns": 81.46,
+      "target_ns": 81.46
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "tcr_tb",
+    "files": [
+      "tb/tcr_source.sv",
+      "tb/tcr_cmd_sink.sv",
+      "tb/tcr_checker.sv",
+      "tb/tcr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=regs",
+      "+test=workload",
+      "+test=acq",
+      "+test=acq_limits",
+      "+test=cltu",
+      "+test=fullscale_track",
+      "+test=frame",
+      "+test=resets"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/tcr_model.py",
+  "macros": [
+    "tcr_core",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/tcr_chip.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "acq_correlator_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

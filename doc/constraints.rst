@@ -1,0 +1,289 @@
+Timing constraints
+==================
+
+Bardolino-TCR is timed at two levels. The chip's constraints hold the board's
+figures at the pads. The core partition ``tcr_core`` gets its own port
+budgets, which are the chip figures less the delays of the pad cells between
+its pins and the board. Each level has one SDC file per mode in
+``constraints/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Level
+     - Mode
+   * - ``tcr_core.func.sdc``
+     - core partition
+     - functional
+   * - ``tcr_core.shift.sdc``
+     - core partition
+     - scan shift
+   * - ``tcr_chip.func.sdc``
+     - chip
+     - functional
+   * - ``tcr_chip.shift.sdc``
+     - chip
+     - scan shift
+
+Synthesis and the layout flow read ``tcr_core.func.sdc``. Sign-off reads all
+four.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Defined on
+     - Functional
+     - Scan shift
+   * - ``core_clk``
+     - port ``core_clk``
+     - 8.695 ns
+     - 40 ns
+   * - ``adc_clk``
+     - port ``adc_clk``
+     - 81.46 ns
+     - not defined, the mux selects ``core_clk``
+   * - ``spi_sclk``
+     - port ``spi_sclk``, falling at 50 ns
+     - 100 ns
+     - not defined, the mux selects ``core_clk``
+   * - ``spi_cs_n``
+     - port ``spi_cs_n``, falling with ``spi_sclk``
+     - 100 ns
+     - not defined, the mux selects ``core_clk``
+   * - ``cmd_clk``
+     - port ``cmd_clk``, ``core_clk`` divided by 4
+     - 34.78 ns
+     - 160 ns
+
+Every clock has 0.26 ns of setup and 0.05 ns of hold uncertainty. Cells and
+nets are derated by 5%, early and late. Timing is signed off at
+``slow_1p08V_125C`` and ``fast_1p32V_m40C``. Note that the SRAMs have no
+fast view at -40 C, so their ``fast_1p32V_m55C`` view stands in at the fast
+corner, and every SRAM hold figure at that corner rests on it.
+
+In functional mode ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0 by
+case analysis. In scan shift ``test_mode`` and ``scan_en`` are held at 1, which
+selects ``core_clk`` in both clock muxes, bypasses the reset synchronizers and
+opens the clock gates.
+
+``cmd_clk`` is defined on its output port because the divider register drives
+that pin. The command outputs and ``cmd_ready`` are timed against it, so their
+data counts from the forwarded clock at the same pin.
+
+Deriving the core budgets
+-------------------------
+
+The pad delays below were read from the kit's pad Liberty with a
+``sg13g2_buf_4`` driving each pad and 10 pF on each output pad. A rise of the
+input pad is much faster than a fall, so the clock edge and the data edge of
+one interface are taken separately.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad cell
+     - Arc
+     - Slow rise / fall (ns)
+     - Fast rise / fall (ns)
+   * - ``sg13g2_IOPadIn``
+     - pad to ``p2c``
+     - 0.138 / 0.790
+     - 0.055 / 0.327
+   * - ``sg13g2_IOPadOut30mA``
+     - ``c2p`` to pad
+     - 4.115 / 3.907
+     - 1.813 / 1.448
+   * - ``sg13g2_IOPadOut16mA``
+     - ``c2p`` to pad
+     - 4.273 / 4.048
+     - 1.824 / 1.489
+   * - ``sg13g2_IOPadTriOut16mA``
+     - ``c2p`` to pad
+     - 4.414 / 4.250
+     - 1.886 / 1.570
+
+Each budget is worked out at both corners with the 5% derate on the pads,
+late where it hurts and early where it helps, and the worse corner is kept.
+Maxima are rounded up and minima down to 0.1 ns.
+
+* An input's maximum is the board maximum, plus the data pad's late delay,
+  less the capturing clock pad's early rise.
+* An input's minimum is the board minimum, plus the data pad's early delay,
+  less the clock pad's late rise and less the tree allowance.
+* An output's maximum is the board's setup, plus the launching clock pad's
+  late delay, the tree allowance and the output pad's late delay.
+* An output's minimum is the board's hold, plus the early delays of the
+  launching clock pad and the output pad.
+* A bound at the chip is the core's bound plus the late delays of the pads on
+  its path, and the tree allowance where the path starts at a register.
+* Against ``cmd_clk`` the outputs need no tree allowance, because clock and
+  data leave the core through the same kind of 30 mA pad. Only the spread
+  between the two pads widens their window. ``cmd_ready`` adds the clock
+  pad's rise and its own input pad to the board figures.
+
+Inside the core the budgets count from the mean clock arrival at the
+registers (``at_mean_arrival``), while the board counts from the clock pad.
+The tree allowance covers that gap. You must keep the mean latency of every
+clock at its registers within 2.0 ns of the core's clock pin, at every
+corner. Otherwise the chip can miss the board figures although the core
+meets its budgets.
+
+ADC
+~~~
+
+The ADC's samples change 4 to 14 ns after ``adc_clk`` rises at the pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chip (ns)
+     - Core (ns)
+   * - ``adc_i``, ``adc_q`` in, against ``adc_clk`` rising
+     - 4.0 to 14.0
+     - 1.9 to 14.7
+
+SPI
+~~~
+
+The host changes ``spi_mosi`` and ``spi_cs_n`` 10 to 30 ns after
+``spi_sclk`` falls, and samples ``spi_miso`` 15 ns before the next rising
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chip (ns)
+     - Core (ns)
+   * - ``spi_mosi`` in, against ``spi_sclk`` falling
+     - 10.0 to 30.0
+     - 7.9 to 30.7
+   * - ``spi_cs_n`` falling, source latency after ``spi_sclk`` falls
+     - 10.0 to 30.0
+     - 7.9 to 30.7
+   * - ``spi_miso`` out, against ``spi_sclk`` rising
+     - 0.0 to 15.0
+     - 1.8 to 22.5
+
+The falling edge of ``spi_cs_n`` clocks the frame-arming flag and releases
+the frame logic. In functional mode ``spi_cs_n`` is therefore a clock and not
+an input with a delay. It has the period of ``spi_sclk`` and falls with it,
+and the host's delay is its source latency, which relates the two clocks as
+the board does. The release of the frame logic's reset is timed as a
+recovery check against the first rising edge of ``spi_sclk``, on the direct
+path through the reset gate and on the path through the arming flag. At the
+chip the latest fall comes 30 ns after ``spi_sclk`` falls, which leaves the
+specification's least lead of 20 ns. Do not give ``spi_cs_n`` an input delay
+in this mode, because its data paths already count from the clock's edge.
+
+``spi_miso_oe`` follows ``spi_cs_n`` and ``rst_n`` through gates alone. It
+has no board figure and is bounded instead. The pad enable must follow
+``spi_cs_n`` within 10 ns at the core, and within 16 ns at the chip, where
+the tristate pad's enable delay of up to 4.6 ns comes on top. The bound
+counts from the clock's edge and holds the source latency, so it is written
+as 40.7 ns at the core and 46.0 ns at the chip.
+
+Command port
+~~~~~~~~~~~~
+
+The command processor needs 10 ns of setup and 3 ns of hold at the rising
+edge of ``cmd_clk``, and ``cmd_ready`` changes 5 to 20 ns after that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chip (ns)
+     - Core (ns)
+   * - ``cmd_data``, ``cmd_user``, ``cmd_start``, ``cmd_end``,
+       ``cmd_valid``, ``sync_strobe`` out, against ``cmd_clk``
+     - -3.0 to 10.0
+     - -3.7 to 10.5
+   * - ``cmd_ready`` in, against ``cmd_clk``
+     - 5.0 to 20.0
+     - 6.7 to 25.2
+
+The outputs are loaded only at the core edge where ``cmd_clk`` falls, two core
+cycles before it rises again. A multicycle of 2 for setup gives them that
+time, and a hold multicycle of 3 moves their hold check to the next load. In
+the same way ``cmd_ready`` is sampled at the core edge where ``cmd_clk``
+rises next, with a setup multicycle of 4 and the hold check left at the edge
+where ``cmd_clk`` rose. The testbench's assertion that the command outputs
+change only where ``cmd_clk`` falls is what makes these exceptions true.
+
+Level outputs
+~~~~~~~~~~~~~
+
+``irq`` and ``lock`` have no board figure, because the host reads them as
+levels without a clock. They are bounded instead of timed. Each must reach
+its core pin within 8.0 ns of the launching register's clock edge, and its
+pad within 15.0 ns of the ``core_clk`` pad, which leaves room for the two pads
+and the tree allowance. ``scan_out`` follows the last flip-flop of its chain
+and carries no meaning in functional mode. It keeps the same bound, from
+whichever clock that flip-flop takes.
+
+Scan shift
+~~~~~~~~~~
+
+The tester drives every input 5 to 10 ns after ``core_clk`` rises and strobes
+every output 10 ns before the next rising edge, at 40 ns. These figures are
+the project's own choice, a quarter of the period each way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chip (ns)
+     - Core (ns)
+   * - Inputs other than clocks, ``rst_n``, ``scan_en`` and ``test_mode``
+     - 5.0 to 10.0
+     - 2.9 to 10.7
+   * - ``spi_miso`` out, launched at the falling edge
+     - 0.0 to 10.0
+     - 1.4 to 17.5
+   * - Other outputs
+     - 0.0 to 10.0
+     - 1.4 to 16.8
+
+Asynchronous paths
+------------------
+
+Each crossing between unrelated clocks is bounded with
+``set_max_delay -ignore_clock_latency`` and has its hold check removed. The
+bound is 8.0 ns, which keeps the bits of a Gray pointer or a toggle within one
+core period of each other. These pairs are bounded in functional mode:
+
+* ``adc_clk`` to ``core_clk``, for the FIFO's write pointer and words
+* ``core_clk`` to ``adc_clk``, for the read pointer and the ``ADC_RESET`` clear
+* ``spi_sclk`` to ``core_clk``, for the request toggle and the holding registers
+* ``core_clk`` to ``spi_sclk``, for the answer toggle and the read word
+* ``spi_cs_n`` to ``core_clk`` and back, for the scan shift paths around the
+  frame-arming flag
+
+The scan flops' ``SCD`` checks have no condition on ``scan_en`` in the kit's
+Liberty, so the shift paths between clock domains are timed in functional
+mode too. The layout flow puts every group of another clock between
+``core_clk`` flip-flops in its chain, which leaves only the pairs above. The
+``spi_cs_n`` pair has no other path.
+
+``rst_n`` has no input delay. Its paths are bounded at 8.0 ns at the core
+and 9.0 ns at the chip, where the input pad takes up to 0.83 ns. Through the
+MISO pad enable the chip bound is 14.0 ns.
+
+Checking the constraints
+------------------------
+
+You can hold both levels' constraints to their limits before routing with::
+
+    make early
+
+This runs the early sign-off on the core's placed layout and on the chip's
+netlist. The chip's netlist is its pad RTL mapped as written, with the core
+partition as a box (``make chip-netlist``). Until the core partition has
+timing views, the early run at the chip can't see paths through the core.

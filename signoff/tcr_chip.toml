@@ -1,0 +1,97 @@
+# Bardolino-TCR chip
+include = "signoff/tcr_chip.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/tcr_chip/synth/tcr_chip.v"
+def = "build/tcr_chip/final.def"
+gds = "build/tcr_chip/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tcr_chip.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tcr_chip.shift.sdc"]
+
+# Pad views at each corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Core partition, hardened by the layout flow with a timing view for each corner
+[[macro]]
+name = "tcr_core"
+lef = "build/tcr_core/views/tcr_core.lef"
+gds = "build/tcr_core/final.gds"
+lib = { slow = "build/tcr_core/views/tcr_core_slow.lib", typical = "build/tcr_core/views/tcr_core_typ.lib", fast = "build/tcr_core/views/tcr_core_fast.lib" }
+
+# Kit SRAMs inside the core partition. Their only fast view is fast_1p32V_m55C, which stands in at fast_1p32V_m40C.
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the core partition's layout; its RTL ties scan_out low"
+
+# Crossings at the pads
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+reason = "pad reset, released inside the core partition through its reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n"]
+reason = "in scan shift every asynchronous reset comes straight from rst_n, which the tester holds high while it shifts"
+
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n"]
+reason = "spi_cs_n high holds the SPI frame logic in reset; its release is timed as recovery against the first rising spi_sclk edge, with 20 ns of least lead"
+
+# The board's 10 pF is above the output pads' own capacitance limits, but within their tables
+[[timing.macro_pin]]
+name = ["u_pad_*.g_30ma.u_cell/pad", "u_pad_*.g_16ma.u_cell/pad", "u_pad_spi_miso.u_cell/pad"]
+reason = "the 10 pF board load is above the pads' 2.1 to 2.6 pF limits at the slow corner, but inside their tables, which reach 10 to 30 pF"
+
+# spi_cs_n clocks the SPI frame-arming flag, in step with spi_sclk
+[[timing.clock]]
+name = ["spi_cs_n"]
+modes = ["func"]
+period_ns = 100.0
+uncertainty_ns = [0.05, 0.26]
+
+# Board and tester figures at the pads beyond the locked ones
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["scan_in", "adc_i", "adc_q", "spi_mosi", "spi_cs_n", "cmd_ready"]
+modes = ["shift"]
+input_ns = [5.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out", "irq", "lock", "spi_miso", "cmd_data", "cmd_user", "cmd_start", "cmd_end", "cmd_valid", "sync_strobe"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
