@@ -141,9 +141,9 @@ rail::
     a = sat3(s >>> ACQ_SHIFT)                 (-4 .. 3)
 
 ``ACQ_SHIFT`` is the field of the ``INPUT`` register (0 to 7), applied to
-each pair as it is made: a write takes effect from the next pair, in the
-snapshot being captured. The first snapshot after reset therefore starts
-with the reset value. The half-chip sample number is ``m = index / 2`` (0 to
+each pair as it is made. A change of it also discards the snapshots held
+(section Snapshot), so the first snapshot after reset is used only if
+``ACQ_SHIFT`` keeps its reset value. The half-chip sample number is ``m = index / 2`` (0 to
 2,045).
 
 Snapshot
@@ -167,6 +167,9 @@ buffer while the acquisition may read the other:
 * Each dwell takes the most recent complete buffer and frees it when its
   passes end. A dwell that finds no complete buffer waits for one.
 * ``ADC_RESET`` discards a capture in progress.
+* A change of ``ACQ_SHIFT`` discards a capture in progress and every
+  complete buffer that no dwell has taken, so that no dwell uses samples
+  scaled with an old shift. The capture starts again at the next index 0.
 
 Acquisition
 -----------

@@ -154,6 +154,11 @@ Acquisition engine
      - in
      - 1
      - ``CONTROL.ADC_RESET``: drop a capture in progress
+   * - ``snap_flush``
+     - in
+     - 1
+     - pulse: ``ACQ_SHIFT`` changed, drop the capture in progress and the
+       complete buffers not taken
    * - ``start``
      - in
      - 1

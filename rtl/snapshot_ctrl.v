@@ -9,6 +9,7 @@ module snapshot_ctrl (
     input  wire [10:0] acq_index,
     input  wire [15:0] acq_period,
     input  wire        snap_discard,
+    input  wire        flush,
     input  wire        take,
     input  wire        free,
     input  wire        read_enable,
@@ -57,7 +58,7 @@ module snapshot_ctrl (
             word <= 9'd0;
             write_pending <= 1'b0;
             write_last <= 1'b0;
-        end else if (snap_discard) begin
+        end else if (snap_discard | flush) begin
             capturing <= 1'b0;
             slot <= 3'd0;
             word <= 9'd0;
@@ -132,13 +133,18 @@ module snapshot_ctrl (
                 newest <= target;
             end
 
-            if (finish && !snap_discard && !target) begin
+            // Drop snapshots taken before a shift change
+            if (flush) begin
+                complete0 <= 1'b0;
+            end else if (finish && !snap_discard && !target) begin
                 complete0 <= 1'b1;
             end else if (take && !choice) begin
                 complete0 <= 1'b0;
             end
 
-            if (finish && !snap_discard && target) begin
+            if (flush) begin
+                complete1 <= 1'b0;
+            end else if (finish && !snap_discard && target) begin
                 complete1 <= 1'b1;
             end else if (take && choice) begin
                 complete1 <= 1'b0;

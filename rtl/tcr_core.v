@@ -77,6 +77,19 @@ module tcr_core #(
     wire [1:0] cmd_phase;
     wire read_slot = (cmd_phase == SAMPLE_PHASE);
     wire [2:0] acq_shift;
+
+    // Flag a change of the acquisition shift
+    // Snapshots taken with the old shift are dropped, so no dwell mixes two scales.
+    reg  [2:0] acq_shift_last;
+    wire       shift_changed = acq_shift != acq_shift_last;
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            acq_shift_last <= 3'd3;
+        end else begin
+            acq_shift_last <= acq_shift;
+        end
+    end
     wire smp_valid;
     wire [5:0] smp_i;
     wire [5:0] smp_q;
@@ -147,6 +160,7 @@ module tcr_core #(
         .acq_index(acq_index),
         .acq_period(acq_period),
         .snap_discard(adc_reset),
+        .snap_flush(shift_changed),
         .start(acq_start),
         .start_user(acq_start_user),
         .start_handoff(acq_start_handoff),
