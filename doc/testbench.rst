@@ -1,0 +1,329 @@
+Bardolino-TCR testbench
+=======================
+
+The testbench ``tcr_tb`` checks the chip ``tcr_chip`` (instance ``dut``) at its
+pads only, against the Bardolino-TCR interface, the Bardolino-TCR
+specification and the Bardolino-TCR loop engine. It was written from those
+documents and from the reference model's case files in ``tests/cases``,
+without the RTL. Every run checks itself and ends with ``BENCH PASS`` or
+``BENCH FAIL``.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Role
+   * - ``tcr_tb``
+     - Clocks, reset, the SPI host, register access, the runs and the
+       watchdog. It also checks that ``spi_miso`` is released while
+       ``spi_cs_n`` is high or ``rst_n`` is low.
+   * - ``tcr_source``
+     - ADC signal. Up to eight users, each with an amplitude, a code phase,
+       a carrier frequency and phase and a symbol stream, plus Gaussian
+       noise, quantized to 6 bits with saturation. It can also play an
+       ``acq_<name>.adc.hex`` file cyclically from sample 0.
+   * - ``tcr_cmd_sink``
+     - Command processor. It drives ``cmd_ready``, takes bytes at the rising
+       edge of ``cmd_clk``, assembles records of seven bytes and drops the
+       record in progress when ``rst_n`` falls.
+   * - ``tcr_checker``
+     - Pad rules that hold in every run (table below).
+
+Stimulus
+--------
+
+The source numbers its samples as the chip does: sample 0 is the one taken at
+the third rising ``adc_clk`` edge after ``rst_n`` rises. A user at code phase
+p (half chips) starts chip 0 at sample 2p, modulo 4,092, and the chip rate is
+exactly a quarter of the sample rate. Codes come from ``tests/cases/codes.hex``
+and are loaded over SPI, one frame per user. A symbol of 0 is sent as +1.
+Before and after its stream, a user sends alternating idle symbols.
+
+``rst_n`` is always released in the low phase of both ``adc_clk`` and
+``core_clk``, so that the first captured sample and the first ``cmd_clk``
+edge are exact. A channel is started 70 to 90 samples before the user's chip
+0, so the bench knows the sample at which it takes chip 0. The user's carrier
+is then put at phase 0 on that sample, where the channel's NCO starts, and its
+frequency is made equal to the start carrier word. The loop settings keep
+their reset values. A channel locks at its 12th dump at the earliest, and the
+bench allows 16 code periods for it.
+
+A user that is searched has a Doppler word that is a multiple of 8 and a
+carrier phase of 30 degrees at every snapshot start, and in a search of
+several bins the other bins are 16 words (1.5 kHz) away, so its own bin wins
+clearly. The source also keeps the DC-removed samples of the last 64 code
+periods, computed as the chip does from reset. For a one-dwell result at the
+user's phase, the bench works out the specification's metric for the result
+bin over the snapshot that ``ACQ_STAMP`` names, and ``ACQ_PEAK`` must equal
+it. This checks the snapshot that each dwell takes, which the model's cases
+cannot, because every one of their snapshots is the same.
+
+.. list-table:: Pad timing
+   :header-rows: 1
+
+   * - Signal
+     - Timing in the bench
+   * - ``core_clk``
+     - Period from ``+period_ns`` (8.695 ns by default), rounded to whole
+       picoseconds.
+   * - ``adc_clk``
+     - Period 81.46 ns, first rising edge at 13.137 ns. ``adc_i`` and
+       ``adc_q`` change 4 to 14 ns (random) after each rising edge.
+   * - ``spi_sclk``
+     - Period 100 ns in mode 0, only during frames. ``spi_mosi`` and
+       ``spi_cs_n`` change 10 to 30 ns after a falling edge. The first
+       rising edge comes 20 to 45 ns after ``spi_cs_n`` falls, and exactly
+       20 ns in the first frame after a reset or after a cut frame.
+       ``spi_miso`` is sampled at rising edges.
+   * - ``cmd_ready``
+     - Changes 5 to 20 ns after ``cmd_clk`` rises. It is held high, held low
+       or random, depending on the run.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Rule
+     - How it is checked
+   * - No unknown output after reset
+     - Every output except ``spi_miso`` and ``scan_out`` is compared with
+       ``===`` in the middle of every core cycle, once ``rst_n`` has been low
+       for three core edges. ``scan_out`` carries no meaning in functional
+       mode and is not checked.
+   * - Outputs low during reset
+     - From the second core edge after ``rst_n`` falls until it rises.
+   * - ``cmd_clk`` phases
+     - Every high and low phase lasts exactly two core periods, except
+       across a reset, where none may be shorter than one core period.
+       After ``rst_n`` rises, ``cmd_clk`` first rises at the fourth core edge.
+   * - Command outputs and ``sync_strobe``
+     - They change only at the instant ``cmd_clk`` falls. A byte refused by
+       ``cmd_ready`` is held unchanged. ``cmd_start`` only on byte 0 and
+       ``cmd_end`` only on byte 6 of a record, one user per record.
+   * - ``sync_strobe`` pulses
+     - Each lasts a whole number of ``cmd_clk`` periods. The runs count them.
+   * - ``spi_miso``
+     - High impedance while ``spi_cs_n`` is high or ``rst_n`` is low, low
+       outside the data words of a frame, driven in them.
+   * - ``irq`` and ``lock``
+     - Whenever a run reads ``IRQ_STATUS`` and ``IRQ_ENABLE`` (or ``LOCK``),
+       ``irq`` (or ``lock``) must have shown the matching level during that
+       frame.
+
+Runs
+----
+
+Each run is selected with ``+test=NAME`` and has its own watchdog, which
+fails the run with ``BENCH FAIL`` when it passes the budget in core cycles.
+The run prints its steps and a progress line every 500,000 core cycles.
+``+seed=N`` changes the noise, the pad timing and the random data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 12 24
+
+   * - Run
+     - What it checks
+     - Budget (core cycles)
+     - Design review findings
+   * - ``regs``
+     - The first frame after ``rst_n`` rises, with ``spi_cs_n`` falling 1 ns
+       later and the least lead. Reset values and access types of
+       every address, with burst reads and writes across 0x7F. Frames cut by
+       ``spi_cs_n`` in the command byte and in a word, each followed 100 ns
+       later by a frame at the least lead. ``rst_n`` pulsed in a long write
+       frame: every register holds its reset value afterwards. Pairing of
+       ``CODE_DATA`` halves, ``CODE_ADDR`` wrap, and a code loaded in pieces
+       and then found by a search, with the exact peak. A start written
+       during a search (``REJECTED``), writes of 0 and 1 to ``ACQ_DONE``, and
+       four clears placed around the cycle that sets ``ACQ_DONE``.
+     - 1,400,000
+     - R1, R8 (``ACQ_CORRELATORS`` is an allowed count)
+   * - ``workload``
+     - A four-bin, one-dwell search for user 0 while users 1 to 3 are
+       tracked and CLTUs are injected for user 1. Prints the two figures
+       below. The search must find user 0 in its bin and phase with the
+       exact peak, every injected record must arrive, and users 1 to 3 must
+       lock. Users 2 and 3 share a code phase, and unused codes are written
+       during the search.
+     - 1,000,000
+     - R8
+   * - ``acq``
+     - The model cases ``phase0``, ``phase17``, ``phase2045``, ``quarter``,
+       ``crosscorr`` and ``midbin``: ``FOUND``, bin, ``ACQ_PHASE``,
+       ``ACQ_PEAK`` and ``ACQ_NEXT`` must equal the model's. Each search is
+       started right after the reset and the code load. ``phase0`` must use
+       the first snapshot after reset (``ACQ_STAMP`` 0).
+     - 3,200,000
+     - R6, R7, R9, R13
+   * - ``acq_limits``
+     - The model cases ``fullscale`` (ten dwells) and ``symflip``. A search
+       with ``HANDOFF`` starts channel 2 with the bin's carrier word and the
+       found phase, and the channel locks. Writes to its carrier registers
+       and to ``CH_START`` while it runs, a hand-off to it while it runs,
+       and its stop by clearing ``CHAN_ENABLE``. The first search must use
+       the first snapshot after reset (``ACQ_STAMP`` 0), and both searches
+       must give the exact peak.
+     - 3,400,000
+     - R2
+   * - ``cltu``
+     - Six users tracked from the ADC pads at one symbol per code period,
+       each sending ``cltu_short``. The start sequences of users 0 to 3 end
+       at epochs in the four core cycles of ``cmd_clk``. Users 4 and 5 share
+       a phase, so their dumps and start sequences meet. Every user's record
+       must equal ``cltu_short.cmd.hex``, with five or six ``sync_strobe``
+       pulses.
+     - 6,400,000
+     - R3, R5
+   * - ``fullscale_track``
+     - One user at full scale (amplitude 40, clipped by the ADC) is tracked,
+       locks, finds the start sequence and is still locked inside the CLTU.
+       With ``+full`` the run waits for the record as well.
+     - 1,200,000 (6,400,000 with ``+full``)
+     - R2
+   * - ``frame``
+     - Injected streams: ``cltu_two``, ``cltu_inverted`` and ``cltu_ring``
+       compared with the model. Two CLTUs of one codeblock behind
+       ``cmd_ready`` held low. Round robin between four users. A full ring
+       of user 4: 64 records, ``OVERFLOW`` and ``RING_OVERFLOW`` with their
+       write-1-to-clear, the cut CLTU ending with ``cmd_end``, and the next
+       CLTU of the same user delivered whole. One ``sync_strobe`` pulse for
+       each of the 13 start sequences.
+     - 300,000
+     - None
+   * - ``resets``
+     - ``rst_n`` asserted in each of the four core cycles of ``cmd_clk``
+       while a record is being sent. The record in progress must not be
+       completed, a read of ``CHIP_ID`` in a frame whose ``spi_cs_n`` falls
+       1 ns after ``rst_n`` rises must be served, and a new CLTU must arrive
+       whole.
+       ``CONTROL.ADC_RESET`` set and cleared: the next search must find the
+       user shifted by the samples skipped, and ``ACQ_STAMP`` must show that
+       the sample count went on.
+     - 600,000
+     - R12
+
+R4, R10 and R11 are not checked by the testbench. They are covered by sign-off
+and by the scan shift simulation.
+
+The runs cover these cases of the interface's requests that meet and resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Case
+     - Run
+     - Remark
+   * - SPI code write while the code memories are read
+     - ``workload``
+     - tracked users must keep lock
+   * - ``IRQ_STATUS`` write of 1 in the cycle that sets the bit
+     - ``regs``
+     - four placed clears, see below
+   * - ``CH_CARRIER_HI`` and ``_LO`` written while the channel runs
+     - ``acq_limits``
+     -
+   * - ``CH_START`` or hand-off to an enabled channel
+     - ``acq_limits``
+     -
+   * - Two dumps in one cycle
+     - ``workload``, ``cltu``
+     - both users must lock and decode
+   * - Two start sequences in one ``cmd_clk`` period
+     - ``cltu``
+     - one or two pulses are accepted
+   * - A full ring, ``cmd_ready`` held low
+     - ``frame``
+     -
+   * - A search started while one runs
+     - ``regs``
+     -
+   * - Injection for a user whose channel makes symbols
+     - ``workload``
+     -
+   * - ``rst_n``: registers, ports while it lasts, first access after it
+     - ``regs``, ``resets``, every run
+     -
+   * - ``CONTROL.ADC_RESET``
+     - ``resets``
+     - the skipped samples are bounded, not exact
+   * - ``spi_cs_n`` high
+     - ``regs``
+     -
+   * - SPI write to ``CHAN_ENABLE`` in the cycle that starts a channel
+     - none
+     - the start cycle cannot be placed from the pads
+
+Figures
+-------
+
+The ``workload`` run prints two lines for sign-off::
+
+    FIGURE acq_bin_cycles <n>
+    FIGURE acq_correlators <n>
+
+The search is started once two code periods of samples have been taken, so
+a complete snapshot is held. ``acq_bin_cycles`` is the number of core cycles
+from ``spi_cs_n`` rising at the end of the ``ACQ_START`` frame to ``irq``
+rising (``ACQ_DONE`` is the only enabled bit), divided by four.
+``acq_correlators`` is ``CAPABILITY[6:0]``.
+
+Running it
+----------
+
+You run the bench from the top of the repository, because it reads
+``tests/cases`` by relative path. A missing case file fails the run. Build it
+with the simulator (see ``tools/``), with the RTL, the kit's models of the
+512x32, 256x32 and 64x64 SRAMs, its I/O pads and its standard cells, and the
+four files of ``tb/``, and then start one run per ``+test``. For example::
+
+    obj_dir/Vtcr_tb +test=frame +seed=1 +period_ns=8.695
+
+The last line of a passing run is ``BENCH PASS``. Known misses are listed in
+``tb/pending``.
+
+Limits of the checks
+--------------------
+
+* The clears placed around the ``ACQ_DONE`` set rest on the measured
+  latencies, and the SPI synchronizer moves each by up to one core cycle, so a
+  run may miss the exact cycle. A clear that wins over the set still fails
+  the run, because ``irq`` then never rises.
+* A write takes effect up to 0.3 us after its last bit, so the samples
+  skipped by ``ADC_RESET`` are known only within about a dozen, and the
+  found phase is accepted anywhere in that window.
+* ``spi_cs_n`` falls 1 ns after ``rst_n`` rises, not at the same instant
+  that the interface allows, because the arming flag is clocked by
+  ``spi_cs_n`` and the two edges would race in the simulator.
+* ``rst_n`` is asserted in the low phase of ``core_clk``, or at a chosen
+  point of a core cycle, never on a rising edge.
+* The bench never changes the loop settings outside ``regs``, so tracking
+  runs on their reset values.
+* The ``TRUNCATED`` flag of a record is not visible at the pads and is not
+  checked.
+* Injection words are sent 1.6 us apart, which is longer than the 16
+  ``cmd_clk`` periods that a word takes, so ``INJECT_CONTROL.BUSY`` is never
+  hit.
+
+Run times
+---------
+
+Measured on the RTL with the simulator's default build, one run per core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles
+     - Seconds
+   * - (to be filled)
+     -
+     -
