@@ -143,8 +143,9 @@ The run prints its steps and a progress line every 500,000 core cycles.
        ``CODE_DATA`` halves, ``CODE_ADDR`` wrap, and a code loaded in pieces
        and then found by a search, with the exact peak. A start written
        during a search (``REJECTED``), writes of 0 and 1 to ``ACQ_DONE``, and
-       four clears placed around the cycle that sets ``ACQ_DONE``.
-     - 1,400,000
+       three clears placed around the cycle that sets ``ACQ_DONE``, after a
+       search that measures its latency.
+     - 1,500,000
      - R1, R8 (``ACQ_CORRELATORS`` is an allowed count)
    * - ``workload``
      - A four-bin, one-dwell search for user 0 while users 1 to 3 are
@@ -168,9 +169,10 @@ The run prints its steps and a progress line every 500,000 core cycles.
        with ``HANDOFF`` starts channel 2 with the bin's carrier word and the
        found phase, and the channel locks. Writes to its carrier registers
        and to ``CH_START`` while it runs, a hand-off to it while it runs,
-       and its stop by clearing ``CHAN_ENABLE``. The first search must use
-       the first snapshot after reset (``ACQ_STAMP`` 0), and both searches
-       must give the exact peak.
+       and its stop by clearing ``CHAN_ENABLE``. The ``INPUT`` write after
+       reset changes the shift, so the first search must use the first
+       snapshot after that change (``ACQ_STAMP`` 1), and both searches must
+       give the exact peak.
      - 3,400,000
      - R2
    * - ``cltu``
@@ -227,7 +229,7 @@ The runs cover these cases of the interface's requests that meet and resets.
      - tracked users must keep lock
    * - ``IRQ_STATUS`` write of 1 in the cycle that sets the bit
      - ``regs``
-     - four placed clears, see below
+     - three placed clears, see the limits below
    * - ``CH_CARRIER_HI`` and ``_LO`` written while the channel runs
      - ``acq_limits``
      -

@@ -1,0 +1,190 @@
+Bardolino-TCR runs
+==================
+
+One row per run of the core partition ``tcr_core`` that decided something.
+Slack is the worst setup slack at ``slow_1p08V_125C`` in ``func`` mode, with
+5% OCV and 0.26 ns uncertainty, in ns. Placement runs use ideal clocks. Hold,
+overflow and DRC need a clock tree and routing, which no run has reached yet
+("n/a"). Area is the standard-cell area without the 627,786 um2 of SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+     - Record
+   * - 1
+     - before 5e3ed52
+     - synthesis
+     - -1.21 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 55,826
+     - n/a
+     - `First synthesis and sizing`_
+   * - 2
+     - fe95fa0
+     - synthesis
+     - -1.03 (ideal wires), +0.25 (layout estimate)
+     - -84.6
+     - n/a
+     - n/a
+     - n/a
+     - 46,010
+     - 1,507,673 (with SRAM)
+     - `First synthesis and sizing`_
+   * - 3
+     - 24b47eb
+     - detailed placement, four chains stitched
+     - +1.370
+     - 0.000
+     - n/a
+     - n/a
+     - n/a
+     - 46,010 before repair
+     - 1,043,322 before repair, 53.2% utilization after it
+     - `First placement`_
+
+First synthesis and sizing
+--------------------------
+
+The first synthesis of the full RTL, with ``ACQ_CORRELATORS`` at 32, gave
+55,826 cells. The tracking engine was then reworked (two shared adders per
+channel over three cycles, one chip fetched at a time), which brought it
+from 27,063 to 17,405 cells. The integrated RTL (run 2) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - ``u_acq`` (32 correlators)
+     - 19,926
+   * - ``u_track``
+     - 17,405
+   * - ``u_frame``
+     - 4,085
+   * - ``u_regs``
+     - 3,038
+   * - ``u_input``
+     - 1,163
+   * - ``u_spi``
+     - 220
+   * - top, clock muxes, reset synchronizers
+     - 190
+   * - ``tcr_core``
+     - 46,010 (11,239 registers)
+
+A trial at 48 correlators gave 27,369 cells for ``u_acq``, so one correlator
+costs about 466 cells: 129 flip-flops for its two segments and the shadow
+registers, 64 shadow multiplexers and two 16-bit adders. The counts allowed
+for N are 32, 33, 35, 36, 38, 39, 41 to 50, 53, 54, 57, 59, 62 and 64. Every
+one of them puts the core above 31,000 cells, and 32 comes nearest, so
+``ACQ_CORRELATORS`` is 32. The core is therefore about 48% above the
+specification's size of about 31,000 cells (within its ceiling of 62,000).
+The excess comes from the correlators' second segment, which the review
+finding R14 asked for, and from tracking and framing registers that the
+architecture's estimates left out. This miss is listed in
+``signoff/pending`` under ``core_size``.
+
+First placement
+---------------
+
+The flow sized the core at 1,572.48 x 2,044.98 um (1.30:1) for 52.0%
+utilization before buffering, placed the nine SRAMs in their three strips,
+swapped 11,239 flip-flops for scan flops and stitched four chains of 2,809
+to 2,810 flops with 8 lockup latches. After repair the worst setup slack is
++1.370 ns, against the issue's bar of -0.43 ns (5% of the period), with no
+slew, load or fanout violation. The ten worst paths all start at an SRAM
+read pin, such as::
+
+    u_frame.u_ring0.g_macro.u_macro/A_DOUT[30] -> u_frame.u_port.ring0_word[30]/D   1.370
+    u_acq.u_sum1.g_macro.u_macro/A_DOUT[1]     -> u_acq.u_accum.word1[1]/D          1.375
+    u_acq.u_snap1.g_macro.u_macro/A_DOUT[15]   -> u_acq.u_feed.snap1_data[15]/D     1.375
+
+so the logic has room and the SRAM access time (6.4 ns for the 512x32)
+sets the margin, as planned. The worst logic path, the tracking carrier
+phase adder, has +1.384 ns. The static drop estimate of the flow, with an
+assumed activity, is 0.24% on VDD and 0.23% on VSS. Clocks are ideal here:
+the clock tree, hold and the SRAM clock advance of about 0.5 ns are not in
+these figures.
+
+Testbench run times
+-------------------
+
+The sign-off command ran the eight runs of the testbench on the RTL in its
+simulator (Verilator, ``-O1``), on the RTL of commit 0132542 with the bench
+of commit 558e675:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles
+     - Seconds
+     - Core cycles per second
+   * - ``acq``
+     - 2,794,632
+     - 51.3
+     - 54,441
+   * - ``acq_limits``
+     - 2,851,616
+     - 49.9
+     - 57,178
+   * - ``cltu``
+     - 5,796,517
+     - 100.0
+     - 57,943
+   * - ``frame``
+     - 104,170
+     - 1.9
+     - 53,890
+   * - ``fullscale_track``
+     - 903,487
+     - 15.3
+     - 59,132
+   * - ``regs``
+     - 1,281,513
+     - 20.8
+     - 61,643
+   * - ``resets``
+     - 363,696
+     - 7.3
+     - 49,917
+   * - ``workload``
+     - 682,931
+     - 12.1
+     - 56,356
+   * - all
+     - 14,778,562
+     - 258.6
+     - 57,137
+
+The simulator runs about 55,000 core cycles a second on this design, so the
+runs take 259 s together against an aim of 40 s. The end-to-end CLTU
+run alone needs 5.8 million cycles (100 s), as the design review expected, and
+stays in the bench. Building the bench takes about 12 minutes of one core,
+most of it in one function that holds the testbench's inlined tasks. The
+length of the runs is why mutants have not been run yet (see
+``signoff/pending``). In the team's simulator (``make bench``) the eight runs
+took about 17 minutes together. Run ``acq_limits`` fails in Verilator only, on the live model's
+peak for code period 1 (1,458 against 1,467); it passes in the team's
+simulator. That difference is listed and not yet explained.
+
+The check target
+----------------
+
+``make check``, the README's test command, took 497 s on 8 threads in a clean
+copy of commit 24b47eb (function checks of both levels 170 s each, synthesis
+15 s, the flow through stitching 36 s, equivalence 17 s, early sign-off 78 s,
+floorplan check 7 s).
