@@ -318,7 +318,9 @@ Limits of the checks
 Run times
 ---------
 
-Measured on the RTL with the simulator's default build, one run per core.
+The table gives one run of each with ``+seed=1`` on the RTL, built with the
+simulator's defaults, four runs at a time. The rate was 35,000 to 50,000 core
+cycles per second.
 
 .. list-table::
    :header-rows: 1
@@ -326,6 +328,36 @@ Measured on the RTL with the simulator's default build, one run per core.
    * - Run
      - Core cycles
      - Seconds
-   * - (to be filled)
-     -
-     -
+   * - ``regs``
+     - 947,442
+     - 25.7
+   * - ``workload``
+     - 682,931
+     - 18.8
+   * - ``acq``
+     - 2,794,632
+     - 60.5
+   * - ``acq_limits``
+     - 2,851,616
+     - 70.1
+   * - ``cltu``
+     - 5,796,517
+     - 134.0
+   * - ``fullscale_track``
+     - 903,487
+     - 20.0
+   * - ``frame``
+     - 104,170
+     - 2.5
+   * - ``resets``
+     - 363,696
+     - 7.7
+   * - All
+     - 14,444,491
+     - 339.3
+
+The runs take far longer than the 40 s aimed at. The ``cltu`` run alone needs
+5.8 million core cycles, because a CLTU at one symbol per code period spans
+148 code periods from the first dump to the tail, and the model cases of
+``acq`` and ``acq_limits`` need 34 bin dwells of 131,000 cycles each. With
+``+full``, ``fullscale_track`` takes 5,731,377 core cycles (138 s).

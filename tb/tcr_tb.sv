@@ -1054,7 +1054,7 @@ module tcr_tb;
     longint rises_before;
     real target;
 
-    budget = 1400000;
+    budget = 1500000;
     build_register_map();
     read_codes();
     phase = 1234;
@@ -1211,10 +1211,8 @@ module tcr_tb;
     spi_frame(0, CODE_DATA, 32);
     expect_reg(CODE_ADDR, 16'h0020, "second half of a code");
 
-    // One-bin search with a rejected start in the middle, on a snapshot that is
-    // already held, so that its latency holds for the searches below
+    // One-bin search with a rejected start in the middle
     note("search with a rejected start");
-    wait_sample(2 * PERIOD_SAMPLES + 40);
     spi_buffer[0] = 16'h0008;
     spi_buffer[1] = 16'h0008;
     spi_buffer[2] = 16'h0200;
@@ -1222,7 +1220,6 @@ module tcr_tb;
     write_checked(INPUT, 16'h0002, 16'hFFFF);
     write_checked(IRQ_ENABLE, IRQ_ACQ_DONE, 16'hFFFF);
     start_search(search_value(0, 0, 1, 1));
-    target = spi_last_rise;
     expect_reg(ACQ_START, search_value(0, 0, 1, 1), "ACQ_START read back");
     read_reg(ACQ_STATUS, value);
     if (value[0] !== 1'b1 || value[2] !== 1'b0 || value[12:10] !== 3'd0)
@@ -1232,10 +1229,9 @@ module tcr_tb;
     if (value[0] !== 1'b1 || value[2] !== 1'b1 || value[12:10] !== 3'd0)
       error($sformatf("ACQ_STATUS 0x%04h after a start during a search, expected BUSY, REJECTED and user 0", value));
 
-    // Measure the start-to-irq latency on it, then test writes of 0 and 1
+    // Test writes of 0 and 1 on its ACQ_DONE and measure the clear-to-irq latency
     while (irq !== 1'b1 && cycle < budget)
       @(posedge core_clk);
-    rise_latency = irq_rise_time - target;
     spi_frame(1, ACQ_STATUS, 5);
     result_status = spi_buffer[0];
     result_phase = spi_buffer[1];
@@ -1256,10 +1252,11 @@ module tcr_tb;
     if (irq !== 1'b0 || clear_latency < 0.0)
       error("irq did not fall after ACQ_DONE was cleared");
     expect_reg(IRQ_STATUS, 16'h0000, "W1C of ACQ_DONE");
-    note($sformatf("start to irq %.1f ns, clear to irq %.1f ns", rise_latency, clear_latency));
 
     // Place the last bit of a clear around the cycle that sets ACQ_DONE. irq must
-    // rise in every trial: a clear in the set cycle must leave the bit set.
+    // rise in every trial: a clear in the set cycle must leave the bit set. The
+    // first search only measures the start-to-irq latency, because the search
+    // above may have waited for its snapshot.
     note("write 1 to clear against a set in the same cycle");
     for (int trial = 0; trial < 4; trial++) begin
       start_search(search_value(0, 0, 1, 1));
@@ -1268,7 +1265,15 @@ module tcr_tb;
       if (value[2] !== 1'b0)
         error($sformatf("ACQ_STATUS 0x%04h: REJECTED not cleared by an accepted start", value));
       rises_before = irq_rises;
-      spi_fixed_start = target + rise_latency - clear_latency + real'(trial - 1) * period_ns +
+      if (trial == 0) begin
+        while (irq !== 1'b1 && cycle < budget)
+          @(posedge core_clk);
+        rise_latency = irq_rise_time - target;
+        note($sformatf("start to irq %.1f ns, clear to irq %.1f ns", rise_latency, clear_latency));
+        write_reg(IRQ_STATUS, IRQ_ACQ_DONE);
+        continue;
+      end
+      spi_fixed_start = target + rise_latency - clear_latency + real'(trial - 2) * period_ns +
                         random_real(-0.3, 0.3) * period_ns - 2320.0;
       write_reg(IRQ_STATUS, IRQ_ACQ_DONE);
       target = spi_last_rise;
