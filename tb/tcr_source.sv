@@ -184,6 +184,12 @@ module tcr_source (
       line = int'(n - floor_div(n, PERIOD_SAMPLES) * PERIOD_SAMPLES);
       {next_i, next_q} = file_samples[line];
     end
+    // Start the DC model with the chip's first sample, not at the reset edge,
+    // so that no sample taken around the release can reach it
+    if (n == 0) begin
+      dc_i = 0;
+      dc_q = 0;
+    end
     if (n >= 0) begin
       history_i[n % HISTORY] = remove_dc(next_i, dc_i);
       history_q[n % HISTORY] = remove_dc(next_q, dc_q);
