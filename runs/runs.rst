@@ -177,9 +177,15 @@ stays in the bench. Building the bench takes about 12 minutes of one core,
 most of it in one function that holds the testbench's inlined tasks. The
 length of the runs is why mutants have not been run yet (see
 ``signoff/pending``). In the team's simulator (``make bench``) the eight runs
-took about 17 minutes together. Run ``acq_limits`` fails in Verilator only, on the live model's
-peak for code period 1 (1,458 against 1,467); it passes in the team's
-simulator. That difference is listed and not yet explained.
+took about 17 minutes together.
+
+Run ``acq_limits`` first failed in Verilator only, on the bench's own
+expected peak for code period 1 (1,458 from the chip against 1,467). A dump
+of both sample streams showed the chip's DC-removed samples right and the
+bench's DC model off by one from sample 1, because the model carried a value
+across the reset edge. The model now starts at the chip's first sample
+(commit e3cfbb1), and all eight runs pass in both simulators: 286 s in all
+in the sign-off command's run.
 
 The check target
 ----------------
