@@ -119,10 +119,12 @@ early: $(PLACED_DEF) $(CHIP_NETLIST)
 	signoff run signoff/$(CHIP_TOP).toml -j $(THREADS) --early $(CHIP_NETLIST) --out $(SIGNOFF_DIR)/$(CHIP_TOP).early
 
 # Function checks of both levels
+# Mutants run on the core partition, which holds every module but the pad wrappers
 CHECK_ONLY = lock,design,bench
+CORE_CHECK_ONLY = $(CHECK_ONLY),mutants
 
 check-function:
-	signoff run signoff/$(CORE_TOP).toml -j $(THREADS) --only $(CHECK_ONLY) --out $(SIGNOFF_DIR)/$(CORE_TOP).function
+	signoff run signoff/$(CORE_TOP).toml -j $(THREADS) --only $(CORE_CHECK_ONLY) --out $(SIGNOFF_DIR)/$(CORE_TOP).function
 	signoff run signoff/$(CHIP_TOP).toml -j $(THREADS) --only $(CHECK_ONLY) --out $(SIGNOFF_DIR)/$(CHIP_TOP).function
 
 # Everything CI runs: the flow through global placement and scan stitching, then its checks

@@ -194,3 +194,46 @@ The check target
 copy of commit 24b47eb (function checks of both levels 170 s each, synthesis
 15 s, the flow through stitching 36 s, equivalence 17 s, early sign-off 78 s,
 floorplan check 7 s).
+
+First mutant draw
+-----------------
+
+The sign-off command drew 50 mutants on ``tcr_core`` (commit e3cfbb1 with
+the bench of that commit) and ran the eight runs against each, in 1,195 s on
+12 cores. The control draw passed. The draw over all modules caught 20 of
+30 (66.7%, 85% needed). The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+   * - 0
+     - ``acq_feed.v:183`` ``stage1_fill_first`` inverted
+   * - 5
+     - ``clock_gate.v:9`` a correlator gate's ``test_en`` stuck at 0
+       (test mode only)
+   * - 6
+     - ``acq_accum.v:291`` ``distance`` never reset
+   * - 16
+     - ``code_port.v:60`` ``do_write`` stuck at 1 in the memory enable
+   * - 17
+     - ``reset_sync.v:24`` the ADC reset bypass's ``test_mode`` stuck at 0
+       (test mode only)
+   * - 23
+     - ``sync_2ff.v:11`` stage 1 of the FIFO's read-pointer synchronizer,
+       bit 3, stuck at 0 (it only feeds the full flag)
+   * - 25
+     - ``acq_array.v:38`` ``unload`` inverted in the shadow gate's enable
+   * - 27
+     - ``mul16.v:25`` operand bit 5 of the loop multiplier stuck at 1
+   * - 28
+     - the code port's grant for user 7 inverted
+   * - 29
+     - ``loop_engine.v:359`` ``service_fresh`` stuck at 0 in the error step
+
+They are the next work of the testbench: a search whose result depends on
+the fill order of the code line, a full-scale loop update that uses bit 5 of
+both operands, code writes during tracking of user 7, and a dump right after
+a channel start. The draw in the control logic left four survivors, within
+its bar.
