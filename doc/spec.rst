@@ -422,6 +422,20 @@ never held back. From the decision register the result reaches the
 From the engine's decision to the pad register this is five cycles, within
 the specification's six.
 
+Sizing
+------
+
+``ACQ_CORRELATORS`` is 32. The first synthesis put one correlator at about
+466 cells (two segments of I and Q sums, shadow registers and two 16-bit
+adders), and the rest of the core at about 31,000 cells. Every allowed count
+(32, 33, 35, 36, 38, 39, 41 to 50, 53, 54, 57, 59, 62 and 64) therefore puts
+the core above the specification's size of about 31,000 cells, and 32 comes
+nearest: the core is 46,010 cells. At 32 correlators a bin takes 64 passes,
+131,105 cycles in all, and 131,105 x 32 = 4,195,360 is within the limit of
+4,266,000. The floorplan, the power grid and the scan chains are derived in
+the core partition floorplan document, and every constraint in the timing
+constraints document.
+
 Memories
 --------
 
