@@ -237,3 +237,8 @@ the fill order of the code line, a full-scale loop update that uses bit 5 of
 both operands, code writes during tracking of user 7, and a dump right after
 a channel start. The draw in the control logic left four survivors, within
 its bar.
+
+With the core's mutant draw added, ``make check`` took 34 minutes in a clean
+clone of commit ad32d1c on 8 threads (function checks of the core 1,760 s,
+of which the mutants 1,594 s, and of the chip 160 s), and ended with exit
+code 0: every failing item is on the pending list.
