@@ -55,3 +55,5 @@ endef
 comma = ,
 empty =
 space = $(empty) $(empty)
+
+include tools/sim.mk

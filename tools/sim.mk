@@ -1,0 +1,1 @@
+# Simulator recipes of the simulation checks
