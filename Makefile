@@ -36,6 +36,9 @@ export THREADS BUILD SYNTH_NETLIST FUNC_SDC SHIFT_SDC PLATFORM_DIR
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/chip.mk
+include scripts/sim.mk
+include scripts/timing.mk
 
 .PHONY: synth chip-netlist bench place equiv early check check-function FORCE
 
