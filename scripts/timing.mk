@@ -1,1 +1,78 @@
 # Timing and layout checks
+
+TIMING_DIR = build/timing
+TIMING_TIMEOUT = 1800
+
+# Routed netlists and extracted parasitics of both levels, CORNER standing for slow, typ or fast
+CHIP_NETLIST_FINAL ?= build/tcr_chip/final.v
+CORE_NETLIST_FINAL ?= build/tcr_core/final.v
+CHIP_SPEF ?= build/tcr_chip/final_CORNER.spef
+CORE_SPEF ?= build/tcr_core/views/tcr_core_CORNER.spef
+FLAT_MODES = func shift
+FLAT_CORNERS = slow fast
+
+# Placed netlists for the development run, which has no clock tree and no parasitics
+FLAT_DEV_CHIP ?= $(CHIP_NETLIST)
+FLAT_DEV_CORE ?= $(BUILD)/detail_place.v
+
+.PHONY: flat-timing flat-timing-dev flat-timing-self-test
+
+# Record the commit that a run used, and whether its scripts or constraints differ from it
+define record_commit
+	@mkdir -p $(1)
+	@{ git rev-parse --short=7 HEAD; git status --porcelain -- scripts constraints | grep -q . && echo "with local changes" || true; } \
+		| paste -sd ' ' > $(1)/commit
+	@echo "run in $(1), commit $$(cat $(1)/commit)"
+endef
+
+# Run every mode and corner in a session of its own: $(call flat_sessions,DIR,CHIP,CORE,CLOCKS,PARASITICS)
+define flat_sessions
+	@mkdir -p $(1)
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+		echo "flat timing: $$mode at $$corner"; \
+		status=0; \
+		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(1)/$${mode}_$$corner FLAT_CLOCKS=$(4) FLAT_PARASITICS=$(5) \
+		FLAT_SDC=constraints/$(CHIP_TOP).$$mode.sdc CHIP_NETLIST=$(2) CORE_NETLIST=$(3) \
+		CHIP_SPEF=$(subst CORNER,$$corner,$(CHIP_SPEF)) CORE_SPEF=$(subst CORNER,$$corner,$(CORE_SPEF)) \
+		THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+		timeout $(TIMING_TIMEOUT) $(PNR) scripts/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1 || status=$$?; \
+		echo $$status > $(1)/$${mode}_$$corner.status; \
+		grep '^flat timing:' $(1)/$${mode}_$$corner.log | sed 's/^/  /' || true; \
+		if [ $$status -ne 0 ]; then grep -E '^(\[ERROR|Error)' $(1)/$${mode}_$$corner.log | sed 's/^/  /' \
+			|| tail -n 5 $(1)/$${mode}_$$corner.log | sed 's/^/  /'; fi; \
+	done; done
+endef
+
+# Flat timing of the routed chip, pad to pad
+flat-timing:
+	@rm -rf $(TIMING_DIR)/flat
+	$(call record_commit,$(TIMING_DIR)/flat)
+	$(call flat_sessions,$(TIMING_DIR)/flat,$(CHIP_NETLIST_FINAL),$(CORE_NETLIST_FINAL),propagated,extracted)
+	@python3 scripts/flat_summary.py --run $(TIMING_DIR)/flat --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" \
+		--parasitics extracted --out $(TIMING_DIR)/flat_summary.txt
+
+# Development run on the placed netlists, with ideal clocks and no parasitics
+flat-timing-dev:
+	@rm -rf $(TIMING_DIR)/dev/flat
+	$(call record_commit,$(TIMING_DIR)/dev/flat)
+	$(call flat_sessions,$(TIMING_DIR)/dev/flat,$(FLAT_DEV_CHIP),$(FLAT_DEV_CORE),ideal,none)
+	@python3 scripts/flat_summary.py --run $(TIMING_DIR)/dev/flat --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" \
+		--parasitics none --out $(TIMING_DIR)/dev/flat_summary.txt
+
+
+# The self-test reads the placed netlists with a SPEF that annotates a single net, and must fail on it
+flat-timing-self-test:
+	@rm -rf $(TIMING_DIR)/self_test/flat && mkdir -p $(TIMING_DIR)/self_test/flat
+	@echo "self-test: flat timing on tests/cases/flat_partial.spef"
+	@status=0; \
+	FLAT_MODE=func FLAT_CORNER=slow FLAT_OUT=$(TIMING_DIR)/self_test/flat/func_slow FLAT_CLOCKS=propagated \
+	FLAT_PARASITICS=extracted FLAT_SDC=constraints/$(CHIP_TOP).func.sdc CHIP_NETLIST=$(FLAT_DEV_CHIP) \
+	CORE_NETLIST=$(FLAT_DEV_CORE) CHIP_SPEF=tests/cases/flat_partial.spef CORE_SPEF=tests/cases/flat_partial.spef \
+	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	timeout $(TIMING_TIMEOUT) $(PNR) scripts/flat_timing.tcl > $(TIMING_DIR)/self_test/flat/session.log 2>&1 || status=$$?; \
+	grep -E '^(flat timing:|\[ERROR)' $(TIMING_DIR)/self_test/flat/session.log | sed 's/^/  /' || true; \
+	if [ $$status -ne 0 ] && grep -q 'drivers without parasitics' $(TIMING_DIR)/self_test/flat/session.log; then \
+		echo "self-test: PASS, flat timing fails on a partial SPEF as it must"; \
+	else \
+		echo "self-test: FAIL, flat timing did not stop on the partial SPEF (exit $$status)"; exit 1; \
+	fi
