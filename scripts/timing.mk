@@ -20,7 +20,7 @@ FLAT_DEV_CORE ?= $(BUILD)/detail_place.v
 # Record the commit that a run used, and whether its scripts or constraints differ from it
 define record_commit
 	@mkdir -p $(1)
-	@{ git rev-parse --short=7 HEAD; git status --porcelain -- scripts constraints | grep -q . && echo "with local changes" || true; } \
+	@{ git rev-parse --short=7 HEAD; git diff --quiet HEAD -- scripts constraints || echo "with local changes"; } \
 		| paste -sd ' ' > $(1)/commit
 	@echo "run in $(1), commit $$(cat $(1)/commit)"
 endef
@@ -75,4 +75,32 @@ flat-timing-self-test:
 		echo "self-test: PASS, flat timing fails on a partial SPEF as it must"; \
 	else \
 		echo "self-test: FAIL, flat timing did not stop on the partial SPEF (exit $$status)"; exit 1; \
+	fi
+
+# Pad timing table from the flat run, written into the documents
+PAD_TABLE = doc/pad_timing.rst
+
+.PHONY: pad-timing pad-timing-dev pad-timing-self-test
+
+pad-timing:
+	@python3 scripts/pad_timing.py --run $(TIMING_DIR)/flat --settings scripts/pad_board.toml --pads doc/pads.csv \
+		--corners "$(FLAT_CORNERS)" --out $(PAD_TABLE)
+
+pad-timing-dev:
+	@python3 scripts/pad_timing.py --run $(TIMING_DIR)/dev/flat --settings scripts/pad_board.toml --pads doc/pads.csv \
+		--corners "$(FLAT_CORNERS)" --out $(TIMING_DIR)/dev/pad_timing.rst --development
+
+# The self-test's run puts spi_miso out 1.2 ns after the board reads it, and the table must fail on it
+pad-timing-self-test:
+	@echo "self-test: pad timing on tests/cases/pad_late_miso"
+	@mkdir -p $(TIMING_DIR)/self_test
+	@status=0; \
+	python3 scripts/pad_timing.py --run tests/cases/pad_late_miso --settings tests/cases/pad_late_miso/board.toml \
+		--pads tests/cases/pad_late_miso/pads.csv --corners "$(FLAT_CORNERS)" \
+		--out $(TIMING_DIR)/self_test/pad_timing.rst > $(TIMING_DIR)/self_test/pad.log 2>&1 || status=$$?; \
+	sed 's/^/  /' $(TIMING_DIR)/self_test/pad.log; \
+	if [ $$status -ne 0 ] && grep -q 'spi_miso in func mode misses its figure' $(TIMING_DIR)/self_test/pad.log; then \
+		echo "self-test: PASS, the pad table fails on a late spi_miso as it must"; \
+	else \
+		echo "self-test: FAIL, the pad table passed a late spi_miso (exit $$status)"; exit 1; \
 	fi
