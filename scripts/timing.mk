@@ -104,3 +104,62 @@ pad-timing-self-test:
 	else \
 		echo "self-test: FAIL, the pad table passed a late spi_miso (exit $$status)"; exit 1; \
 	fi
+
+# Layout metrics of the routed partition and of the flat chip
+CORE_DB_FINAL ?= build/tcr_core/final.odb
+CHIP_DB_FINAL ?= build/tcr_chip/final.odb
+METRICS_CORNERS = slow fast
+# The tree allowance of the core budgets, from Timing constraints, section Deriving the core budgets
+TREE_ALLOWANCE = 2.0
+
+.PHONY: layout-metrics layout-metrics-dev layout-metrics-self-test
+
+# Run each level's session: $(call metrics_sessions,DIR,CORE_DB,CHIP_DB,PARASITICS)
+define metrics_sessions
+	@mkdir -p $(1)
+	@for session in $(addprefix core_,$(METRICS_CORNERS)) $(if $(3),chip_slow); do \
+		level=$${session%_*}; corner=$${session#*_}; \
+		database=$(2); if [ $$level = chip ]; then database=$(3); fi; \
+		echo "layout metrics: $$level at $$corner"; \
+		status=0; \
+		METRICS_LEVEL=$$level METRICS_CORNER=$$corner METRICS_OUT=$(1)/$$session METRICS_PARASITICS=$(4) \
+		METRICS_DB=$$database METRICS_SDC=$(FUNC_SDC) METRICS_SPEF=$(subst CORNER,$$corner,$(CORE_SPEF)) \
+		THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+		timeout $(TIMING_TIMEOUT) $(PNR) scripts/layout_metrics.tcl > $(1)/$$session.log 2>&1 || status=$$?; \
+		grep '^layout metrics:' $(1)/$$session.log | sed 's/^/  /' || true; \
+		if [ $$status -ne 0 ]; then grep -E '^(\[ERROR|Error)' $(1)/$$session.log | sed 's/^/  /' \
+			|| tail -n 5 $(1)/$$session.log | sed 's/^/  /'; fi; \
+	done
+endef
+
+layout-metrics:
+	@rm -rf $(TIMING_DIR)/metrics
+	$(call record_commit,$(TIMING_DIR)/metrics)
+	$(call metrics_sessions,$(TIMING_DIR)/metrics,$(CORE_DB_FINAL),$(CHIP_DB_FINAL),extracted)
+	@python3 scripts/metrics_table.py --core $(TIMING_DIR)/metrics --chip $(TIMING_DIR)/metrics/chip_slow \
+		--flat $(TIMING_DIR)/flat --corners "$(METRICS_CORNERS)" --allowance $(TREE_ALLOWANCE) \
+		--out $(TIMING_DIR)/metrics.txt
+
+# Development run on the placed partition, whose clock nets have no tree yet
+layout-metrics-dev:
+	@rm -rf $(TIMING_DIR)/dev/metrics
+	$(call record_commit,$(TIMING_DIR)/dev/metrics)
+	$(call metrics_sessions,$(TIMING_DIR)/dev/metrics,$(BUILD)/detail_place.odb,,none)
+	@python3 scripts/metrics_table.py --core $(TIMING_DIR)/dev/metrics --chip $(TIMING_DIR)/dev/metrics/chip_slow \
+		--flat $(TIMING_DIR)/dev/flat --corners "$(METRICS_CORNERS)" --allowance $(TREE_ALLOWANCE) \
+		--out $(TIMING_DIR)/dev/metrics.txt --development
+
+# The self-test's partition has a core_clk tree 2.4 ns deep on average, past the allowance
+layout-metrics-self-test:
+	@echo "self-test: layout metrics on tests/cases/metrics_deep_tree"
+	@mkdir -p $(TIMING_DIR)/self_test
+	@status=0; \
+	python3 scripts/metrics_table.py --core tests/cases/metrics_deep_tree --chip tests/cases/metrics_deep_tree/chip \
+		--flat tests/cases/metrics_deep_tree --corners slow --allowance $(TREE_ALLOWANCE) \
+		--out $(TIMING_DIR)/self_test/metrics.txt > $(TIMING_DIR)/self_test/metrics.log 2>&1 || status=$$?; \
+	sed 's/^/  /' $(TIMING_DIR)/self_test/metrics.log; \
+	if [ $$status -ne 0 ] && grep -q 'core slow core_clk: mean latency 2.4' $(TIMING_DIR)/self_test/metrics.log; then \
+		echo "self-test: PASS, the metrics fail on a tree past the allowance as it must"; \
+	else \
+		echo "self-test: FAIL, the metrics passed a tree past the allowance (exit $$status)"; exit 1; \
+	fi

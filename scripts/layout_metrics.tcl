@@ -1,0 +1,97 @@
+# Layout metrics of one level
+
+set level $::env(METRICS_LEVEL)
+set corner $::env(METRICS_CORNER)
+set out_dir $::env(METRICS_OUT)
+set parasitics $::env(METRICS_PARASITICS)
+set script_dir [file dirname [info script]]
+source $script_dir/../flow/tcr_core/setup.tcl
+source $script_dir/metrics_clocks.tcl
+set_thread_count $::env(THREADS)
+puts "layout metrics: $level at $corner, parasitics $parasitics"
+
+set inputs [list $::env(METRICS_DB)]
+if {$level eq "core"} {
+    lappend inputs $::env(METRICS_SDC)
+    if {$parasitics eq "extracted"} {
+        lappend inputs $::env(METRICS_SPEF)
+    }
+}
+foreach file $inputs {
+    if {![file readable $file]} {
+        utl::error FLW 71 "missing input $file"
+    }
+}
+file delete -force $out_dir
+file mkdir $out_dir
+
+read_db $::env(METRICS_DB)
+set block [ord::get_db_block]
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Sum the placed area by kind, fillers and pads aside
+set area [dict create cell 0.0 macro 0.0 filler 0.0 pad 0.0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    set um2 [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+    if {[string match PAD* $type] || [string match sg13g2_IOPad* [$master getName]]} {
+        dict set area pad [expr {[dict get $area pad] + $um2}]
+    } elseif {$type eq "BLOCK"} {
+        dict set area macro [expr {[dict get $area macro] + $um2}]
+    } elseif {$type eq "CORE_SPACER" || [regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
+        dict set area filler [expr {[dict get $area filler] + $um2}]
+    } else {
+        dict set area cell [expr {[dict get $area cell] + $um2}]
+    }
+}
+set core [$block getCoreArea]
+set core_um2 [expr {double([$core dx]) * [$core dy] / $micron / $micron}]
+if {$core_um2 <= 0} {
+    utl::error FLW 72 "the database has no core area"
+}
+set channel [open $out_dir/utilization.tsv w]
+puts $channel "core_um2\t[format %.0f $core_um2]"
+dict for {kind value} $area {
+    puts $channel "${kind}_um2\t[format %.0f $value]"
+}
+set utilization [expr {100.0 * ([dict get $area cell] + [dict get $area macro]) / $core_um2}]
+puts $channel "utilization_pct\t[format %.2f $utilization]"
+close $channel
+puts "layout metrics: utilization [format %.1f $utilization] % of [format %.0f $core_um2] um2"
+
+# Time the partition's clock trees at this corner, the only one loaded
+if {$level eq "core"} {
+    set views {
+        slow {sg13g2_stdcell_slow_1p08V_125C _slow_1p08V_125C}
+        typ  {sg13g2_stdcell_typ_1p20V_25C _typ_1p20V_25C}
+        fast {sg13g2_stdcell_fast_1p32V_m40C _fast_1p32V_m55C}
+    }
+    lassign [dict get $views $corner] cell_view sram_view
+    read_liberty $kit_dir/sg13g2_stdcell/lib/$cell_view.lib
+    foreach cell $sram_cells {
+        read_liberty $kit_dir/sg13g2_sram/lib/$cell$sram_view.lib
+    }
+    # The routed tree is built, so the port budgets take their reference pins
+    set ::clock_tree_built 1
+    read_sdc $::env(METRICS_SDC)
+    set_propagated_clock [all_clocks]
+    if {$parasitics eq "extracted"} {
+        read_spef $::env(METRICS_SPEF)
+        sta::with_output_to_variable annotation { report_parasitic_annotation }
+        if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+                || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+            utl::error FLW 73 "can't read the parasitic annotation report: $annotation"
+        }
+        if {$unannotated || $partial} {
+            utl::error FLW 74 "$unannotated drivers without parasitics and $partial in part"
+        }
+    } elseif {$parasitics ne "none"} {
+        utl::error FLW 75 "METRICS_PARASITICS is $parasitics, not extracted or none"
+    }
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    write_clock_latencies $out_dir/clocks.tsv $sram_cells 0 core_clk
+    puts "layout metrics: clock latencies written"
+}
+puts "layout metrics: done $level $corner"
