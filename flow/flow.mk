@@ -26,12 +26,18 @@ LAYOUT_STITCHED := $(BUILD)/scan_stitch.odb
 LAYOUT_NETLIST := $(BUILD)/scan_stitch.v
 LAYOUT_PLACED := $(BUILD)/detail_place.odb
 LAYOUT_REPORTS := $(BUILD)/reports/place_timing.rpt
+LAYOUT_VIEWS := $(BUILD)/views
 
-.PHONY: layout-global layout-place layout-picture floorplan-check floorplan-check-self-test
+.PHONY: layout-global layout-place layout-cts layout-route layout-final layout-views layout-picture floorplan-check floorplan-check-self-test
 
 layout-global: $(LAYOUT_STITCHED)
 layout-place: $(LAYOUT_PLACED) $(LAYOUT_REPORTS)
 layout-picture: $(PLACED_PICTURE)
+layout-cts: $(BUILD)/cts.odb
+layout-route: $(BUILD)/detail_route.odb
+layout-final: $(BUILD)/final.odb
+layout-views: $(foreach corner,slow typ fast,$(LAYOUT_VIEWS)/$(LAYOUT_BLOCK)_$(corner).lib) \
+    $(LAYOUT_VIEWS)/$(LAYOUT_BLOCK).func.sdc $(LAYOUT_VIEWS)/$(LAYOUT_BLOCK).shift.sdc
 
 $(BUILD)/logs:
 	@mkdir -p $@
@@ -48,7 +54,7 @@ define run_stage
 	@$(if $(PNR),,echo "PNR is not set: include the tools' make file first" && exit 1)
 	@status=0; \
 	$(LAYOUT_ENV) $(PNR) $(LAYOUT_SCRIPTS)/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || status=$$?; \
-	grep -E '^(floorplan|check|stage|scan|macro|global placement|worst|tns|electrical|utilization|Percentage)' \
+	grep -E '^(floorplan|check|stage|scan|macro|clock|global placement|route|antenna|fill|worst|tns|electrical|utilization|Percentage)' \
 	    $(BUILD)/logs/$(1).log || true; \
 	if [ $$status -ne 0 ]; then tail -n 20 $(BUILD)/logs/$(1).log; echo "layout: $(1) failed, see $(BUILD)/logs/$(1).log"; fi; \
 	exit $$status
@@ -76,6 +82,14 @@ $(BUILD)/scan_stitch.sum: $(BUILD)/global_place.odb $(BUILD)/synchronizers.txt $
 	$(input_sum)
 $(BUILD)/detail_place.sum: $(BUILD)/scan_stitch.odb $(FUNC_SDC) $(LAYOUT_SCRIPTS)/detail_place.tcl $(LAYOUT_COMMON)
 	$(input_sum)
+$(BUILD)/cts.sum: $(BUILD)/detail_place.odb $(FUNC_SDC) $(LAYOUT_SCRIPTS)/cts.tcl $(LAYOUT_COMMON)
+	$(input_sum)
+$(BUILD)/global_route.sum: $(BUILD)/cts.odb $(FUNC_SDC) $(LAYOUT_SCRIPTS)/global_route.tcl $(LAYOUT_COMMON)
+	$(input_sum)
+$(BUILD)/detail_route.sum: $(BUILD)/global_route.odb $(FUNC_SDC) $(LAYOUT_SCRIPTS)/detail_route.tcl $(LAYOUT_COMMON)
+	$(input_sum)
+$(BUILD)/final.sum: $(BUILD)/detail_route.odb $(FUNC_SDC) $(LAYOUT_SCRIPTS)/finish.tcl $(LAYOUT_COMMON)
+	$(input_sum)
 $(BUILD)/report.sum: $(BUILD)/detail_place.odb $(FUNC_SDC) $(LAYOUT_SCRIPTS)/report.tcl $(LAYOUT_COMMON)
 	$(input_sum)
 
@@ -92,8 +106,31 @@ $(BUILD)/scan_stitch.odb $(BUILD)/scan_stitch.v $(BUILD)/scan_stitch.def &: $(BU
 	$(call run_stage,scan_stitch)
 $(BUILD)/detail_place.odb $(BUILD)/detail_place.def &: $(BUILD)/detail_place.sum
 	$(call run_stage,detail_place)
+$(BUILD)/cts.odb: $(BUILD)/cts.sum
+	$(call run_stage,cts)
+$(BUILD)/global_route.odb: $(BUILD)/global_route.sum
+	$(call run_stage,global_route)
+$(BUILD)/detail_route.odb: $(BUILD)/detail_route.sum
+	$(call run_stage,detail_route)
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/final.sum
+	$(call run_stage,finish)
 $(LAYOUT_REPORTS): $(BUILD)/report.sum
 	$(call run_stage,report)
+
+# Views for the chip, one corner a session
+# The timing models come from the constraints without the driving cell, which would count into every arc.
+$(LAYOUT_VIEWS)/model.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	@grep -v '^set_driving_cell' $< > $@
+$(LAYOUT_VIEWS)/$(LAYOUT_BLOCK)_%.lib: $(BUILD)/final.odb $(LAYOUT_VIEWS)/model.sdc $(LAYOUT_SCRIPTS)/views.tcl $(LAYOUT_COMMON)
+	@echo "layout: views at the $* corner"
+	@CORNER=$* MODEL_SDC=$(LAYOUT_VIEWS)/model.sdc $(LAYOUT_ENV) $(PNR) $(LAYOUT_SCRIPTS)/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || \
+	    (tail -n 20 $(BUILD)/logs/views_$*.log; exit 1)
+	@grep '^views:' $(BUILD)/logs/views_$*.log
+$(LAYOUT_VIEWS)/$(LAYOUT_BLOCK).lef $(LAYOUT_VIEWS)/$(LAYOUT_BLOCK).v: $(LAYOUT_VIEWS)/$(LAYOUT_BLOCK)_slow.lib
+$(LAYOUT_VIEWS)/$(LAYOUT_BLOCK).%.sdc: constraints/$(LAYOUT_BLOCK).%.sdc
+	@mkdir -p $(@D)
+	@cp $< $@
 
 # Placed picture, drawn by a session with a viewer because the router draws none
 $(PLACED_PICTURE): $(BUILD)/detail_place.def $(LAYOUT_SCRIPTS)/picture.tcl

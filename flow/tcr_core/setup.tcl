@@ -38,6 +38,10 @@ foreach cell $sram_cells {
     lappend liberty(slow) $kit_dir/sg13g2_sram/lib/${cell}_slow_1p08V_125C.lib
     lappend liberty(fast) $kit_dir/sg13g2_sram/lib/${cell}_fast_1p32V_m55C.lib
 }
+set liberty(typ) [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+foreach cell $sram_cells {
+    lappend liberty(typ) $kit_dir/sg13g2_sram/lib/${cell}_typ_1p20V_25C.lib
+}
 set report_corner slow
 set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -134,6 +138,28 @@ set clock_pass_cells {
     sg13g2_slgcp_* CLK 0
     sg13g2_lgcp_*  CLK 0
 }
+
+# Clock tree
+# The SRAMs are clocked ahead of the registers to give their 6.4 ns read paths room.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_macro_buffer sg13g2_buf_4
+set sram_early_ns 0.5
+
+# Timing repair
+# Hold into the SRAMs needs a margin of 0.1 ns to survive routing.
+set setup_margin 0.05
+set hold_margin 0.1
+
+# Routing
+# Metal2 and Metal3 keep most room, because the cells' pins crowd them.
+set clock_layers {Metal3 Metal5}
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp/A
+set antenna_margin 30
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Reports
 set report_paths 20

@@ -1,0 +1,33 @@
+# Core partition fill and final database
+
+set block_dir [file dirname [info script]]
+source $block_dir/setup.tcl
+source $block_dir/../lib/stage.tcl
+source $block_dir/../lib/checks.tcl
+source $block_dir/../lib/extract.tcl
+
+open_stage detail_route
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+# Fill the rows
+# Decap cells are left out, because they break Metal1 spacing beside routed wires.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_supplies legal
+
+# Save before extraction, which drops the router's patches
+save_stage final
+
+# Time the extracted layout at each corner
+write_corner_spefs $build_dir/views/$design
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/views/${design}_$corner.spef
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count $report_paths -digits 3 > $build_dir/reports/final_setup.rpt
+report_checks -path_delay min -group_path_count $report_paths -digits 3 > $build_dir/reports/final_hold.rpt
