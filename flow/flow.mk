@@ -9,6 +9,7 @@ FUNC_SDC ?= constraints/$(LAYOUT_BLOCK).func.sdc
 PDK_ROOT ?= /opt/pdk
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 PLACED_PICTURE ?= doc/img/$(LAYOUT_BLOCK)_placed.png
+ROUTED_PICTURE ?= doc/img/$(LAYOUT_BLOCK)_routed.png
 LAYOUT_RTL ?= $(wildcard rtl/*.v)
 
 # The LEFs come from the platform, so a missing one must stop the flow here
@@ -28,14 +29,15 @@ LAYOUT_PLACED := $(BUILD)/detail_place.odb
 LAYOUT_REPORTS := $(BUILD)/reports/place_timing.rpt
 LAYOUT_VIEWS := $(BUILD)/views
 
-.PHONY: layout-global layout-place layout-cts layout-route layout-final layout-views layout-picture floorplan-check floorplan-check-self-test
+.PHONY: layout-global layout-place layout-cts layout-route layout-final layout-gds layout-views layout-picture floorplan-check floorplan-check-self-test
 
 layout-global: $(LAYOUT_STITCHED)
 layout-place: $(LAYOUT_PLACED) $(LAYOUT_REPORTS)
-layout-picture: $(PLACED_PICTURE)
+layout-picture: $(PLACED_PICTURE) $(ROUTED_PICTURE)
 layout-cts: $(BUILD)/cts.odb
 layout-route: $(BUILD)/detail_route.odb
 layout-final: $(BUILD)/final.odb
+layout-gds: $(BUILD)/final.gds
 layout-views: $(foreach corner,slow typ fast,$(LAYOUT_VIEWS)/$(LAYOUT_BLOCK)_$(corner).lib) \
     $(LAYOUT_VIEWS)/$(LAYOUT_BLOCK).func.sdc $(LAYOUT_VIEWS)/$(LAYOUT_BLOCK).shift.sdc
 
@@ -132,14 +134,38 @@ $(LAYOUT_VIEWS)/$(LAYOUT_BLOCK).%.sdc: constraints/$(LAYOUT_BLOCK).%.sdc
 	@mkdir -p $(@D)
 	@cp $< $@
 
+# Layout of the partition: the routed DEF with the layouts of its cells and SRAMs
+KIT_GDS_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+LAYOUT_SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(foreach sram,$(LAYOUT_SRAMS),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(sram).lef) $(KIT_GDS_DIR)/sg13g2_sram/lef/$(sram).lef))
+LAYOUT_GDS := $(KIT_GDS_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $(foreach sram,$(LAYOUT_SRAMS),$(KIT_GDS_DIR)/sg13g2_sram/gds/$(sram).gds)
+
+$(BUILD)/final.gds: $(BUILD)/final.def $(LAYOUT_DIR)/lib/merge_gds.py
+	@echo "layout: GDS of $(LAYOUT_BLOCK)"
+	@$(PYTHON_EXE) $(LAYOUT_DIR)/lib/merge_gds.py --def $< --map $(PLATFORM_DIR)/sg13g2.map \
+	    $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(LAYOUT_GDS)) --out $@ \
+	    > $(BUILD)/logs/merge_gds.log 2>&1 || (tail -n 20 $(BUILD)/logs/merge_gds.log; exit 1)
+	@grep '^merge' $(BUILD)/logs/merge_gds.log
+
 # Placed picture, drawn by a session with a viewer because the router draws none
 $(PLACED_PICTURE): $(BUILD)/detail_place.def $(LAYOUT_SCRIPTS)/picture.tcl
 	@echo "layout: picture $@"
 	@$(if $(DRAW),,echo "DRAW is not set: include the tools' make file first" && exit 1)
 	@mkdir -p $(dir $@)
-	@BUILD=$(BUILD) PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	@LAYOUT_DEF=$< PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(DRAW) $(LAYOUT_SCRIPTS)/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || \
 	    (tail -n 20 $(BUILD)/logs/picture.log; exit 1)
+
+# Routed picture
+$(ROUTED_PICTURE): $(BUILD)/final.def $(LAYOUT_SCRIPTS)/picture.tcl
+	@echo "layout: picture $@"
+	@$(if $(DRAW),,echo "DRAW is not set: include the tools' make file first" && exit 1)
+	@mkdir -p $(dir $@)
+	@LAYOUT_DEF=$< PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(DRAW) $(LAYOUT_SCRIPTS)/picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1 || \
+	    (tail -n 20 $(BUILD)/logs/picture_routed.log; exit 1)
 
 # Floorplan and scan targets, after the self-test has shown the check failing on a bad input
 floorplan-check-self-test:

@@ -1,15 +1,15 @@
-# Core partition placed picture
+# Core partition picture
 
 set block_dir [file dirname [info script]]
 source $block_dir/setup.tcl
 
-# Read the placed layout
+# Read the layout
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $sram_lefs {
     read_lef $lef
 }
-read_def $::env(BUILD)/detail_place.def
+read_def $::env(LAYOUT_DEF)
 
 # Show cells, macros and pins, without the supply wiring
 set picture [file normalize $::env(PICTURE)]
