@@ -9,7 +9,7 @@ FUNC_SDC ?= constraints/$(LAYOUT_BLOCK).func.sdc
 PDK_ROOT ?= /opt/pdk
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 PLACED_PICTURE ?= doc/img/$(LAYOUT_BLOCK)_placed.png
-ROUTED_PICTURE ?= doc/img/$(LAYOUT_BLOCK)_routed.png
+LAYOUT_ROUTED_PICTURE ?= doc/img/$(LAYOUT_BLOCK)_routed.png
 LAYOUT_RTL ?= $(wildcard rtl/*.v)
 
 # The LEFs come from the platform, so a missing one must stop the flow here
@@ -33,7 +33,7 @@ LAYOUT_VIEWS := $(BUILD)/views
 
 layout-global: $(LAYOUT_STITCHED)
 layout-place: $(LAYOUT_PLACED) $(LAYOUT_REPORTS)
-layout-picture: $(PLACED_PICTURE) $(ROUTED_PICTURE)
+layout-picture: $(PLACED_PICTURE) $(LAYOUT_ROUTED_PICTURE)
 layout-cts: $(BUILD)/cts.odb
 layout-route: $(BUILD)/detail_route.odb
 layout-final: $(BUILD)/final.odb
@@ -159,7 +159,7 @@ $(PLACED_PICTURE): $(BUILD)/detail_place.def $(LAYOUT_SCRIPTS)/picture.tcl
 	    (tail -n 20 $(BUILD)/logs/picture.log; exit 1)
 
 # Routed picture
-$(ROUTED_PICTURE): $(BUILD)/final.def $(LAYOUT_SCRIPTS)/picture.tcl
+$(LAYOUT_ROUTED_PICTURE): $(BUILD)/final.def $(LAYOUT_SCRIPTS)/picture.tcl
 	@echo "layout: picture $@"
 	@$(if $(DRAW),,echo "DRAW is not set: include the tools' make file first" && exit 1)
 	@mkdir -p $(dir $@)
