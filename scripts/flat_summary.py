@@ -45,6 +45,18 @@ def session(run, mode, corner):
     return values
 
 
+# List the failing endpoints by check and clock pair, "none" standing for an unclocked end
+def failing_pairs(path, mode, corner):
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split("\t") != ["check", "from", "to", "endpoints", "worst"]:
+        raise ValueError(f"{path}: not a table of failing clock pairs")
+    found = []
+    for line in lines[1:]:
+        check, launch, capture, count, worst = line.split("\t")
+        found.append(f"{mode} {corner}:   {check} from {launch} to {capture}, {count} endpoints, worst {worst} ns")
+    return found
+
+
 def cell(value):
     return "n/a" if value is None else f"{value:.3f}"
 
@@ -63,6 +75,7 @@ def main():
               "recovery WNS", "removal WNS", "failing setup/hold"]
     rows = [header]
     faults = []
+    details = []
     for mode in args.modes.split():
         for corner in args.corners.split():
             try:
@@ -81,16 +94,21 @@ def main():
                 if values[f"{kind}_wns"] < 0 or values[f"{kind}_failing"] > 0:
                     faults.append(f"{mode} {corner}: {kind} fails at {values[f'{kind}_failing']:.0f} endpoints, "
                                   f"worst {values[f'{kind}_wns']:.3f} ns")
+            try:
+                details += failing_pairs(args.run / f"{mode}_{corner}" / "failing_pairs.tsv", mode, corner)
+            except (OSError, ValueError) as error:
+                faults.append(str(error))
 
     # Write the table and the verdict
     widths = [max(len(row[column]) for row in rows) for column in range(len(header))]
     lines = ["  ".join(text.rjust(width) for text, width in zip(row, widths)) for row in rows]
     lines.insert(1, "  ".join("-" * width for width in widths))
     table = "\n".join(lines)
-    args.out.write_text(table + "\n\n" + "\n".join(faults) + ("\n" if faults else ""))
+    notes = faults + (["failing endpoints by check and clock pair:"] + details if details else [])
+    args.out.write_text(table + "\n\n" + "\n".join(notes) + ("\n" if notes else ""))
     print(table)
-    for fault in faults:
-        print(f"  {fault}")
+    for note in notes:
+        print(f"  {note}")
     print(f"flat timing: {'FAIL' if faults else 'PASS'} ({len(faults)} faults, table in {args.out})")
     return 1 if faults else 0
 

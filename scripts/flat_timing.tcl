@@ -9,6 +9,7 @@ set script_dir [file dirname [info script]]
 source $script_dir/../flow/tcr_core/setup.tcl
 source $script_dir/../flow/lib/checks.tcl
 source $script_dir/metrics_clocks.tcl
+source $script_dir/flat_parasitics.tcl
 set_thread_count $::env(THREADS)
 puts "flat timing: $mode at $corner, clocks $clocks, parasitics $parasitics"
 
@@ -43,6 +44,7 @@ lassign [dict get $views $corner] cell_view sram_view io_view
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $platform_lef_dir/sg13g2_io.lef
+read_lef $platform_lef_dir/bondpad_70x70.lef
 foreach lef $sram_lefs {
     read_lef $lef
 }
@@ -62,22 +64,18 @@ if {$clocks eq "propagated"} {
     set_propagated_clock [all_clocks]
 }
 
-# Parasitics of both levels, every driver annotated
+# Cut paths into the bond pads, which have no timing view and would end paths beside the chip's ports
+set bond_pads [get_cells -quiet -filter "ref_name == bondpad_70x70" *]
+if {[llength $bond_pads]} {
+    set_false_path -to [get_pins -of_objects $bond_pads]
+}
+
+# Parasitics of both levels, every loaded driver annotated
 if {$parasitics eq "extracted"} {
     read_spef $::env(CHIP_SPEF)
     read_spef -path u_core $::env(CORE_SPEF)
-    sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-    set report [open $out_dir/annotation.rpt w]
-    puts -nonewline $report $annotation
-    close $report
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-            || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-        utl::error FLW 64 "can't read the parasitic annotation report, see $out_dir/annotation.rpt"
-    }
-    if {$unannotated || $partial} {
-        utl::error FLW 65 "$unannotated drivers without parasitics and $partial in part, see $out_dir/annotation.rpt"
-    }
-    puts "flat timing: every driver annotated"
+    set unloaded [check_annotation $out_dir/annotation.rpt]
+    puts "flat timing: every loaded driver annotated, $unloaded drive nothing"
 }
 
 # Fail on endpoints that nothing times
@@ -92,11 +90,27 @@ proc report_value {command pattern} {
     return $value
 }
 
-# Count failing endpoints by the kind of check
-proc failing_endpoints {delay} {
+# Clock of one side of a path end, or none
+proc end_clock {end side} {
+    set clock [$end $side]
+    return [expr {$clock eq "NULL" ? "none" : [get_name $clock]}]
+}
+
+# Count failing endpoints by the kind of check, and by check and clock pair with the worst slack into pairs
+proc failing_endpoints {delay pairs_name} {
+    upvar $pairs_name pairs
     set counts {}
     foreach end [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
-        dict incr counts [$end check_role]
+        set role [$end check_role]
+        dict incr counts $role
+        set key [list $role [end_clock $end source_clk] [end_clock $end target_clk]]
+        set slack [expr {[$end slack] * 1e9}]
+        if {[dict exists $pairs $key]} {
+            lassign [dict get $pairs $key] count worst
+            dict set pairs $key [list [incr count] [expr {min($worst, $slack)}]]
+        } else {
+            dict set pairs $key [list 1 $slack]
+        }
     }
     return $counts
 }
@@ -123,8 +137,16 @@ dict set summary hold_wns [report_value {report_worst_slack -min -digits 3} {^wo
 dict set summary hold_tns [report_value {report_tns -min -digits 3} {^tns min (\S+)$}]
 dict set summary recovery_wns [async_worst max]
 dict set summary removal_wns [async_worst min]
-set late [failing_endpoints max]
-set early [failing_endpoints min]
+set pairs {}
+set late [failing_endpoints max pairs]
+set early [failing_endpoints min pairs]
+set channel [open $out_dir/failing_pairs.tsv w]
+puts $channel [join {check from to endpoints worst} "\t"]
+dict for {key value} $pairs {
+    lassign $value count worst
+    puts $channel [join [concat $key $count [format %.3f $worst]] "\t"]
+}
+close $channel
 dict set summary setup_failing [tcl::mathop::+ 0 {*}[dict values $late]]
 dict set summary hold_failing [tcl::mathop::+ 0 {*}[dict values $early]]
 dict set summary late_roles [join [dict keys $late] ,]

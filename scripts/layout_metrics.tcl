@@ -7,8 +7,9 @@ set parasitics $::env(METRICS_PARASITICS)
 set script_dir [file dirname [info script]]
 source $script_dir/../flow/tcr_core/setup.tcl
 source $script_dir/metrics_clocks.tcl
+source $script_dir/flat_parasitics.tcl
 set_thread_count $::env(THREADS)
-puts "layout metrics: $level at $corner, parasitics $parasitics"
+puts "layout metrics: $level $corner, parasitics $parasitics"
 
 set inputs [list $::env(METRICS_DB)]
 if {$level eq "core"} {
@@ -29,21 +30,22 @@ read_db $::env(METRICS_DB)
 set block [ord::get_db_block]
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Sum the placed area by kind, fillers and pads aside
+# Sum the placed area by kind, with fillers and the pad ring aside
 set area [dict create cell 0.0 macro 0.0 filler 0.0 pad 0.0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set type [$master getType]
     set um2 [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
-    if {[string match PAD* $type] || [string match sg13g2_IOPad* [$master getName]]} {
-        dict set area pad [expr {[dict get $area pad] + $um2}]
-    } elseif {$type eq "BLOCK"} {
-        dict set area macro [expr {[dict get $area macro] + $um2}]
+    if {$type eq "BLOCK"} {
+        set kind macro
     } elseif {$type eq "CORE_SPACER" || [regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
-        dict set area filler [expr {[dict get $area filler] + $um2}]
+        set kind filler
+    } elseif {[string match CORE* $type]} {
+        set kind cell
     } else {
-        dict set area cell [expr {[dict get $area cell] + $um2}]
+        set kind pad
     }
+    dict set area $kind [expr {[dict get $area $kind] + $um2}]
 }
 set core [$block getCoreArea]
 set core_um2 [expr {double([$core dx]) * [$core dy] / $micron / $micron}]
@@ -56,7 +58,7 @@ dict for {kind value} $area {
     puts $channel "${kind}_um2\t[format %.0f $value]"
 }
 set utilization [expr {100.0 * ([dict get $area cell] + [dict get $area macro]) / $core_um2}]
-puts $channel "utilization_pct\t[format %.2f $utilization]"
+puts $channel "utilization_pct\t[format %.1f $utilization]"
 close $channel
 puts "layout metrics: utilization [format %.1f $utilization] % of [format %.0f $core_um2] um2"
 
@@ -78,14 +80,8 @@ if {$level eq "core"} {
     set_propagated_clock [all_clocks]
     if {$parasitics eq "extracted"} {
         read_spef $::env(METRICS_SPEF)
-        sta::with_output_to_variable annotation { report_parasitic_annotation }
-        if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-                || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-            utl::error FLW 73 "can't read the parasitic annotation report: $annotation"
-        }
-        if {$unannotated || $partial} {
-            utl::error FLW 74 "$unannotated drivers without parasitics and $partial in part"
-        }
+        set unloaded [check_annotation $out_dir/annotation.rpt]
+        puts "layout metrics: every loaded driver annotated, $unloaded drive nothing"
     } elseif {$parasitics ne "none"} {
         utl::error FLW 75 "METRICS_PARASITICS is $parasitics, not extracted or none"
     }

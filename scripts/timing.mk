@@ -71,7 +71,7 @@ flat-timing-self-test:
 	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	timeout $(TIMING_TIMEOUT) $(PNR) scripts/flat_timing.tcl > $(TIMING_DIR)/self_test/flat/session.log 2>&1 || status=$$?; \
 	grep -E '^(flat timing:|\[ERROR)' $(TIMING_DIR)/self_test/flat/session.log | sed 's/^/  /' || true; \
-	if [ $$status -ne 0 ] && grep -q 'drivers without parasitics' $(TIMING_DIR)/self_test/flat/session.log; then \
+	if [ $$status -ne 0 ] && grep -q 'loaded drivers without parasitics' $(TIMING_DIR)/self_test/flat/session.log; then \
 		echo "self-test: PASS, flat timing fails on a partial SPEF as it must"; \
 	else \
 		echo "self-test: FAIL, flat timing did not stop on the partial SPEF (exit $$status)"; exit 1; \
@@ -117,10 +117,10 @@ TREE_ALLOWANCE = 2.0
 # Run each level's session: $(call metrics_sessions,DIR,CORE_DB,CHIP_DB,PARASITICS)
 define metrics_sessions
 	@mkdir -p $(1)
-	@for session in $(addprefix core_,$(METRICS_CORNERS)) $(if $(3),chip_slow); do \
+	@for session in $(addprefix core_,$(METRICS_CORNERS)) $(if $(3),chip_area); do \
 		level=$${session%_*}; corner=$${session#*_}; \
 		database=$(2); if [ $$level = chip ]; then database=$(3); fi; \
-		echo "layout metrics: $$level at $$corner"; \
+		echo "layout metrics: $$level $$corner"; \
 		status=0; \
 		METRICS_LEVEL=$$level METRICS_CORNER=$$corner METRICS_OUT=$(1)/$$session METRICS_PARASITICS=$(4) \
 		METRICS_DB=$$database METRICS_SDC=$(FUNC_SDC) METRICS_SPEF=$(subst CORNER,$$corner,$(CORE_SPEF)) \
@@ -136,7 +136,7 @@ layout-metrics:
 	@rm -rf $(TIMING_DIR)/metrics
 	$(call record_commit,$(TIMING_DIR)/metrics)
 	$(call metrics_sessions,$(TIMING_DIR)/metrics,$(CORE_DB_FINAL),$(CHIP_DB_FINAL),extracted)
-	@python3 scripts/metrics_table.py --core $(TIMING_DIR)/metrics --chip $(TIMING_DIR)/metrics/chip_slow \
+	@python3 scripts/metrics_table.py --core $(TIMING_DIR)/metrics --chip $(TIMING_DIR)/metrics/chip_area \
 		--flat $(TIMING_DIR)/flat --corners "$(METRICS_CORNERS)" --allowance $(TREE_ALLOWANCE) \
 		--out $(TIMING_DIR)/metrics.txt
 
@@ -145,7 +145,7 @@ layout-metrics-dev:
 	@rm -rf $(TIMING_DIR)/dev/metrics
 	$(call record_commit,$(TIMING_DIR)/dev/metrics)
 	$(call metrics_sessions,$(TIMING_DIR)/dev/metrics,$(BUILD)/detail_place.odb,,none)
-	@python3 scripts/metrics_table.py --core $(TIMING_DIR)/dev/metrics --chip $(TIMING_DIR)/dev/metrics/chip_slow \
+	@python3 scripts/metrics_table.py --core $(TIMING_DIR)/dev/metrics --chip $(TIMING_DIR)/dev/metrics/chip_area \
 		--flat $(TIMING_DIR)/dev/flat --corners "$(METRICS_CORNERS)" --allowance $(TREE_ALLOWANCE) \
 		--out $(TIMING_DIR)/dev/metrics.txt --development
 
