@@ -184,7 +184,7 @@ module scan_shift_tb;
     if (!adc_reset_high)
       fail("the ADC_RESET flop never held 1");
     if (errors == 0)
-      $display("SCAN PASS");
+      $display("SCAN MEASURED");
     else
       $display("SCAN FAIL %0d errors", errors);
     $finish;
