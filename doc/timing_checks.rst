@@ -1,0 +1,267 @@
+Timing checks
+=============
+
+Sign-off times the chip with the core partition's timing views, so it never
+sees a path from a pad into the partition's registers as one path. The
+project's own timing checks fill that gap. They time the chip flat, pad to
+pad, on both levels' routed netlists with their extracted parasitics, turn
+the result into a pad timing table checked against the board, and measure
+utilization and the clock trees from the layout. The scripts are in
+``scripts/`` and the make targets in ``scripts/timing.mk``. Each target
+prints its progress, ends with a PASS or FAIL line and exits non-zero on
+failure. A check that can't run (a missing netlist or SPEF, a tool error, an
+unread report line, a time-out of 30 minutes) fails.
+
+Running the checks
+------------------
+
+Run them in this order once both layouts are routed and extracted::
+
+    make flat-timing
+    make pad-timing
+    make layout-metrics
+
+The second and third read the run of the first from ``build/timing/flat``.
+The inputs are make variables, and ``CORNER`` in a file name stands for
+``slow``, ``typ`` or ``fast``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``CHIP_NETLIST_FINAL``
+     - ``build/tcr_chip/final.v``
+   * - ``CORE_NETLIST_FINAL``
+     - ``build/tcr_core/final.v``
+   * - ``CHIP_SPEF``
+     - ``build/tcr_chip/final_CORNER.spef``
+   * - ``CORE_SPEF``
+     - ``build/tcr_core/views/tcr_core_CORNER.spef``
+   * - ``CORE_DB_FINAL``
+     - ``build/tcr_core/final.odb``
+   * - ``CHIP_DB_FINAL``
+     - ``build/tcr_chip/final.odb``
+
+Before routing you can try the scripts on the placed partition with
+``make flat-timing-dev``, ``make pad-timing-dev`` and
+``make layout-metrics-dev``. These runs have no clock tree and no
+parasitics, time with ideal clocks, and write only under
+``build/timing/dev``. Their figures show that the scripts work, not how the
+chip times, and the pad table refuses them.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` runs in the router, once for each mode
+(``func``, ``shift``) and corner (``slow``, ``fast``), with only that
+corner's Liberty loaded. The SRAMs' ``fast_1p32V_m55C`` view stands in at the
+fast corner, as in sign-off. A session reads both netlists, links the chip
+with its hierarchy, reads the chip's SDC of the mode, propagates the clocks,
+and reads the chip's SPEF and the partition's SPEF into ``u_core``. It then
+fails on any driver that has a load but no parasitics, and on any endpoint
+that no constraint times. Drivers whose nets have no load (spare SRAM
+outputs, clock leaves that repair left empty) have nothing to extract and
+are only counted.
+
+Each session writes to ``build/timing/flat/MODE_CORNER/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``summary.tsv``
+     - Worst and total slack, setup and hold, recovery and removal, and
+       the number of failing endpoints. It is written last.
+   * - ``failing.rpt``, ``failing_pairs.tsv``
+     - Every failing endpoint, and their count and worst slack by check and
+       clock pair
+   * - ``setup.rpt``, ``hold.rpt``, ``async.rpt``
+     - The ten worst paths of each path group
+   * - ``ports/PAD.max.rpt``, ``ports/PAD.min.rpt``
+     - The worst late and early path of every signal pad
+   * - ``clocks.tsv``
+     - Clock latencies from the pads, for the layout metrics
+   * - ``annotation.rpt``
+     - The drivers without parasitics
+
+``scripts/flat_summary.py`` then writes the table of all four sessions to
+``build/timing/flat_summary.txt``. Setup counts every late check (setup,
+recovery, output delays and bounds), and hold every early one. The target
+fails on any negative slack.
+
+The bond pads of the routed chip have no timing view, so the session cuts
+the paths into their pins. Without that, ``set_max_delay`` from ``rst_n``
+would end a path at the ``spi_miso`` bond pad beside the port.
+
+Pad timing table
+----------------
+
+``scripts/pad_timing.py`` reads the flat run's pad reports and writes
+``doc/pad_timing.rst``. The board's and the tester's figures are typed into
+``scripts/pad_board.toml``. Each signal pad either has a figure in a mode or
+a note that says why it has none, and the script fails on a pad that has
+neither.
+
+Every figure counts in ns from the named edge of the clock at its own pad.
+For an input the script works out the latest and earliest change that the
+chip still accepts from the worst path's external delay and slack, so the
+result does not depend on the delay that the SDC happens to give. Setup at
+the pad is the time from that latest change to the capturing edge, and hold
+is the earliest change less the time to the edge that holds. The margin is
+the worse of the two gaps to the board's window. For the command port and
+for scan shift an output has a setup and a hold time around the capturing
+edge, and ``spi_miso`` has a valid time after the falling edge that launches
+it. The script also checks that every output drives 10 pF. The margin is
+the worst over both corners, and a negative margin fails.
+
+The table is only written from a run with extracted parasitics and
+propagated clocks. It names its generator, the run folder, the commit and
+the inputs it came from.
+
+Layout metrics
+--------------
+
+``scripts/layout_metrics.tcl`` reads the routed partition with its SPEF at
+each corner, and the routed chip for its utilization.
+``scripts/metrics_table.py`` adds the chip's clock latencies from the flat
+run and writes ``build/timing/metrics.txt``.
+
+* Utilization is the area of standard cells and macros over the core area.
+  Fillers and decaps are left out, and so are the pads, corners, I/O
+  fillers and bond pads at the chip.
+* A register's latency is the late arrival at its clock pin, with the
+  derates off, less the arrival at the first load of the clock port on the
+  edge that triggers it. This leaves out a source latency, a falling edge
+  and the driver that the constraints put on the port. At the chip the first
+  load is the pad cell, so the latency includes the pad.
+* Skew is the spread of these latencies over the clock's flip-flops.
+  ``report_clock_skew`` is not used, because it can read far more than the
+  spread. Latches are left out, and the SRAMs' clock pins are listed
+  apart, because the tree clocks them 0.5 ns early on purpose.
+* The forwarded ``cmd_clk`` is given as its latency at its own pin or pad,
+  counted from ``core_clk``.
+
+The target fails where the mean latency of a clock's flip-flops, counted from
+the partition's clock pin, exceeds the tree allowance of 2.0 ns of the core
+budgets (Timing constraints, section Deriving the core budgets), at either
+corner and at either level. At the chip the pin is taken at the pad cell's
+core-side output.
+
+Self-tests
+----------
+
+Each check has a target that runs it on a bad input kept in ``tests/cases``
+and passes only if the check fails there for the right reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bad input
+     - Failure shown
+   * - ``make flat-timing-self-test``
+     - ``flat_partial.spef``, one net annotated, read at both levels with
+       the placed netlists
+     - 52,373 loaded drivers without parasitics
+   * - ``make pad-timing-self-test``
+     - ``pad_late_miso/``, a run whose ``spi_miso`` is valid 36.2 ns after
+       ``spi_sclk`` falls at the slow corner
+     - ``spi_miso`` misses its figure by 1.200 ns
+   * - ``make layout-metrics-self-test``
+     - ``metrics_deep_tree/``, a partition whose ``core_clk`` flip-flops
+       average 2.41 ns of latency
+     - ``core_clk`` over the tree allowance, at both levels
+
+Results
+-------
+
+No run on the final layouts of both levels has been made yet. The figures
+below come from a preliminary run at commit b34fefc on the routed partition
+of commit 18e9148 and a chip that was routed around an interim abstract of
+the partition, so the wires between the pads and the partition's pins are
+not final. The run record gives the details. The partition's utilization was
+54.9%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Failing endpoints, setup / hold
+   * - ``func``, slow
+     - -26.766
+     - -27.175
+     - 239 / 28
+   * - ``func``, fast
+     - -26.683
+     - -28.072
+     - 44 / 41
+   * - ``shift``, slow
+     - -5.177
+     - +0.175
+     - 1 / 0
+   * - ``shift``, fast
+     - +0.316
+     - +0.054
+     - 0 / 0
+
+Every failing endpoint comes from one of two faults in the chip's
+constraints, described under Known limits. With the partition's crossing
+bounds added to a scratch copy of the functional SDC, only ``rst_n`` to
+``spi_miso`` still failed, and hold was +0.243 ns at the slow corner and
++0.061 ns at the fast one. Every board and tester figure was met in the
+preliminary pad table. The smallest margins in functional mode were 3.32 ns
+on the ADC inputs, 4.38 ns on ``cmd_ready`` and 7.32 ns on the command
+outputs, and in scan shift 3.20 ns on ``scan_in[1]`` and 0.28 ns on
+``spi_miso``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - ``core_clk`` flip-flops in the partition, mean / latest latency (ns)
+     - 1.676 / 1.905
+     - 0.690 / 0.771
+   * - ``core_clk`` skew in the partition (ns)
+     - 0.334
+     - 0.123
+   * - ``core_clk`` SRAM clock pins, mean latency (ns)
+     - 1.056
+     - 0.428
+   * - ``adc_clk`` and ``spi_sclk`` mean latency (ns)
+     - 0.815, 1.076
+     - 0.339, 0.447
+   * - ``core_clk`` pad to the partition's flip-flops, mean (ns)
+     - 1.941
+     - 0.792
+   * - ``cmd_clk`` at its pad after ``core_clk`` at its pad (ns)
+     - 9.266
+     - 3.656
+
+Known limits
+------------
+
+* The chip's SDCs carry none of the partition's crossing bounds
+  (``set_max_delay 8.0 -ignore_clock_latency`` and
+  ``set_false_path -hold`` between ``core_clk`` and ``adc_clk``,
+  ``spi_sclk`` and ``spi_cs_n``). Sign-off never needs them at the chip,
+  because it times the partition by its views, but flat timing then times the
+  FIFO pointers, the SPI handshake and the scan paths around the SPI arming
+  flag as synchronous paths. The worst is the shift path from
+  ``u_core/scan_lockup_1_5`` (``spi_cs_n``) to
+  ``u_core/u_acq.u_feed.snap0_data[28]`` at -26.8 ns.
+* In both chip SDCs the ``set_max_delay`` from ``rst_n`` to ``spi_miso``
+  (14.0 ns) ends at a port that also has an output delay, which the timer
+  takes off the bound. The path must then arrive 1.0 ns before its start in
+  ``func`` and within 4.0 ns in ``shift``, and it fails by 10.2 and 5.2 ns.
+  The bound from ``spi_cs_n`` to ``spi_miso`` shrinks in the same way, to
+  31 ns in ``func`` and 16 ns in ``shift``.
+* The typical corner is not timed. The targets take ``typ`` as a corner name
+  if you set ``FLAT_CORNERS`` or ``METRICS_CORNERS``.
+* The pad table counts the board's driver as the SDC models it, a
+  ``sg13g2_buf_4`` at every input.
