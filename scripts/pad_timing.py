@@ -242,6 +242,13 @@ def number(value):
     return f"{value:.2f}"
 
 
+# Name an input file with the start of the SHA-256 that the run recorded for it
+def fingerprint(name, sums):
+    if name not in sums:
+        return f"``{name}`` (no checksum recorded)"
+    return f"``{name}`` (SHA-256 {sums[name][:12]})"
+
+
 # Format rows as a list table
 def list_table(header, rows, widths=None):
     text = [".. list-table::", "   :header-rows: 1"]
@@ -345,14 +352,21 @@ def main():
     print(f"pad timing: {len(input_rows)} input and {len(output_rows)} output figures, {len(other_rows)} rows without")
 
     # Write the table
+    sums = {}
+    sums_file = args.run / "inputs.sha256"
+    if sums_file.exists():
+        for line in sums_file.read_text().splitlines():
+            digest, _, name = line.partition("  ")
+            sums[name] = digest
     commit_file = args.run / "commit"
     commit = commit_file.read_text().strip() if commit_file.exists() else "not recorded"
     first = runs[(modes[0], corners[0])]
-    sources = [f"* Commit {commit}", f"* Chip netlist ``{first['chip_netlist']}``",
-               f"* Core netlist ``{first['core_netlist']}``"]
+    sources = [f"* Commit {commit}", f"* Chip netlist {fingerprint(first['chip_netlist'], sums)}",
+               f"* Core netlist {fingerprint(first['core_netlist'], sums)}"]
     for corner in corners:
         run = runs[(modes[0], corner)]
-        sources.append(f"* Parasitics at {corner}: ``{run.get('chip_spef')}`` and ``{run.get('core_spef')}``")
+        sources.append(f"* Parasitics at {corner}: {fingerprint(run.get('chip_spef'), sums)} and "
+                       f"{fingerprint(run.get('core_spef'), sums)}")
     corner_heads = [f"{corner.capitalize()} (ns)" for corner in corners]
     text = [
         "Pad timing",

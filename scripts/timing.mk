@@ -47,6 +47,9 @@ endef
 flat-timing:
 	@rm -rf $(TIMING_DIR)/flat
 	$(call record_commit,$(TIMING_DIR)/flat)
+	@sha256sum $(CHIP_NETLIST_FINAL) $(CORE_NETLIST_FINAL) $(foreach corner,$(FLAT_CORNERS),\
+		$(subst CORNER,$(corner),$(CHIP_SPEF)) $(subst CORNER,$(corner),$(CORE_SPEF))) \
+		> $(TIMING_DIR)/flat/inputs.sha256 2> /dev/null || true
 	$(call flat_sessions,$(TIMING_DIR)/flat,$(CHIP_NETLIST_FINAL),$(CORE_NETLIST_FINAL),propagated,extracted)
 	@python3 scripts/flat_summary.py --run $(TIMING_DIR)/flat --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" \
 		--parasitics extracted --out $(TIMING_DIR)/flat_summary.txt
