@@ -132,3 +132,42 @@ check-function:
 
 # Everything CI runs: the flow through global placement and scan stitching, then its checks
 check: check-function layout-global equiv early floorplan-check
+
+# Sign-off of both levels, rebuilt to GDS from the checkout, then the project's own scripts
+# Every step runs, and the target fails at the end if any of them failed.
+SIGNOFF_SCRIPTS = scan-shift four-state latency flat-timing pad-timing layout-metrics
+
+.PHONY: signoff signoff-core signoff-chip views
+
+signoff-core: layout-final layout-gds layout-views
+	signoff run signoff/$(CORE_TOP).toml -j $(THREADS)
+
+signoff-chip: layout-views chip-layout chip-gds
+	signoff run signoff/$(CHIP_TOP).toml -j $(THREADS)
+
+signoff:
+	@failed=""; \
+	for target in signoff-core signoff-chip $(SIGNOFF_SCRIPTS) views; do \
+		echo "signoff: make $$target"; \
+		$(MAKE) --no-print-directory $$target THREADS=$(THREADS) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and script passed"
+
+# Hand-off views of both levels
+HANDOFF_DIR = build/handoff
+HANDOFF_FILES = build/tcr_chip/final.gds build/tcr_chip/final.v $(foreach corner,slow typ fast,build/tcr_chip/final_$(corner).spef) \
+	$(BUILD)/final.gds $(LAYOUT_VIEWS)/$(CORE_TOP).lef $(LAYOUT_VIEWS)/$(CORE_TOP).v \
+	$(foreach corner,slow typ fast,$(LAYOUT_VIEWS)/$(CORE_TOP)_$(corner).lib $(LAYOUT_VIEWS)/$(CORE_TOP)_$(corner).spef) \
+	$(LAYOUT_VIEWS)/$(CORE_TOP).func.sdc $(LAYOUT_VIEWS)/$(CORE_TOP).shift.sdc \
+	constraints/$(CHIP_TOP).func.sdc constraints/$(CHIP_TOP).shift.sdc doc/pads.csv
+
+views: layout-gds layout-views chip-layout chip-gds
+	@mkdir -p $(HANDOFF_DIR)/$(CORE_TOP) $(HANDOFF_DIR)/$(CHIP_TOP)
+	@for file in $(HANDOFF_FILES); do \
+		case $$file in *$(CHIP_TOP)*|doc/*) level=$(CHIP_TOP) ;; *) level=$(CORE_TOP) ;; esac; \
+		name=$$(basename $$file); \
+		case $$file in build/$(CHIP_TOP)/final*) name=$(CHIP_TOP)$${name#final} ;; $(BUILD)/final*) name=$(CORE_TOP)$${name#final} ;; esac; \
+		cp $$file $(HANDOFF_DIR)/$$level/$$name; \
+	done
+	@ls $(HANDOFF_DIR)/*
