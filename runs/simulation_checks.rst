@@ -1,0 +1,155 @@
+Bardolino-TCR simulation check runs
+===================================
+
+These runs of the project's own simulation checks decided something. The
+checks are described in the Bardolino-TCR simulation checks. The RTL is at
+commit 0132542 in every run, and the benches and scripts at b34fefc. The
+netlist runs use the stitched netlist of ``make layout-global`` written at
+13:29 UTC on 2026-12-21 (``scan_stitch.v``, SHA-256 ``010c32ae...``, and
+``scan_chains.txt``, ``c556a767...``) and the routed ``final.v`` written at
+13:33 UTC (``fec9261e...``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Check
+     - Input
+     - Result
+     - Verdict
+   * - 1
+     - ``make scan-shift``
+     - ``scan_stitch.v``
+     - chain 1 shifts in 2,813 cycles for 2,811 flip-flops
+     - FAIL
+   * - 2
+     - ``make scan-shift``
+     - ``final.v``, same chain list
+     - as run 1
+     - FAIL
+   * - 3
+     - ``make four-state``
+     - RTL, then ``scan_stitch.v``
+     - no unknown control output from reset on
+     - PASS
+   * - 4
+     - ``make four-state-netlist``
+     - ``final.v``
+     - as run 3
+     - PASS
+   * - 5
+     - ``make latency``
+     - RTL
+     - loop update 13, strobe 4 and 5 cycles for every user
+     - PASS
+
+Scan shift: chain 1 is two cycles long
+--------------------------------------
+
+Every chain passed the ones, the random bits and the zeros without a changed
+bit, and the ``CONTROL.ADC_RESET`` flip-flop held 1 with ``spi_cs_n`` high, so
+no flip-flop is cleared in shift (review finding R10 holds). Chain 1,
+however, needs two shift cycles more than it has flip-flops::
+
+    chain  flops   lockups  measured  mismatches  result
+    0      2811    2        2811      0           ok
+    1      2811    6        2813      0           FAIL
+    2      2810    0        2810      0           ok
+    3      2810    0        2810      0           ok
+    fault: chain 1: shifts through 2813 cycles, the chain list gives 2811 flops
+    scan-shift: FAIL (1 faults)
+
+Chain 1 holds the only two flip-flops on inverted clock branches, which the
+stitch log lists as ``u_spi.u_start_clock_mux.u_cell (inverted): 1 flops``
+and ``u_spi_clock_mux.u_cell (inverted): 1 flops``. These are the SPI
+arming flag and the ``spi_miso`` register, both clocked on the falling edge.
+The stitch puts each of them alone between two flip-flops of the main branch,
+with a lockup latch on both sides::
+
+    sg13g2_dllrq_1 scan_lockup_1_2 (.D(\u_acq.u_feed.stage3_segment ), .GATE_N(core_clk), ...
+    sg13g2_sdfrbpq_1 \u_spi.miso$_DFF_NN0_  (.Q(spi_miso), .CLK(\u_spi._148_ ), .SCD(scan_lockup_1_2_Q), ...
+    sg13g2_dllrq_1 scan_lockup_1_3 (.D(spi_miso), .GATE_N(\u_spi._148_ ), ...
+
+The first latch opens while ``core_clk`` is low, so the falling-edge
+flip-flop takes the value of the cycle before. The second latch is gated by
+the inverted clock and opens while ``core_clk`` is high, so the next rising
+edge again takes the value of the cycle before. Each such block therefore adds
+one whole shift cycle. This follows from the latches' function and not from
+the zero-delay simulation, so a tester would see it too. The two latches of
+chain 0, at clock branches that keep the rising edge, add no cycle.
+
+The fix belongs to the scan stitch and is not made here. Either the chain
+list counts one cycle for each falling-edge block, or the stitch leaves out
+the latches at a change of clock edge, where the half cycle already gives the
+hold margin, and each such block then shifts in one cycle fewer than its
+flip-flops. The routed netlist gives the same lengths (run 2).
+
+Four-state run and latencies
+----------------------------
+
+On the RTL and on the stitched netlist every control output was known from
+the first core cycle of the reset, showed its reset value from the second
+core edge of the reset, and stayed known for the 5,409 core cycles of the
+run, through a ``CHIP_ID`` read and an injected CLTU whose seven bytes came
+out of the command port. The stated number of cycles after ``rst_n`` rises
+is therefore 0. Each run took under 5 s.
+
+The latency run measured, for each of the eight users:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit (the specification's)
+     - Measured
+   * - ``loop_latency_cycles``
+     - at most 17
+     - 13 for every user, over 19 uncontended dumps each
+   * - ``strobe_latency_cycles`` (decision register)
+     - exactly 4
+     - 4 for every user
+   * - ``strobe_decision_latency_cycles``
+     - one value, at most 6
+     - 5 for every user
+
+Every dump fell in a cycle with ``cmd_phase`` 0, and the pulse lasted 4 core
+cycles. Counted from the dump of the symbol that completed the start
+sequence, the pad register rose 8 cycles later, which no limit covers. The
+run took about 880,000 core cycles and 1.5 minutes.
+
+Faults in the checks while they were written
+--------------------------------------------
+
+* The first latency run found no strobe, because the signal source sets its
+  defaults at time 0 and overwrote the users that the bench had set at the
+  same time. The bench now sets them after the first core edge.
+* The first scan self-test failed on all four chains instead of two: with
+  chains of four flip-flops the random part was shorter than the 64-bit
+  window that finds the delay. The random part is now at least 512 bits.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Chain of the bad case
+       - Before
+       - After
+     * - 0, 3 (clean)
+       - no length found
+       - 4, no bit changed
+     * - 1, 2 (cleared in shift)
+       - no length found
+       - no length found, 299 and 267 bits changed
+
+* The first bad case of the latency self-test put a register in front of the
+  merged start-found signal. The strobe then fell between two loads of the
+  pad register and was lost, so the check failed for another reason than the
+  one it was meant to show. The bad case now delays the pad register itself,
+  which gives 5 cycles from the decision register.
+
+Not checked
+-----------
+
+The netlist runs have no delays, so they say nothing about timing. The order
+of the flip-flops in each chain is not compared with the stitch. The
+latencies with contention, and with another read slot of the FIFO, were not
+run.
