@@ -65,7 +65,7 @@ proc read_lines {file what} {
     return $lines
 }
 
-# FIGURE lines as a dictionary; a line that does not parse is a fault
+# Collect the FIGURE lines, and count a line that does not parse as a fault
 proc figures {lines} {
     set values {}
     foreach line $lines {

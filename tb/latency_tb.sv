@@ -74,7 +74,7 @@ module latency_tb;
     .adc_q   (adc_q)
   );
 
-  // Probes
+  // Probe the channels, the loop engine and the strobe
   wire [7:0] dump_strobe;
   wire [7:0] word_load;
   wire [7:0] start_found;
@@ -113,7 +113,7 @@ module latency_tb;
     end
   end
 
-  // Count core cycles: cycle c starts at the c-th rising edge, and probes are read in its low phase
+  // Count core cycles. Cycle c starts at the c-th rising edge, and the probes are read in its low phase.
   longint cycle = 0;
   int     errors = 0;
 
