@@ -62,7 +62,6 @@ flat-timing-dev:
 	@python3 scripts/flat_summary.py --run $(TIMING_DIR)/dev/flat --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" \
 		--parasitics none --out $(TIMING_DIR)/dev/flat_summary.txt
 
-
 # The self-test reads the placed netlists with a SPEF that annotates a single net, and must fail on it
 flat-timing-self-test:
 	@rm -rf $(TIMING_DIR)/self_test/flat && mkdir -p $(TIMING_DIR)/self_test/flat
