@@ -38,15 +38,15 @@ set depth 0
 set rows 0
 set channel [open $chains]
 gets $channel header
-if {$header ne "chain flops lockups first last"} {
+if {$header ne "chain flops lockups cycles first last"} {
     give_up "$chains has an unknown header: $header"
 }
 while {[gets $channel line] >= 0} {
     if {[string trim $line] eq ""} continue
-    if {[catch {lassign $line chain flops lockups} ] || ![string is integer -strict $chain] || ![string is integer -strict $flops]} {
+    if {[catch {lassign $line chain flops lockups cycles} ] || ![string is integer -strict $chain] || ![string is integer -strict $cycles]} {
         give_up "can't read the line of $chains: $line"
     }
-    set depth [expr {max($depth, $flops)}]
+    set depth [expr {max($depth, $cycles)}]
     incr rows
 }
 close $channel
@@ -63,7 +63,7 @@ if {[llength $names] != 1} {
     give_up "$netlist has [llength $names] flops named u_regs.adc_reset, not one"
 }
 set flop [lindex $names 0]
-puts "scan-shift: $rows chains of up to $depth flops, ADC_RESET flop $flop"
+puts "scan-shift: $rows chains of up to $depth shift cycles, ADC_RESET flop $flop"
 
 # Write the probe and the run's arguments
 file mkdir $out

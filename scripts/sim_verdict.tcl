@@ -101,9 +101,9 @@ proc check_scan {lines chains} {
             fault "unparsed line: $line"
         }
     }
-    say [format "  %-6s %-7s %-8s %-9s %-11s %s" chain flops lockups measured mismatches result]
+    say [format "  %-6s %-7s %-8s %-7s %-9s %-11s %s" chain flops lockups cycles measured mismatches result]
     foreach row [lrange $rows 1 end] {
-        if {[catch {lassign $row chain flops lockups}] || ![string is integer -strict $flops]} {
+        if {[catch {lassign $row chain flops lockups cycles}] || ![string is integer -strict $cycles]} {
             fault "unparsed line of $chains: $row"
             continue
         }
@@ -116,15 +116,15 @@ proc check_scan {lines chains} {
         if {$length eq "none"} {
             set result FAIL
             fault "chain $chain: no shift length passes its bits intact"
-        } elseif {$length ne $flops} {
+        } elseif {$length ne $cycles} {
             set result FAIL
-            fault "chain $chain: shifts through $length cycles, the chain list gives $flops flops"
+            fault "chain $chain: shifts through $length cycles, the chain list gives $cycles"
         }
         if {$mismatches ne "0"} {
             set result FAIL
             fault "chain $chain: $mismatches bits changed in shift"
         }
-        say [format "  %-6s %-7s %-8s %-9s %-11s %s" $chain $flops $lockups $length $mismatches $result]
+        say [format "  %-6s %-7s %-8s %-7s %-9s %-11s %s" $chain $flops $lockups $cycles $length $mismatches $result]
         dict unset measured $chain
     }
     foreach chain [dict keys $measured] {

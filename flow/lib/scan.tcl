@@ -370,8 +370,12 @@ proc scan_stitch {in_ports out_ports band synchronizer_file} {
         set previous_net [$in_port getNet]
         set previous "NULL"
         set lockups 0
+        set sense_changes 0
         foreach inst $order {
             if {$previous ne "NULL" && $flop_branch($previous) ne $flop_branch($inst)} {
+                if {[lindex $flop_branch($previous) 1] != [lindex $flop_branch($inst) 1]} {
+                    incr sense_changes
+                }
                 set latch [add_cell_beside [dict get $scan_lockup cell] "scan_lockup_${chain}_$lockups" $previous]
                 set tie [add_cell_beside [dict get $scan_tie_high cell] "scan_lockup_${chain}_${lockups}_tie" $previous]
                 [$latch findITerm [dict get $scan_lockup data]] connect $previous_net
@@ -404,8 +408,15 @@ proc scan_stitch {in_ports out_ports band synchronizer_file} {
         [$buffer findITerm [dict get $scan_out_buffer in]] connect $previous_net
         [$buffer findITerm [dict get $scan_out_buffer out]] connect $out_net
 
-        lappend report [list $chain [llength $order] $lockups [[lindex $order 0] getName] [[lindex $order end] getName]]
-        puts "scan chain $chain: [llength $order] flops, $lockups lockup latches, ends on [[lindex $order end] getName]"
+        # Count the shift cycles
+        # A latch between flops of opposite clock sense opens on the edge at which the next flop samples, so the
+        # next flop takes the value of one cycle before: each such latch adds half a cycle.
+        set cycles [expr {[llength $order] + $sense_changes / 2}]
+        if {$sense_changes % 2} {
+            utl::error FLW 37 "chain $chain changes clock sense an odd number of times"
+        }
+        lappend report [list $chain [llength $order] $lockups $cycles [[lindex $order 0] getName] [[lindex $order end] getName]]
+        puts "scan chain $chain: [llength $order] flops, $lockups lockup latches, shifts in $cycles cycles, ends on [[lindex $order end] getName]"
     }
     return $report
 }

@@ -13,7 +13,7 @@ set chains [scan_stitch $scan_in_ports $scan_out_ports $scan_band $build_dir/syn
 
 # Record the chains
 set file [open $build_dir/scan_chains.txt w]
-puts $file "chain flops lockups first last"
+puts $file "chain flops lockups cycles first last"
 foreach chain $chains {
     puts $file $chain
 }
