@@ -42,7 +42,7 @@ layout-views: $(foreach corner,slow typ fast,$(LAYOUT_VIEWS)/$(LAYOUT_BLOCK)_$(c
     $(LAYOUT_VIEWS)/$(LAYOUT_BLOCK).func.sdc $(LAYOUT_VIEWS)/$(LAYOUT_BLOCK).shift.sdc
 
 $(BUILD)/logs:
-	@mkdir -p $@
+	@mkdir -p $@ $(BUILD)/reports
 
 # Rewrite a stage's input sum only when their content changes, so that a stage reruns by content
 define input_sum

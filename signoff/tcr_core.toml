@@ -102,6 +102,12 @@ reason = "in scan shift every asynchronous reset comes straight from rst_n, whic
 
 [[crossing]]
 scheme = "other"
+modes = ["func"]
+from = ["u_spi.armed"]
+reason = "the arming flag, set by spi_cs_n falling, releases the SPI frame logic's asynchronous reset; the release is timed as recovery against the first rising spi_sclk edge, at least 20 ns later"
+
+[[crossing]]
+scheme = "other"
 from = ["spi_cs_n"]
 reason = "spi_cs_n high holds the SPI frame logic in reset; its release is timed as recovery against the first rising spi_sclk edge, with 20 ns of least lead"
 

@@ -1,18 +1,18 @@
 # Parasitic extraction
 
 # Extract the layout and write one SPEF a corner, PREFIX_CORNER.spef
-# The kit's rules hold one model, so the slow and fast files are that model's resistance and capacitance
-# taken 11% up and down, as sign-off takes them.
+# The kit's rules hold one nominal model, so the slow and fast files take its capacitance 12% up and down,
+# as sign-off does, and keep its resistance.
 proc write_corner_spefs {prefix} {
     file mkdir [file dirname $prefix]
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef ${prefix}_typ.spef
-    scale_spef ${prefix}_typ.spef ${prefix}_slow.spef 1.11
-    scale_spef ${prefix}_typ.spef ${prefix}_fast.spef 0.89
+    scale_spef ${prefix}_typ.spef ${prefix}_slow.spef 1.12
+    scale_spef ${prefix}_typ.spef ${prefix}_fast.spef 0.88
     puts "extraction: wrote ${prefix}_slow.spef, _typ.spef and _fast.spef"
 }
 
-# Copy a SPEF with every capacitance and resistance scaled by one factor
+# Copy a SPEF with every capacitance scaled by one factor
 proc scale_spef {source target factor} {
     set in [open $source]
     set out [open $target w]
@@ -21,8 +21,8 @@ proc scale_spef {source target factor} {
         if {[string index $line 0] eq "*"} {
             regexp {^\S+} $line word
             switch -- $word {
-                *CAP - *RES { set section $word }
-                *CONN - *END { set section "" }
+                *CAP { set section $word }
+                *CONN - *RES - *END { set section "" }
                 *D_NET { set line [scale_last $line $factor] }
             }
         } elseif {$section ne "" && [string trim $line] ne ""} {

@@ -8,13 +8,12 @@ source $block_dir/../lib/checks.tcl
 open_stage scan_stitch
 
 # Buffer the ports, then repair slew, load and fanout
+# The test and scan inputs are freed of their case analysis first, since a port held by it gets no buffer.
 estimate_parasitics -placement
+unset_case_analysis [get_ports [concat $test_ports $scan_in_ports]]
 buffer_ports
-
-# Free the test ports for the repair, because a port held by case analysis gets no buffer tree
-unset_case_analysis [get_ports $test_ports]
 repair_design
-set_case_analysis 0 [get_ports $test_ports]
+set_case_analysis 0 [get_ports [concat $test_ports $scan_in_ports]]
 
 # Legalize and shorten the wires
 detailed_placement
