@@ -184,7 +184,7 @@ puts "flat timing: paths of $reported pads written"
 # Clock latencies from the pads, with derates off
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
-write_clock_latencies $out_dir/clocks.tsv $sram_cells 1 core_clk
+write_clock_latencies $out_dir/clocks.tsv $sram_cells u_core core_clk
 puts "flat timing: clock latencies written"
 
 # Write the summary last, so that its presence marks a finished session

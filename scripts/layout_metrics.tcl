@@ -87,7 +87,7 @@ if {$level eq "core"} {
     }
     set_timing_derate -early 1.0
     set_timing_derate -late 1.0
-    write_clock_latencies $out_dir/clocks.tsv $sram_cells 0 core_clk
+    write_clock_latencies $out_dir/clocks.tsv $sram_cells "" core_clk
     puts "layout metrics: clock latencies written"
 }
 puts "layout metrics: done $level $corner"

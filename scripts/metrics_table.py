@@ -5,7 +5,7 @@ import argparse
 import pathlib
 import sys
 
-COLUMNS = ["clock", "port", "kind", "count", "min", "mean", "max", "spread", "first_load", "pad_output"]
+COLUMNS = ["clock", "port", "kind", "count", "min", "mean", "max", "spread", "first_load", "core_pin"]
 
 
 # Read a utilization file, every line a key and a value
@@ -34,7 +34,7 @@ def read_clocks(path):
             raise ValueError(f"{path}:{number}: can't read '{line}'")
         row = dict(zip(COLUMNS, fields))
         row["count"] = int(row["count"])
-        for key in ["min", "mean", "max", "spread", "first_load", "pad_output"]:
+        for key in ["min", "mean", "max", "spread", "first_load", "core_pin"]:
             row[key] = None if row[key] == "-" else float(row[key])
         rows.append(row)
     return rows
@@ -90,9 +90,12 @@ def main():
                     continue
                 if row["count"] == 0:
                     continue
+                # Count from the core's clock pin, whose arrival at the chip is known for the rising edge alone
                 from_pin = row["mean"]
                 if level == "chip":
-                    from_pin = None if row["pad_output"] is None else row["mean"] - row["pad_output"]
+                    from_pin = None if row["core_pin"] is None else row["mean"] - row["core_pin"]
+                if level == "chip" and row["kind"] == "register_fall":
+                    from_pin = None
                 rows.append([level, corner, row["clock"], row["kind"], str(row["count"]), ns(row["mean"]),
                              ns(row["max"]), ns(row["spread"]), ns(from_pin)])
                 if row["kind"] != "register":
