@@ -177,12 +177,10 @@ and passes only if the check fails there for the right reason.
 Results
 -------
 
-No run on the final layouts of both levels has been made yet. The figures
-below come from a preliminary run at commit b34fefc on the routed partition
-of commit 18e9148 and a chip that was routed around an interim abstract of
-the partition, so the wires between the pads and the partition's pins are
-not final. The run record gives the details. The partition's utilization was
-54.9%.
+The figures below come from the run at commit 323e423 on the routed
+partition and the chip routed around the partition's own abstract. The pad
+table of that run is the Pad timing document, and the run record gives the
+details.
 
 .. list-table::
    :header-rows: 1
@@ -192,31 +190,32 @@ not final. The run record gives the details. The partition's utilization was
      - Hold WNS (ns)
      - Failing endpoints, setup / hold
    * - ``func``, slow
-     - -26.766
-     - -27.175
-     - 239 / 28
+     - -26.525
+     - -26.871
+     - 293 / 85
    * - ``func``, fast
-     - -26.683
-     - -28.072
-     - 44 / 41
+     - -26.577
+     - -27.940
+     - 40 / 164
    * - ``shift``, slow
-     - -5.177
-     - +0.175
-     - 1 / 0
+     - -3.635
+     - +0.216
+     - 2 / 0
    * - ``shift``, fast
-     - +0.316
-     - +0.054
+     - +0.902
+     - +0.055
      - 0 / 0
 
-Every failing endpoint comes from one of two faults in the chip's
-constraints, described under Known limits. With the partition's crossing
-bounds added to a scratch copy of the functional SDC, only ``rst_n`` to
-``spi_miso`` still failed, and hold was +0.243 ns at the slow corner and
-+0.061 ns at the fast one. Every board and tester figure was met in the
-preliminary pad table. The smallest margins in functional mode were 3.32 ns
-on the ADC inputs, 4.38 ns on ``cmd_ready`` and 7.32 ns on the command
-outputs, and in scan shift 3.20 ns on ``scan_in[1]`` and 0.28 ns on
-``spi_miso``.
+In functional mode every failing endpoint comes from one of the two faults
+in the chip's constraints that are described under Known limits. With the
+partition's crossing bounds added to a scratch copy of the functional SDC,
+only ``rst_n`` to ``spi_miso`` still failed, and hold was +0.216 ns at the
+slow corner and +0.055 ns at the fast one. In scan shift ``spi_miso`` misses
+the tester's strobe by 0.807 ns at the slow corner, which is a real miss of
+the layout. It is the only pad that misses its figure. The smallest margins
+of the others are 3.19 ns on the ADC inputs, 3.70 ns on ``cmd_ready`` and
+7.30 ns on the command outputs in functional mode, and 2.67 ns in scan
+shift.
 
 .. list-table::
    :header-rows: 1
@@ -225,23 +224,30 @@ outputs, and in scan shift 3.20 ns on ``scan_in[1]`` and 0.28 ns on
      - Slow
      - Fast
    * - ``core_clk`` flip-flops in the partition, mean / latest latency (ns)
-     - 1.676 / 1.905
-     - 0.690 / 0.771
+     - 1.996 / 2.128
+     - 0.835 / 0.891
    * - ``core_clk`` skew in the partition (ns)
-     - 0.334
-     - 0.123
+     - 0.252
+     - 0.105
    * - ``core_clk`` SRAM clock pins, mean latency (ns)
-     - 1.056
-     - 0.428
+     - 1.386
+     - 0.581
    * - ``adc_clk`` and ``spi_sclk`` mean latency (ns)
-     - 0.815, 1.076
-     - 0.339, 0.447
-   * - ``core_clk`` pad to the partition's flip-flops, mean (ns)
-     - 1.941
-     - 0.792
+     - 0.881, 1.196
+     - 0.362, 0.503
+   * - ``core_clk`` flip-flops at the chip, mean latency from the pad /
+       from the partition's pin (ns)
+     - 2.252 / 2.034
+     - 0.934 / 0.850
    * - ``cmd_clk`` at its pad after ``core_clk`` at its pad (ns)
-     - 9.266
-     - 3.656
+     - 9.469
+     - 3.767
+
+The partition's utilization is 55.1%. At the chip the partition fills 93.7%
+of the core area. The layout metrics fail, because the ``core_clk`` tree
+averages 2.034 ns from the partition's pin at the slow corner once the pad
+drives it, over the tree allowance of 2.0 ns. The partition alone, driven by
+the constraints' ``sg13g2_buf_4``, averages 1.996 ns.
 
 Known limits
 ------------
@@ -254,13 +260,20 @@ Known limits
   FIFO pointers, the SPI handshake and the scan paths around the SPI arming
   flag as synchronous paths. The worst is the shift path from
   ``u_core/scan_lockup_1_5`` (``spi_cs_n``) to
-  ``u_core/u_acq.u_feed.snap0_data[28]`` at -26.8 ns.
+  ``u_core/u_acq.u_feed.snap0_data[28]`` at -26.5 ns, and its hold twin
+  into ``u_core/u_spi.armed`` at -26.9 ns.
 * In both chip SDCs the ``set_max_delay`` from ``rst_n`` to ``spi_miso``
   (14.0 ns) ends at a port that also has an output delay, which the timer
   takes off the bound. The path must then arrive 1.0 ns before its start in
-  ``func`` and within 4.0 ns in ``shift``, and it fails by 10.2 and 5.2 ns.
+  ``func`` and within 4.0 ns in ``shift``, and it fails by 8.6 and 3.6 ns.
   The bound from ``spi_cs_n`` to ``spi_miso`` shrinks in the same way, to
-  31 ns in ``func`` and 16 ns in ``shift``.
+  31 ns in ``func``, where it is met, and to 16 ns in ``shift``, where it
+  fails by 2.6 ns.
+* In scan shift ``spi_miso`` is launched by ``core_clk`` falling, so it has
+  half the 40 ns period before the tester strobes it. At the slow corner the
+  clock's falling edge needs 1.31 ns through the ``core_clk`` pad, because the
+  board driver of the constraints sees 0.44 pF of bond pad and wire, and the
+  output leaves the partition through a ``sg13g2_buf_1`` into the 10 pF pad.
 * The typical corner is not timed. The targets take ``typ`` as a corner name
   if you set ``FLAT_CORNERS`` or ``METRICS_CORNERS``.
 * The pad table counts the board's driver as the SDC models it, a

@@ -104,9 +104,88 @@ The layout metrics passed. The partition's ``core_clk`` flip-flops averaged
 averaged 1.723 ns from the pad cell's output. The forwarded ``cmd_clk``
 reached its pad 9.266 ns after ``core_clk`` at the slow corner.
 
+First run on both routed levels
+-------------------------------
+
+The chip was routed again around the partition's own abstract
+(``build/tcr_core/views/tcr_core.lef``), after the partition had been
+rerouted with buffered scan inputs. ``make flat-timing``, ``pad-timing`` and
+``layout-metrics`` ran at commit 323e423 on those files, in 18 s for the four
+flat sessions. All three fail. The annotation check passed with the same 22
+drivers without loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Preliminary chip: setup WNS / failing
+     - Final chip: setup WNS / failing
+     - Preliminary chip: hold WNS / failing
+     - Final chip: hold WNS / failing
+   * - ``func``, slow
+     - -26.766 / 239
+     - -26.525 / 293
+     - -27.175 / 28
+     - -26.871 / 85
+   * - ``func``, fast
+     - -26.683 / 44
+     - -26.577 / 40
+     - -28.072 / 41
+     - -27.940 / 164
+   * - ``shift``, slow
+     - -5.177 / 1
+     - -3.635 / 2
+     - +0.175 / 0
+     - +0.216 / 0
+   * - ``shift``, fast
+     - +0.316 / 0
+     - +0.902 / 0
+     - +0.054 / 0
+     - +0.055 / 0
+
+The functional failures are the same two faults of the chip's SDCs as
+before. On the scratch SDC with the crossing bounds only ``rst_n`` to
+``spi_miso`` failed (-8.635 ns at slow, -4.098 ns at fast), and hold was
++0.216 and +0.055 ns. In scan shift ``spi_cs_n`` to ``spi_miso`` now fails
+its shrunken bound of 16 ns as well (-2.594 ns).
+
+One failure is the layout's own. In scan shift ``spi_miso`` misses the
+tester's strobe, and it is the one row of the pad table that fails::
+
+    spi_miso in shift mode misses its figure by 0.807 ns
+
+The MISO flop takes the falling edge of ``core_clk``, so in shift it has
+20 ns to the rising edge, less the 10 ns strobe and the uncertainty. At the
+slow corner the falling edge reaches the flop 4.05 ns late: 0.67 ns in the
+constraints' board driver and 1.31 ns in the ``core_clk`` pad, which now see
+0.44 pF of bond pad and wire on the port net against 0.03 pF in the
+preliminary chip's SPEF, then 2.07 ns of tree and clock mux. The data then
+takes 0.62 ns out of the flop, 1.05 ns through ``max_cap37622`` and the
+``sg13g2_buf_1`` output buffer, and 4.83 ns through the pad into 10 pF::
+
+   0.669    0.671   20.671 v core_clk (in)
+   0.096    1.310   21.981 v u_pad_core_clk.u_cell/p2c (sg13g2_IOPadIn)
+   0.077    0.568   25.721 ^ u_core/output35583/X (sg13g2_buf_1)
+  10.686    4.825   30.546 ^ u_pad_spi_miso.u_cell/pad (sg13g2_IOPadTriOut16mA)
+                    -0.807   slack (VIOLATED)
+
+The same bond pad load slows the other pads, but no other figure came
+within 2.6 ns. The layout metrics fail for the first time on the tree
+allowance. The partition alone averages 1.996 ns from its ``core_clk`` pin
+at the slow corner with the constraints' ``sg13g2_buf_4`` as its driver, and
+2.034 ns once the pad drives that pin in the chip::
+
+    chip slow core_clk: mean latency 2.034 ns from the core's clock pin, over the tree allowance of 2.0 ns
+
+The pad table of this run was committed as the Pad timing document.
+
 Open
 ----
 
-* No run has been made on the final layouts of both levels, so
-  ``doc/pad_timing.rst`` does not exist yet and ``make flat-timing`` fails.
+* Flat timing fails until the chip's SDCs carry the partition's crossing
+  bounds and the ``rst_n`` and ``spi_cs_n`` bounds to ``spi_miso`` allow for
+  the port's output delay. The constraints are not the timing scripts' to
+  change.
+* ``spi_miso`` misses the scan shift strobe by 0.807 ns, and the
+  ``core_clk`` tree exceeds the tree allowance by 0.034 ns at the chip.
 * The typical corner was not timed.
