@@ -21,7 +21,7 @@ CHIP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 
 CHIP_STAGES = floorplan pads pdn antenna global_route detail_route fill final
 
-.PHONY: chip-layout chip-gds chip-picture chip-pads-check chip-pads-self-test
+.PHONY: chip-layout chip-gds chip-picture chip-pads-check chip-pads-self-test chip-merge-self-test
 
 chip-layout: $(CHIP_BUILD)/final.odb
 chip-gds: $(CHIP_BUILD)/final.gds
@@ -98,7 +98,7 @@ $(CHIP_BUILD)/sealed.gds: $(CHIP_BUILD)/merged.gds
 
 $(CHIP_BUILD)/final.gds: $(CHIP_BUILD)/sealed.gds $(CHIP_SCRIPTS)/fill_gds.py
 	@echo "chip: fill"
-	@$(PYTHON_EXE) $(CHIP_SCRIPTS)/fill_gds.py --gds $< --out $@ --report $(CHIP_BUILD)/reports/fill.txt \
+	@$(PYTHON_EXE) $(CHIP_SCRIPTS)/fill_gds.py --gds $< --out $@ --report $(CHIP_BUILD)/reports/fill.txt --jobs $(THREADS) \
 	    > $(CHIP_BUILD)/logs/fill_gds.log 2>&1 || (tail -n 20 $(CHIP_BUILD)/logs/fill_gds.log; exit 1)
 	@grep '^fill' $(CHIP_BUILD)/logs/fill_gds.log
 
@@ -118,3 +118,13 @@ chip-pads-self-test:
 
 chip-pads-check: chip-pads-self-test
 	@tclsh $(CHIP_SCRIPTS)/pad_list.tcl $(PAD_LIST)
+
+# GDS merge self-test: a DEF that places the bond pad, merged without the bond pad's GDS, must fail on that cell
+chip-merge-self-test: | $(CHIP_BUILD)/logs
+	@$(PYTHON_EXE) flow/lib/merge_gds.py --def tests/cases/merge_no_layout.def --map $(PLATFORM_DIR)/sg13g2.map \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+	    --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --out $(CHIP_BUILD)/merge_self_test.gds \
+	    > $(CHIP_BUILD)/logs/merge_self_test.log 2>&1 || true
+	@if grep -q 'cells have no layout: bondpad_70x70' $(CHIP_BUILD)/logs/merge_self_test.log; then \
+	    echo "merge self-test: passed, the bond pad with no layout failed"; \
+	else echo "merge self-test: FAIL, see $(CHIP_BUILD)/logs/merge_self_test.log"; exit 1; fi

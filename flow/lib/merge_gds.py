@@ -38,7 +38,7 @@ def main():
     layout = db.Layout()
     layout.read(args.def_file, options)
     top = layout.top_cell()
-    print(f"merge: read {args.def_file}, top cell {top.name}, {layout.cells()} cells")
+    print(f"merge: read {args.def_file}, top cell {top.name}, {sum(1 for cell in layout.each_cell())} cells")
 
     # Fill the cells that the DEF places from their own layouts
     # A cell that an earlier file already gave is kept, so the kit's cells inside a partition's GDS are not
@@ -62,10 +62,11 @@ def main():
         print(f"merge: {path} filled {before - after} cells")
 
     # Drop what the files brought beyond the cells that the DEF uses
-    used = set(top.called_cells()) | {top.cell_index()}
-    unused = [cell.cell_index() for cell in layout.each_cell() if cell.cell_index() not in used]
-    layout.delete_cells(unused)
-    print(f"merge: {len(unused)} unused cells dropped, {layout.cells()} left")
+    before = sum(1 for cell in layout.each_cell())
+    for cell in [cell for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]:
+        cell.prune_cell()
+    after = sum(1 for cell in layout.each_cell())
+    print(f"merge: {before - after} unused cells dropped, {after} left")
 
     # Stop on a cell that no file gave, or a placed cell that came empty
     placed = {layout.cell(index).name for index in top.each_child_cell()}
