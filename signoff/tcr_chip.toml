@@ -45,6 +45,20 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# The kit's pads, named here because sign-off reads their LEF for an early run only, not for a routed DEF
+[[macro]]
+name = "sg13g2_Corner"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+# The platform's bond pad on every pad, with a view and a model that have its pin and no function
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib = "flow/tcr_chip/views/bondpad_70x70.lib"
+model = "flow/tcr_chip/views/bondpad_70x70.v"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -95,3 +109,18 @@ input_ns = [5.0, 10.0]
 name = ["scan_out", "irq", "lock", "spi_miso", "cmd_data", "cmd_user", "cmd_start", "cmd_end", "cmd_valid", "sync_strobe"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
+
+# Supply feed at the core supply pads: one point on each wire from a pad to its ring, over the pad's own pin
+[power]
+sources.VDD = [
+    ["TopMetal2", 305.0, 1436.75], ["TopMetal2", 305.0, 1479.5],
+    ["TopMetal2", 1139.5, 305.0], ["TopMetal2", 1174.5, 305.0],
+    ["TopMetal2", 2138.0, 1322.375], ["TopMetal2", 2138.0, 1341.125], ["TopMetal2", 2138.0, 1374.5],
+    ["TopMetal2", 1279.5, 2608.0], ["TopMetal2", 1314.5, 2608.0],
+]
+sources.VSS = [
+    ["TopMetal1", 312.5, 1305.5], ["TopMetal1", 312.5, 1340.5],
+    ["TopMetal1", 1268.5, 312.5], ["TopMetal1", 1303.5, 312.5],
+    ["TopMetal1", 2130.5, 1439.5], ["TopMetal1", 2130.5, 1474.5],
+    ["TopMetal1", 1128.5, 2600.5], ["TopMetal1", 1163.5, 2600.5],
+]
