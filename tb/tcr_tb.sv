@@ -362,7 +362,37 @@ module tcr_tb;
   endfunction
 
   // One frame: command byte, then count words. stop_after cuts the frame after that many bits.
+  // The frame runs in one process below and callers only post it, because the
+  // simulator otherwise copies the whole frame into every call site and the
+  // build takes about 20 minutes.
+  bit         frame_posted = 0;
+  bit         frame_read;
+  logic [6:0] frame_address;
+  int         frame_count;
+  int         frame_stop;
+
   task automatic spi_frame(input bit read, input logic [6:0] address, input int count, input int stop_after = -1);
+    while (spi_busy)
+      #10;
+    spi_busy = 1;
+    frame_read = read;
+    frame_address = address;
+    frame_count = count;
+    frame_stop = stop_after;
+    frame_posted = 1;
+    wait (!frame_posted);
+    spi_busy = 0;
+  endtask
+
+  initial begin
+    forever begin
+      wait (frame_posted);
+      drive_frame(frame_read, frame_address, frame_count, frame_stop);
+      frame_posted = 0;
+    end
+  end
+
+  task automatic drive_frame(input bit read, input logic [6:0] address, input int count, input int stop_after);
     int total;
     int edges;
     logic [7:0] command;
@@ -371,9 +401,6 @@ module tcr_tb;
     real delay;
     int word;
 
-    while (spi_busy)
-      #10;
-    spi_busy = 1;
     total = 8 + (read ? 8 : 0) + 16 * count;
     edges = total;
     if (stop_after >= 0 && stop_after < total)
@@ -445,7 +472,6 @@ module tcr_tb;
     #(random_real(20.0, 30.0));
     spi_cs_n = 1'b1;
     spi_cs_rise_time = $realtime;
-    spi_busy = 0;
   endtask
 
   task automatic write_reg(input logic [6:0] address, input logic [15:0] value);
