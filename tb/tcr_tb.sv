@@ -537,13 +537,15 @@ module tcr_tb;
     end
   endtask
 
-  // Load one user's code in one frame
-  task automatic load_code(input int user);
+  // Load one user's code in one frame, or another user's code in its place
+  task automatic load_code(input int user, input int code_user = -1);
     read_codes();
+    if (code_user < 0)
+      code_user = user;
     write_reg(CODE_ADDR, 16'(user * 32));
     for (int w = 0; w < 32; w++) begin
-      spi_buffer[2 * w] = codes[user * 32 + w][31:16];
-      spi_buffer[2 * w + 1] = codes[user * 32 + w][15:0];
+      spi_buffer[2 * w] = codes[code_user * 32 + w][31:16];
+      spi_buffer[2 * w + 1] = codes[code_user * 32 + w][15:0];
     end
     spi_frame(0, CODE_DATA, 64);
     expect_reg(CODE_ADDR, 16'((user * 32 + 32) % 256), "CODE_ADDR after a code load");
@@ -1079,12 +1081,15 @@ module tcr_tb;
     real clear_latency;
     longint rises_before;
     real target;
+    longint search_cycle;
+    localparam int OTHER_PHASE = 1618;
 
     budget = 1500000;
     build_register_map();
     read_codes();
     phase = 1234;
     set_user(0, 5.0, phase, bin_hertz(8));
+    set_user(7, 5.0, OTHER_PHASE, bin_hertz(8));
     source.noise_sigma = 2.0;
     source.mode = source.MODE_USERS;
 
@@ -1217,6 +1222,10 @@ module tcr_tb;
     spi_frame(0, CODE_ADDR - 7'h01, 2);
     expect_reg(CODE_ADDR, 16'h0020, "CODE_ADDR written in a burst");
 
+    // Put user 6's code in user 7's place, so that a search for user 7 finds it
+    // only if the code written during the next search reaches the memory
+    load_code(7, 6);
+
     // Load user 0 in pieces with stray half words between them
     spi_frame(0, CODE_DATA, 1);
     write_reg(CODE_ADDR, 16'h0000);
@@ -1246,14 +1255,23 @@ module tcr_tb;
     write_checked(INPUT, 16'h0002, 16'hFFFF);
     write_checked(IRQ_ENABLE, IRQ_ACQ_DONE, 16'hFFFF);
     start_search(search_value(0, 0, 1, 1));
+    search_cycle = cycle;
     expect_reg(ACQ_START, search_value(0, 0, 1, 1), "ACQ_START read back");
     read_reg(ACQ_STATUS, value);
     if (value[0] !== 1'b1 || value[2] !== 1'b0 || value[12:10] !== 3'd0)
       error($sformatf("ACQ_STATUS 0x%04h after a start", value));
-    write_reg(ACQ_START, search_value(5, 0, 1, 2));
+    write_reg(ACQ_START, search_value(5, 0, 15, 2));
+    expect_reg(ACQ_START, search_value(5, 0, 15, 2), "ACQ_START read back after a rejected start");
     read_reg(ACQ_STATUS, value);
     if (value[0] !== 1'b1 || value[2] !== 1'b1 || value[12:10] !== 3'd0)
       error($sformatf("ACQ_STATUS 0x%04h after a start during a search, expected BUSY, REJECTED and user 0", value));
+
+    // Write user 7's code while the search reads the code memory. Its passes run
+    // from at most two code periods after the start for 131,000 cycles.
+    wait_cycles(int'(search_cycle + 90000 - cycle));
+    load_code(7);
+    if (irq === 1'b1)
+      error("the code load did not fall inside the search");
 
     // Test writes of 0 and 1 on its ACQ_DONE and measure the clear-to-irq latency
     while (irq !== 1'b1 && cycle < budget)
@@ -1285,11 +1303,14 @@ module tcr_tb;
     // above may have waited for its snapshot.
     note("write 1 to clear against a set in the same cycle");
     for (int trial = 0; trial < 4; trial++) begin
-      start_search(search_value(0, 0, 1, 1));
+      start_search(search_value(trial == 3 ? 7 : 0, 0, trial == 2 ? 0 : 1, 1));
       target = spi_last_rise;
       read_reg(ACQ_STATUS, value);
       if (value[2] !== 1'b0)
         error($sformatf("ACQ_STATUS 0x%04h: REJECTED not cleared by an accepted start", value));
+      // DWELLS 0 is taken as one dwell, so this trial's timing is the same
+      if (trial == 2)
+        expect_reg(ACQ_START, search_value(0, 0, 0, 1), "ACQ_START read back with DWELLS 0");
       rises_before = irq_rises;
       if (trial == 0) begin
         while (irq !== 1'b1 && cycle < budget)
@@ -1313,6 +1334,17 @@ module tcr_tb;
         write_reg(IRQ_STATUS, IRQ_ACQ_DONE);
     end
     check_irq();
+
+    // The last trial searched user 7 with the code written during the first search
+    spi_frame(1, ACQ_STATUS, 5);
+    result_status = spi_buffer[0];
+    result_phase = spi_buffer[1];
+    result_peak = spi_buffer[2];
+    result_stamp = spi_buffer[4];
+    if (result_status[1] !== 1'b1 || result_status[12:10] !== 3'd7 || result_phase !== 16'(OTHER_PHASE))
+      error($sformatf("search for user 7 gave status 0x%04h phase %0d, expected FOUND, user 7, phase %0d",
+                      result_status, result_phase, OTHER_PHASE));
+    check_peak(7, OTHER_PHASE, 16'h0008, 16'h0008, 2);
   endtask
 
   // ------------------------------------------------------------------
