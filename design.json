@@ -46,7 +46,9 @@
       "+test=cltu",
       "+test=fullscale_track",
       "+test=frame",
-      "+test=resets"
+      "+test=resets",
+      "+test=loops",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

@@ -17,6 +17,9 @@ module tcr_checker (
 
   localparam real TOLERANCE = 0.002;
 
+  // Core edge after rst_n rises at which cmd_clk first rises: 4 through the
+  // reset synchronizer, 2 when test_mode bypasses it
+  int  first_rise_edge = 4;
   int  errors = 0;
   int  strobe_pulses = 0;
   int  strobe_periods = 0;
@@ -107,7 +110,8 @@ module tcr_checker (
       edge_number = $rtoi((now - first_edge_after_release) / period + 0.5) + 1;
       if (first_edge_after_release < 0.0)
         edge_number = 0;
-      if (armed && !(edge_number == 4 || (edge_number == 5 && first_edge_after_release - reset_rise_time < 1.0)))
+      if (armed && !(edge_number == first_rise_edge ||
+                     (edge_number == first_rise_edge + 1 && first_edge_after_release - reset_rise_time < 1.0)))
         error($sformatf("cmd_clk first rose at core edge %0d after rst_n rose", edge_number));
       wait_first_rise = 0;
       reset_window = 0;

@@ -17,6 +17,7 @@ module tcr_source (
   localparam int MODE_QUIET = 0;
   localparam int MODE_USERS = 1;
   localparam int MODE_FILE  = 2;
+  localparam int MODE_HOLD  = 3;
 
   // Settings, written by the testbench
   int     mode = MODE_QUIET;
@@ -33,6 +34,8 @@ module tcr_source (
   bit     stream [USERS][STREAM_MAX];
   logic [31:0] codes [256];
   logic [11:0] file_samples [PERIOD_SAMPLES];
+  logic [5:0]  hold_i = '0;
+  logic [5:0]  hold_q = '0;
 
   // Time base: sample_index is the number that the chip gives the sample now
   // on the pads, counted from the third adc_clk edge after rst_n rises.
@@ -195,9 +198,19 @@ module tcr_source (
       history_q[n % HISTORY] = remove_dc(next_q, dc_q);
     end
     #(4.0 + 10.0 * uniform());
-    adc_i = next_i;
-    adc_q = next_q;
+    if (mode != MODE_HOLD) begin
+      adc_i = next_i;
+      adc_q = next_q;
+    end
     sample_index = n;
+  end
+
+  // Drive the pads at once from the testbench, for captures clocked by core_clk in test mode
+  always @(mode or hold_i or hold_q) begin
+    if (mode == MODE_HOLD) begin
+      adc_i = hold_i;
+      adc_q = hold_q;
+    end
   end
 
 endmodule

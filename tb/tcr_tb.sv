@@ -26,6 +26,7 @@ module tcr_tb;
   localparam logic [6:0] CODE_ADDR      = 7'h20;
   localparam logic [6:0] CODE_DATA      = 7'h21;
   localparam logic [6:0] CARRIER_KP     = 7'h28;
+  localparam logic [6:0] CARRIER_KI     = 7'h29;
   localparam logic [6:0] LOCK_LEVEL     = 7'h2B;
   localparam logic [6:0] INJECT_CONTROL = 7'h30;
   localparam logic [6:0] INJECT_DATA    = 7'h31;
@@ -753,7 +754,6 @@ module tcr_tb;
     int words;
     int sent;
     int chunk;
-    logic [15:0] control;
     write_reg(INJECT_CONTROL, INJECT_ENABLE | 16'(user));
     while (symbol_count % 16 != 0) begin
       symbols[symbol_count] = 1'(symbol_count % 2);
@@ -773,7 +773,11 @@ module tcr_tb;
       sent = sent + chunk;
     end
 
-    // Wait for the queue to drain
+    wait_inject_idle();
+  endtask
+
+  task automatic wait_inject_idle();
+    logic [15:0] control;
     control = INJECT_BUSY;
     while ((control & INJECT_BUSY) != 0)
       read_reg(INJECT_CONTROL, control);
@@ -2122,6 +2126,429 @@ module tcr_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run loops: first dumps and carrier updates against the loop engine
+  // ------------------------------------------------------------------
+
+  localparam int COS_TABLE [8] = '{2, 1, -1, -2, -2, -1, 1, 2};
+  localparam int SIN_TABLE [8] = '{1, 2, 2, 1, -1, -2, -2, -1};
+
+  function automatic logic [15:0] saturate16(input longint value);
+    if (value > 32767)
+      return 16'h7FFF;
+    if (value < -32768)
+      return 16'h8000;
+    return 16'(value);
+  endfunction
+
+  function automatic int magnitude16(input logic [15:0] value);
+    int signed_value;
+    signed_value = int'($signed(value));
+    return (signed_value < 0) ? -signed_value : signed_value;
+  endfunction
+
+  // Prompt dump of the first code period after a start, from the specification's
+  // channel: both NCOs at 0 on chip 0, exactly four samples per chip
+  task automatic first_dump(input int user, input longint start_sample, input logic [31:0] word, input int shift,
+                            output logic [15:0] prompt_i, output logic [15:0] prompt_q);
+    logic [31:0] phase;
+    int y_i;
+    int y_q;
+    int k;
+    int chip;
+    int sign;
+    longint sum_i;
+    longint sum_q;
+    phase = 0;
+    sum_i = 0;
+    sum_q = 0;
+    for (int j = 0; j < PERIOD_SAMPLES; j++) begin
+      y_i = $signed(source.history_i[(start_sample + j) % HISTORY_SAMPLES]);
+      y_q = $signed(source.history_q[(start_sample + j) % HISTORY_SAMPLES]);
+      k = phase[31:29];
+      chip = j / 4;
+      sign = codes[user * 32 + chip / 32][chip % 32] ? -1 : 1;
+      sum_i += sign * (y_i * COS_TABLE[k] + y_q * SIN_TABLE[k]);
+      sum_q += sign * (y_q * COS_TABLE[k] - y_i * SIN_TABLE[k]);
+      phase = phase + word;
+    end
+    prompt_i = saturate16(sum_i >>> shift);
+    prompt_q = saturate16(sum_q >>> shift);
+  endtask
+
+  // Loop state of each channel, as the loop engine keeps it
+  logic [31:0] loop_word [8];
+  logic [7:0]  loop_fraction [8];
+  int          loop_error [8];
+  int          loop_p [8];
+  int          loop_q [8];
+  int          loop_count [8];
+  bit          loop_locked [8];
+  int          loop_kp = 16'h3000;
+  int          loop_ki = 16'h2000;
+  int          loop_level = 16'h0100;
+
+  task automatic loop_restart(input int user, input logic [31:0] word);
+    loop_word[user] = word;
+    loop_fraction[user] = 0;
+    loop_error[user] = 0;
+    loop_p[user] = 0;
+    loop_q[user] = 0;
+    loop_count[user] = 0;
+    loop_locked[user] = 0;
+  endtask
+
+  // Apply one dump to the model with the loop engine's equations
+  task automatic loop_step(input int user, input logic [15:0] prompt_i, input logic [15:0] prompt_q);
+    logic [14:0] bits;
+    int shift;
+    logic [15:0] norm_i;
+    logic [15:0] norm_q;
+    int value_i;
+    int value_q;
+    int error;
+    int error_step;
+    longint alignment;
+    longint rotation;
+    longint assist;
+    bit good;
+    logic [39:0] carrier;
+
+    // Normalize and form the phase error
+    bits = (prompt_i[14:0] ^ {15{prompt_i[15]}}) | (prompt_q[14:0] ^ {15{prompt_q[15]}});
+    shift = 15;
+    for (int b = 0; b < 15; b++) begin
+      if (bits[b])
+        shift = 14 - b;
+    end
+    norm_i = prompt_i << shift;
+    norm_q = prompt_q << shift;
+    value_i = int'($signed(norm_i));
+    value_q = int'($signed(norm_q));
+    if (value_i < 0)
+      error = (value_q == -32768) ? 32767 : -value_q;
+    else
+      error = value_q;
+    error_step = int'($signed(saturate16(longint'(error) - loop_error[user])));
+
+    // Frequency assist from the previous normalized prompt
+    alignment = ((longint'(loop_p[user]) * value_i) >>> 15) + ((longint'(loop_q[user]) * value_q) >>> 15);
+    rotation = ((longint'(loop_p[user]) * value_q) >>> 14) - ((longint'(loop_q[user]) * value_i) >>> 14);
+    assist = (alignment < 0) ? -rotation : rotation;
+
+    // Lock count on the exact prompt magnitudes
+    good = magnitude16(prompt_i) >= 2 * magnitude16(prompt_q) && prompt_q != 16'h8000 &&
+           magnitude16(prompt_i) >= loop_level;
+    if (good && loop_count[user] < 15)
+      loop_count[user] = loop_count[user] + 1;
+    else if (!good && loop_count[user] > 0)
+      loop_count[user] = loop_count[user] - 1;
+    loop_locked[user] = loop_count[user] >= 12 || (loop_locked[user] && loop_count[user] > 4);
+
+    // Velocity-form carrier update, with an 8-bit fraction
+    carrier = {loop_word[user], loop_fraction[user]};
+    carrier = carrier + 40'((longint'(loop_ki) * error) >>> 6) + 40'((longint'(loop_kp) * error_step) >>> 4);
+    if (!loop_locked[user])
+      carrier = carrier + 40'(assist * 256);
+    loop_word[user] = carrier[39:8];
+    loop_fraction[user] = carrier[7:0];
+    loop_error[user] = error;
+    loop_p[user] = value_i >>> 1;
+    loop_q[user] = value_q >>> 1;
+  endtask
+
+  // Read a channel in the middle of the code period after the given dump, check
+  // its carrier word and lock flag against the model, and return its status and prompts
+  task automatic check_dump(input int user, input longint start_sample, input int dump, output logic [15:0] status,
+                            output logic [15:0] prompt_i, output logic [15:0] prompt_q);
+    logic [31:0] word;
+    wait_sample(start_sample + longint'(dump) * PERIOD_SAMPLES + PERIOD_SAMPLES / 2);
+    spi_frame(1, channel_reg(user, CH_CARRIER_HI), 7);
+    word = {spi_buffer[0], spi_buffer[1]};
+    status = spi_buffer[4];
+    prompt_i = spi_buffer[5];
+    prompt_q = spi_buffer[6];
+    loop_step(user, prompt_i, prompt_q);
+    if (word !== loop_word[user] || status[1] !== loop_locked[user])
+      error($sformatf("dump %0d of channel %0d (prompt %0d %0d): carrier 0x%08h locked %b, the loop engine gives 0x%08h locked %b",
+                      dump, user, $signed(prompt_i), $signed(prompt_q), word, status[1], loop_word[user],
+                      loop_locked[user]));
+    loop_word[user] = word;
+  endtask
+
+  task automatic check_first_prompt(input int user, input longint start_sample, input logic [31:0] word,
+                                    input int shift, input logic [15:0] prompt_i, input logic [15:0] prompt_q);
+    logic [15:0] expected_i;
+    logic [15:0] expected_q;
+    first_dump(user, start_sample, word, shift, expected_i, expected_q);
+    if (prompt_i !== expected_i || prompt_q !== expected_q)
+      error($sformatf("first dump of channel %0d is %0d %0d, the specification gives %0d %0d", user,
+                      $signed(prompt_i), $signed(prompt_q), $signed(expected_i), $signed(expected_q)));
+    else
+      note($sformatf("first dump of channel %0d is %0d %0d, as the specification gives", user, $signed(prompt_i),
+                     $signed(prompt_q)));
+  endtask
+
+  // Check both channels for the dumps first to last, channel 6 a quarter period after channel 7
+  task automatic check_dumps(input longint start7, input longint start6, input int first, input int last,
+                             output logic [15:0] status);
+    logic [15:0] prompt_i;
+    logic [15:0] prompt_q;
+    logic [15:0] status6;
+    for (int dump = first; dump <= last; dump++) begin
+      check_dump(7, start7, dump, status, prompt_i, prompt_q);
+      check_dump(6, start6, dump, status6, prompt_i, prompt_q);
+    end
+    note($sformatf("dump %0d: channel 7 status 0x%04h carrier 0x%08h, channel 6 carrier 0x%08h", last, status,
+                   loop_word[7], loop_word[6]));
+  endtask
+
+  task automatic run_loops();
+    localparam int PHASE = 777;
+    localparam int NOISE_PHASE = 1288;
+    longint start7;
+    longint start6;
+    logic [31:0] word;
+    logic [15:0] prompt_i;
+    logic [15:0] prompt_q;
+    logic [15:0] status;
+    int dump;
+    longint first;
+    int symbol;
+
+    budget = 1400000;
+    build_register_map();
+    assert_reset();
+    clear_users();
+    set_user(7, 6.0, PHASE, 250.0);
+    source.symbol_length[7] = 2;
+    source.noise_sigma = 2.0;
+    source.mode = source.MODE_USERS;
+    chip_reset();
+    load_code(7);
+    load_code(6);
+
+    // Track user 7 and a channel on noise alone, from the reset gains. Every
+    // carrier update of both must follow the loop engine, the first on a fresh state.
+    note("carrier updates after a start");
+    wait_sample((source.sample_index / PERIOD_SAMPLES + 1) * PERIOD_SAMPLES);
+    start_channel(7, PHASE, start7);
+    word = carrier_word(source.doppler_hz[7]);
+    start6 = start7 + 2 * (NOISE_PHASE - PHASE);
+    write_reg(channel_reg(6, CH_START), 16'(NOISE_PHASE));
+    loop_restart(7, word);
+    loop_restart(6, 0);
+    check_dump(7, start7, 1, status, prompt_i, prompt_q);
+    check_first_prompt(7, start7, word, 4, prompt_i, prompt_q);
+    check_dump(6, start6, 1, status, prompt_i, prompt_q);
+    check_first_prompt(6, start6, 0, 4, prompt_i, prompt_q);
+    dump = 1;
+    while (!loop_locked[7] && dump < 16) begin
+      dump = dump + 1;
+      check_dumps(start7, start6, dump, dump, status);
+    end
+    if (!loop_locked[7])
+      error("channel 7 did not lock within 16 code periods");
+    if (loop_locked[6])
+      error("channel 6 locked on noise");
+
+    // Symbols of two code periods. Dump k covers the user's code period first + k - 1,
+    // and the user's symbols start in its even periods. The switch is placed so that
+    // the symbol start falls at position 1, where the votes must move the offset.
+    note("symbol timing");
+    first = (start7 - 2 * PHASE) / PERIOD_SAMPLES;
+    if (modulo(first + dump, 2) == 0) begin
+      dump = dump + 1;
+      check_dumps(start7, start6, dump, dump, status);
+    end
+    write_checked(channel_reg(7, CH_CONFIG), 16'h0041, 16'hFFFF);
+    check_dumps(start7, start6, dump + 1, dump + 5, status);
+    dump = dump + 5;
+    if (status[5:3] !== 3'd1)
+      error($sformatf("channel 7 symbol offset %0d, expected 1", status[5:3]));
+
+    // Four-period symbols out of step with the user's, below LOCK_LEVEL for two dumps
+    write_checked(channel_reg(7, CH_CONFIG), 16'h0043, 16'hFFFF);
+    check_dumps(start7, start6, dump + 1, dump + 1, status);
+    loop_level = 16'hFFFF;
+    write_checked(LOCK_LEVEL, 16'hFFFF, 16'hFFFF);
+    check_dumps(start7, start6, dump + 2, dump + 3, status);
+    dump = dump + 3;
+    loop_level = 16'h0100;
+    write_checked(LOCK_LEVEL, 16'h0100, 16'hFFFF);
+
+    // Stop channel 7 with its last phase error held in the state memory
+    write_reg(CHAN_ENABLE, 16'h0040);
+    read_reg(channel_reg(7, CH_STATUS), status);
+    if (status[1:0] !== 2'b00)
+      error($sformatf("channel 7 status 0x%04h after CHAN_ENABLE was cleared", status));
+    note($sformatf("channel 7 stopped with phase error %0d", loop_error[7]));
+    write_reg(CHAN_ENABLE, 16'h0000);
+
+    // Restart with other gains and DUMP_SHIFT 0, which saturates the dumps. The first
+    // update must start from a cleared state, not from the held phase error.
+    note("carrier updates after a restart");
+    loop_kp = 16'h2A1F;
+    loop_ki = 16'h1C35;
+    write_checked(CARRIER_KP, 16'(loop_kp), 16'hFFFF);
+    write_checked(CARRIER_KI, 16'(loop_ki), 16'hFFFF);
+    write_checked(channel_reg(7, CH_CONFIG), 16'h0000, 16'hFFFF);
+    start_channel(7, PHASE, start7);
+    loop_restart(7, word);
+
+    // Turn the user's carrier so that both prompts of the first dump saturate
+    // negative, which is the one case where the phase error wraps
+    symbol = source.symbol_bit(7, (start7 - 2 * PHASE) / PERIOD_SAMPLES);
+    source.carrier_phase[7] = (symbol ? 72.0 : 252.0) * PI / 180.0;
+    for (int k = 1; k <= 3; k++) begin
+      check_dump(7, start7, k, status, prompt_i, prompt_q);
+      if (k == 1)
+        check_first_prompt(7, start7, word, 0, prompt_i, prompt_q);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run test_mode: test_mode driven at the pads as a tester does
+  // ------------------------------------------------------------------
+
+  // Poll a channel's prompts and collect the nonzero dumps
+  task automatic collect_prompts(input int user, input int periods, output int dumps, output logic [15:0] prompt_i,
+                                 output logic [15:0] prompt_q);
+    longint stop;
+    logic [31:0] last;
+    dumps = 0;
+    last = 0;
+    prompt_i = 0;
+    prompt_q = 0;
+    stop = cycle + longint'(periods) * 38333;
+    while (cycle < stop) begin
+      spi_frame(1, channel_reg(user, CH_PROMPT_I), 2);
+      if ({spi_buffer[0], spi_buffer[1]} != 0 && {spi_buffer[0], spi_buffer[1]} != last) begin
+        dumps = dumps + 1;
+        prompt_i = spi_buffer[0];
+        prompt_q = spi_buffer[1];
+      end
+      last = {spi_buffer[0], spi_buffer[1]};
+      wait_us(80.0);
+    end
+  endtask
+
+  // Raise test_mode at a falling core_clk edge and send one write frame of a
+  // command and a word to the frame logic, which then takes a bit at every
+  // rising core_clk edge. spi_mosi then stays low for hold cycles before
+  // test_mode falls, and spi_cs_n stays high throughout.
+  task automatic test_mode_frame(input logic [23:0] bits, input int hold);
+    @(negedge core_clk);
+    spi_mosi = bits[23];
+    test_mode = 1'b1;
+    for (int b = 22; b >= 0; b--) begin
+      @(negedge core_clk);
+      spi_mosi = bits[b];
+    end
+    @(negedge core_clk);
+    spi_mosi = 1'b0;
+    repeat (hold) @(negedge core_clk);
+    test_mode = 1'b0;
+    #(100.0);
+  endtask
+
+  task automatic run_test_mode();
+    localparam int USER = 5;
+    logic [15:0] prompt_i;
+    logic [15:0] prompt_q;
+    int dumps;
+    int pulses;
+
+    budget = 250000;
+    build_register_map();
+
+    // Reset with test_mode high. The core reset synchronizer is bypassed, so
+    // cmd_clk first rises at the second core edge. spi_mosi stays high, so the
+    // frame logic, which now runs from core_clk, only reads.
+    note("reset with test_mode high");
+    assert_reset();
+    clear_users();
+    source.noise_sigma = 0.0;
+    source.mode = source.MODE_QUIET;
+    spi_mosi = 1'b1;
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    pad_check.first_rise_edge = 2;
+    #(250.0 + 10.0 * period_ns);
+    release_reset();
+    wait_cmd_clk_start();
+    wait_cycles(400);
+    if (pad_check.cmd_clk_starts == 0)
+      error("cmd_clk did not start in test mode");
+
+    // Back to functional mode with spi_cs_n high: the registers hold their reset values
+    // A frame that starts in the same instant would race the frame reset, so
+    // spi_cs_n stays high for 100 ns first, as between frames.
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    spi_mosi = 1'b0;
+    pad_check.first_rise_edge = 4;
+    #(100.0);
+    read_reg(CAPABILITY, capability);
+    check_map(16'h0000, 0, "after reads in test mode");
+
+    // Set ADC_RESET and raise test_mode, which gates ADC_RESET off and bypasses the
+    // ADC reset synchronizer. The capture must take the pads from the first core_clk
+    // edge, while the FIFO read side stays cleared until a frame on core_clk, with
+    // spi_cs_n still high, clears ADC_RESET again.
+    note("first capture with test_mode high");
+    chip_reset();
+    load_code(USER);
+    write_checked(channel_reg(USER, CH_CONFIG), 16'h0000, 16'hFFFF);
+    write_reg(channel_reg(USER, CH_START), 16'd100);
+    wait_cycles(38333);
+    write_reg(CONTROL, 16'h0001);
+    wait_us(2.0);
+    source.hold_i = 6'd31;
+    source.hold_q = 6'd0;
+    source.mode = source.MODE_HOLD;
+    fork
+      test_mode_frame({1'b0, CONTROL, 16'h0000}, 7);
+      begin
+        @(posedge test_mode);
+        @(negedge core_clk);
+        source.hold_i = 6'd0;
+      end
+    join
+    expect_reg(CONTROL, 16'h0000, "CONTROL after a write with test_mode high");
+
+    // The one captured sample (31, 0) reaches one dump at DUMP_SHIFT 0, with the
+    // carrier word still 0: prompt 62 and -31 times the chip's sign
+    collect_prompts(USER, 3, dumps, prompt_i, prompt_q);
+    note($sformatf("%0d nonzero dump(s), last prompt %0d %0d", dumps, $signed(prompt_i), $signed(prompt_q)));
+    if (dumps != 1 || magnitude16(prompt_i) != 62 || int'($signed(prompt_q)) != -int'($signed(prompt_i)) / 2)
+      error($sformatf("%0d nonzero dumps, last %0d %0d: the sample at the first core_clk edge in test mode was not captured",
+                      dumps, $signed(prompt_i), $signed(prompt_q)));
+
+    // Inject a start sequence for user 6 with test_mode high. Its window register,
+    // whose clock gate is then forced open, shifts in every core cycle and so holds
+    // each symbol four times, which no start sequence can match. The same word
+    // in functional mode must match once.
+    note("framer clocks with test_mode high");
+    write_reg(IRQ_STATUS, 16'h001F);
+    write_reg(INJECT_CONTROL, INJECT_ENABLE | 16'd6);
+    spi_buffer[0] = 16'hAAAA;
+    spi_frame(0, INJECT_DATA, 1);
+    wait_inject_idle();
+    pulses = pad_check.strobe_pulses;
+    test_mode_frame({1'b0, INJECT_DATA, 16'hEB90}, 160);
+    wait_inject_idle();
+    expect_reg(IRQ_STATUS, 16'h0000, "IRQ_STATUS after a start sequence injected with test_mode high");
+    if (pad_check.strobe_pulses != pulses)
+      error("a start sequence was found with the framer's clock gate forced open");
+    spi_buffer[0] = 16'hEB90;
+    spi_frame(0, INJECT_DATA, 1);
+    wait_inject_idle();
+    expect_reg(IRQ_STATUS, IRQ_START_FOUND, "IRQ_STATUS after the same start sequence in functional mode");
+    if (pad_check.strobe_pulses != pulses + 1)
+      error($sformatf("%0d sync_strobe pulses for one start sequence in functional mode", pad_check.strobe_pulses - pulses));
+  endtask
+
+  // ------------------------------------------------------------------
   // Run selection
   // ------------------------------------------------------------------
 
@@ -2143,6 +2570,8 @@ module tcr_tb;
       "fullscale_track": run_fullscale_track();
       "frame":           run_frame();
       "resets":          run_resets();
+      "loops":           run_loops();
+      "test_mode":       run_test_mode();
       default:           fail_now($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
