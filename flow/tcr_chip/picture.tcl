@@ -19,5 +19,6 @@ set picture [file normalize $::env(PICTURE)]
 gui::show "
     gui::set_display_controls {Misc/Scale bar} visible true
     gui::set_display_controls {Instances/Physical/*} visible true
+    gui::set_display_controls {Misc/Instances/Names} visible false
     save_image -resolution 2.0 $picture
 " false

@@ -1,0 +1,360 @@
+Chip assembly
+=============
+
+The chip ``tcr_chip`` is the hardened core partition ``tcr_core`` (instance
+``u_core``) placed as a macro in the middle of a ring of 64 pads. Apart from
+the pads, the chip level holds only an antenna diode at each input of the
+partition and the fill cells of the rows those diodes stand in. A core ring on
+TopMetal1 and TopMetal2 is fed from the four VDD and four VSS pads, and
+TopMetal2 straps carry the supply across the partition to its TopMetal1
+supply pins. Signals run from the pads to the partition on Metal1 to Metal5.
+The GDS adds the kit's seal ring and a fill of every layer.
+
+The scripts are in ``flow/tcr_chip/``, one for each stage, with the settings
+in ``setup.tcl``. The tools that run each step are listed in
+``tools/README.rst``.
+
+.. image:: img/tcr_chip_routed.png
+   :width: 60%
+
+The picture shows the routed chip of commit 34aac86, laid out around the
+partition's final abstract. It is drawn by ``make chip-picture``.
+
+Die size
+--------
+
+The die is the partition plus a fixed margin on each side, rounded up to
+whole micrometres. From each die edge inwards the margin holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Depth (um)
+     - Reason
+   * - Seal ring
+     - 70.0
+     - the kit's seal ring lies in the outer 37 um, the rest keeps fill and
+       pads clear of it
+   * - Bond pads
+     - 70.0
+     - ``bondpad_70x70`` outside each pad cell
+   * - Pad cells
+     - 180.0
+     - depth of the kit's I/O cells
+   * - Gap to the core ring
+     - 10.0
+     - room for the wires from the supply pads to the ring
+   * - Core ring
+     - 65.0
+     - two wires of 30.0 um, 5.0 um apart
+   * - Ring offset
+     - 5.0
+     - from the ring to the core area
+   * - Channel
+     - 30.0
+     - diode rows and the signal wires along the partition's edges
+   * - Total
+     - 430.0
+     -
+
+With the partition's 1,582.08 x 2,052.54 um this gives a die of
+2,443 x 2,913 um (7.116 mm2). The partition is centred on the track grid
+(0.48 um in x, 0.42 um in y) at 430.08, 430.08 um, so its pins lie on the
+chip's tracks. The core area, which holds the rows, is the partition and its
+channel: 399.84, 399.84 to 2,042.40, 2,512.86 um.
+
+The chip is not pad limited. The longest edge, the east one, needs
+21 x 80 um of pads and gets 2,273 um between its corners.
+
+Pad ring
+--------
+
+The pads stand in rows 140 um inside the die edge, with the kit's corner
+cell at each corner and I/O fillers in every gap. The supply rails of the pads
+join by abutment. Each edge's pads are spread evenly, each in the middle of
+an equal slot, so that no two pads abut and every pad gets an I/O filler on
+both sides (some of the kit's supply pads break its rules where they abut
+another pad).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pads
+     - Signal pads
+     - Pitch (um)
+   * - West
+     - 17
+     - 13
+     - 133.71
+   * - South
+     - 14
+     - 10
+     - 128.79
+   * - East
+     - 21
+     - 17
+     - 108.24
+   * - North
+     - 12
+     - 8
+     - 150.25
+
+Each edge has one VDD, VSS, IOVDD and IOVSS pad. A bond pad is placed
+outside every pad, 5 um in from the pad's side, and carries the chip's port.
+Signal ports are drawn on the bond pad's Metal5, the top signal layer, and
+the supply ports on its TopMetal2.
+
+Bond order
+----------
+
+The pad list ``doc/pads.csv`` is the only place that gives the pad order.
+Each row gives the pad's edge, its position along that edge, its instance,
+port and cell, and its bond number. Bond numbers count counter-clockwise
+from pin 1, which is the north end of the west edge. The position counts in
+the same direction along each edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Position 0 at
+     - Bond numbers
+   * - West
+     - north end
+     - 1 to 17
+   * - South
+     - west end
+     - 18 to 31
+   * - East
+     - south end
+     - 32 to 52
+   * - North
+     - east end
+     - 53 to 64
+
+The pad-ring stage reads the list through ``flow/tcr_chip/pad_list.tcl``,
+which stops on a missing column, an edge whose positions are not 0 to n - 1,
+or a bond number that does not follow from the pad's edge and position. You
+can check the list alone with ``make chip-pads-check``. It first runs the
+check on ``tests/cases/pads_swapped_bond.csv``, in which the east VDD and
+VSS pads have swapped bond numbers, and passes only if that list fails.
+
+Rings and straps
+----------------
+
+The core ring has the power wire inside and the ground wire outside. Its
+vertical sides are on TopMetal1 and its horizontal sides on TopMetal2. Each
+wire is 30 um wide, because the kit asks for slits in metal that is wider
+than 35 um both ways.
+
+The ring is wired to the core supply pads alone. A wire to every pad's
+supply pins would cross the path of the straps, and the pad ring's abutted
+rails already join all pads. Each supply pad has two or three strips of at
+most 30 um to its ring:
+
+* A VSS pad runs TopMetal1 from its own TopMetal1 rail to the outer ring.
+* A VDD pad on the west or east edge runs TopMetal2 from its own TopMetal2
+  pin over the ground ring to the power ring.
+* A VDD pad on the north or south edge, where the ground ring is on
+  TopMetal2, runs TopMetal2 into the gap before the ring and TopMetal1 from
+  there under the ground ring to the power ring.
+
+The strips keep 5 um from the other net's straps. They are drawn after the
+grid, because the grid generator cuts its own ring around shapes that are
+already there.
+
+Straps of TopMetal2, 10 um wide, cross the partition from west to east at a
+pitch of 100.8 um per net, with VDD and VSS 50.4 um apart. They end on the
+ring's vertical sides and are joined by vias to every TopMetal1 supply
+stripe of the partition that they cross. The partition's stripes run north
+to south at the same pitch of 100.8 um.
+
+The diode rows get Metal1 rails, which run out to the ring and reach it
+through stacked vias.
+
+Static drop
+-----------
+
+The specification's 3% of drop per rail is shared as 2.0% inside the
+partition and 1.0% (12 mV at 1.20 V) from the pads to the partition's pins.
+For the ring and straps a power of 100 mW was assumed, against the
+partition's estimate of 60 mW at the typical corner, which is 83 mA.
+
+* Each VDD strap carries about 1/20 of the current (4.2 mA), spread along its
+  1,650 um. Fed at both ends, its middle drops
+  I x R / 8 = 4.2 mA x (0.0145 x 1,650 / 10) ohm / 8 = 1.3 mV.
+* Each vertical side of the ring takes half the current from the straps. Fed
+  at its middle alone, each half carries up to 21 mA, and its far end drops
+  21 mA x (0.021 x 1,250 / 30) ohm / 2 = 9 mV. The corners feed it from the
+  north and south pads as well, which roughly halves this.
+
+The power grid stage analyzes the grid with the partition drawing 100 mW
+over its supply pins and the pads as sources. It gives 4.1 mV on VDD and
+3.3 mV on VSS (0.34% and 0.27%), a third of the budget. The sign-off check of
+the drop feeds each net at one point on each strip over a supply pad, as
+``[power]`` in ``signoff/tcr_chip.toml`` lists them, with the partition's
+own power.
+
+Antenna diodes
+--------------
+
+The partition's abstract gives its pins no antenna area that covers the
+wires at the chip level, and the pads' LEF gives none either. An
+``sg13g2_antennanp`` is therefore placed in the row nearest each of the
+partition's 25 inputs and joined to the input's net. The rows are kept only
+within 40 um of a partition pin, and 2.40 um (one row in y) clear of the
+partition, whose obstructions reach its edges. The diodes are fixed and
+marked as not to be touched. The partition's outputs drive pads, whose
+inputs have no gate area in the kit's LEF, and get no diode.
+
+Routing
+-------
+
+Signals route on Metal1 to Metal5, on the partition's track grid. The
+global router derates Metal1 by half and the other layers by 30%. The
+routed chip has 40,025 um of signal wire (Metal2 16,942, Metal3 14,449,
+Metal4 7,830, Metal1 802 um) and 207 vias, with no overflow and no
+violation left by the detailed router.
+
+Seal ring and fill
+------------------
+
+``make chip-gds`` builds ``build/tcr_chip/final.gds`` in three steps:
+
+1. ``flow/lib/merge_gds.py`` reads the final DEF with the platform's layer
+   map and every LEF by its absolute path, fills each placed cell from the
+   GDS files of the cells, pads, bond pad and partition, drops what those
+   files hold beyond the placed cells, and stops on a cell with no layout.
+   A cell that two files give must be the same in both. The SRAMs come
+   inside the partition's GDS.
+2. The kit's ``sealring.py`` adds the seal ring around the whole die. The
+   script gives its width argument to the ring's height, so the make file
+   passes the die's height as the width.
+3. ``flow/tcr_chip/fill_gds.py`` fills the area 45 um inside the die edge,
+   10 um clear of the pads and bond pads, in tiles of 200 um on one grid for
+   the whole die. It fills four layers at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Fill shape (um)
+     - Pitch (um)
+     - Clearance (um)
+   * - Activ
+     - 3.4 x 3.4
+     - 4.8 x 4.8
+     - 1.2 to cells and device layers
+   * - GatPoly
+     - an L of 0.8 wide bars in the gaps of the Activ grid, 0.3 from the
+       Activ tiles
+     - 4.8 x 4.8
+     - 1.2 to cells and device layers
+   * - Metal1 to Metal5
+     - 5.0 x 2.0, then 2.0 x 2.0 in what is left
+     - 6.2 x 3.2, then 2.6 x 2.6
+     - 1.0, then 0.45
+   * - TopMetal1, TopMetal2
+     - 5.0 x 10.0
+     - 8.0 x 13.0
+     - 3.5
+
+Activ and GatPoly are filled only outside every cell. The metals are also
+filled over the partition, between its own shapes, and over the pad ring's
+fillers and corners. The squares of 2 um are the kit's least fill width.
+The script writes the global density of each layer with its fill to
+``build/tcr_chip/reports/fill.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density
+     - Kit's global range
+   * - Activ
+     - 36.7%
+     - 35 to 55%
+   * - GatPoly
+     - 15.3%
+     - 15% or more
+   * - Metal1
+     - 36.8%
+     - 35 to 60%
+   * - Metal2
+     - 30.7%
+     - 35 to 60%
+   * - Metal3, Metal4, Metal5
+     - 45.4%, 47.9%, 48.4%
+     - 35 to 60%
+   * - TopMetal1, TopMetal2
+     - 49.5%, 45.4%
+     - 25 to 70%
+
+Metal2 stays under the kit's 35%. Over the partition its routing covers 13%
+and leaves few gaps of the 2.9 um that a fill square and its clearance need,
+the partition's GDS holds no fill of its own, and the pads are not filled.
+These figures are of the GDS of the final run, with the partition's GDS of
+13:35.
+
+Running the flow
+----------------
+
+The stages run in order. Each saves ``STAGE.odb``, ``STAGE.def`` and
+``STAGE.v`` in ``build/tcr_chip``, and reruns only when the content of its
+inputs changes. The partition's LEF and GDS are read where its own flow
+leaves them, and the chip's make file never rebuilds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - ``floorplan``
+     - netlist, die and core area, tracks, partition, diode rows, supply
+       connections
+   * - ``pads``
+     - pad rows, pads in bond order, corners, I/O fillers, abutment, bond pads
+       and ports
+   * - ``pdn``
+     - core ring, rails, straps, vias to the partition, wires from the supply
+       pads, drop estimate
+   * - ``antenna``
+     - diodes at the partition's inputs
+   * - ``global_route``
+     - global routing
+   * - ``detail_route``
+     - detailed routing and its violation count
+   * - ``fill``
+     - fill cells in the diode rows
+   * - ``final``
+     - placement, grid, antenna and routing checks, and the parasitics of
+       each corner as ``final_slow.spef``, ``final_typ.spef`` and
+       ``final_fast.spef``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make chip-netlist``
+     - ``build/tcr_chip/synth/tcr_chip.v``
+   * - ``make chip-layout``
+     - ``build/tcr_chip/final.odb``, ``final.def``, ``final.v`` and the
+       parasitics
+   * - ``make chip-gds``
+     - ``build/tcr_chip/final.gds``
+   * - ``make chip-picture``
+     - ``doc/img/tcr_chip_routed.png``
+   * - ``make chip-pads-check``
+     - the pad list's self-test, then the check of ``doc/pads.csv``
+   * - ``make chip-merge-self-test``
+     - the GDS merge's self-test
+
+``CORE_LEF`` and ``CORE_GDS`` name the partition's abstract and GDS
+(``build/tcr_core/views/tcr_core.lef`` and ``build/tcr_core/final.gds`` by
+default). The whole layout takes about 15 s and the GDS about 7 minutes, most
+of it in the fill of Metal1 and Metal2. The merge's self-test runs it on
+``tests/cases/merge_no_layout.def``, which places a bond pad whose GDS is not
+given, and passes only if the merge stops on that cell.
