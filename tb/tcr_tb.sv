@@ -2410,26 +2410,35 @@ module tcr_tb;
   // Run test_mode: test_mode driven at the pads as a tester does
   // ------------------------------------------------------------------
 
-  // Poll a channel's prompts and collect the nonzero dumps
-  task automatic collect_prompts(input int user, input int periods, output int dumps, output logic [15:0] prompt_i,
-                                 output logic [15:0] prompt_q);
+  // Poll a channel's prompts and collect the nonzero dumps, with their sums
+  task automatic collect_prompts(input int user, input int periods, output int dumps, output int sum_i,
+                                 output int sum_q);
     longint stop;
     logic [31:0] last;
     dumps = 0;
     last = 0;
-    prompt_i = 0;
-    prompt_q = 0;
+    sum_i = 0;
+    sum_q = 0;
     stop = cycle + longint'(periods) * 38333;
     while (cycle < stop) begin
       spi_frame(1, channel_reg(user, CH_PROMPT_I), 2);
       if ({spi_buffer[0], spi_buffer[1]} != 0 && {spi_buffer[0], spi_buffer[1]} != last) begin
         dumps = dumps + 1;
-        prompt_i = spi_buffer[0];
-        prompt_q = spi_buffer[1];
+        sum_i = sum_i + int'($signed(spi_buffer[0]));
+        sum_q = sum_q + int'($signed(spi_buffer[1]));
       end
       last = {spi_buffer[0], spi_buffer[1]};
       wait_us(80.0);
     end
+  endtask
+
+  // Load a code of chips that are all +1, so that a dump adds up its samples
+  // wherever they fall in the code period
+  task automatic load_flat_code(input int user);
+    write_reg(CODE_ADDR, 16'(user * 32));
+    for (int w = 0; w < 64; w++)
+      spi_buffer[w] = 16'h0000;
+    spi_frame(0, CODE_DATA, 64);
   endtask
 
   // Raise test_mode at a falling core_clk edge and send one write frame of a
@@ -2453,12 +2462,15 @@ module tcr_tb;
 
   task automatic run_test_mode();
     localparam int USER = 5;
-    logic [15:0] prompt_i;
-    logic [15:0] prompt_q;
+    localparam int OVERRUN_CYCLES = 200;
     int dumps;
+    int sum_i;
+    int sum_q;
     int pulses;
+    int edges;
+    int reads;
 
-    budget = 250000;
+    budget = 300000;
     build_register_map();
 
     // Reset with test_mode high. The core reset synchronizer is bypassed, so
@@ -2497,7 +2509,9 @@ module tcr_tb;
     // spi_cs_n still high, clears ADC_RESET again.
     note("first capture with test_mode high");
     chip_reset();
-    load_code(USER);
+    load_flat_code(USER);
+    write_checked(CARRIER_KP, 16'h0000, 16'hFFFF);
+    write_checked(CARRIER_KI, 16'h0000, 16'hFFFF);
     write_checked(channel_reg(USER, CH_CONFIG), 16'h0000, 16'hFFFF);
     write_reg(channel_reg(USER, CH_START), 16'd100);
     wait_cycles(38333);
@@ -2517,12 +2531,12 @@ module tcr_tb;
     expect_reg(CONTROL, 16'h0000, "CONTROL after a write with test_mode high");
 
     // The one captured sample (31, 0) reaches one dump at DUMP_SHIFT 0, with the
-    // carrier word still 0: prompt 62 and -31 times the chip's sign
-    collect_prompts(USER, 3, dumps, prompt_i, prompt_q);
-    note($sformatf("%0d nonzero dump(s), last prompt %0d %0d", dumps, $signed(prompt_i), $signed(prompt_q)));
-    if (dumps != 1 || magnitude16(prompt_i) != 62 || int'($signed(prompt_q)) != -int'($signed(prompt_i)) / 2)
-      error($sformatf("%0d nonzero dumps, last %0d %0d: the sample at the first core_clk edge in test mode was not captured",
-                      dumps, $signed(prompt_i), $signed(prompt_q)));
+    // carrier word still 0 and every chip +1: prompt 62 and -31
+    collect_prompts(USER, 2, dumps, sum_i, sum_q);
+    note($sformatf("%0d nonzero dump(s), prompt %0d %0d", dumps, sum_i, sum_q));
+    if (dumps != 1 || sum_i != 62 || sum_q != -31)
+      error($sformatf("%0d nonzero dumps, prompt %0d %0d: the sample at the first core_clk edge in test mode was not captured",
+                      dumps, sum_i, sum_q));
 
     // Inject a start sequence for user 6 with test_mode high. Its window register,
     // whose clock gate is then forced open, shifts in every core cycle and so holds
@@ -2546,6 +2560,39 @@ module tcr_tb;
     expect_reg(IRQ_STATUS, IRQ_START_FOUND, "IRQ_STATUS after the same start sequence in functional mode");
     if (pad_check.strobe_pulses != pulses + 1)
       error($sformatf("%0d sync_strobe pulses for one start sequence in functional mode", pad_check.strobe_pulses - pulses));
+
+    // Overrun the FIFO with test_mode high, ADC_RESET held and then cleared as
+    // above. Each read then frees one place, which the next sample to arrive
+    // fills, so the samples that pass are those of every fourth core edge, at a
+    // fixed phase of cmd_clk. From edge 12 on the pads give 31 at even edges and
+    // 0 at odd ones, so whatever that phase, every read adds 31 or every read adds
+    // 0. The gains are 0 and the carrier word stays 0, so the prompts add up the
+    // samples that pass.
+    note("FIFO overrun with test_mode high");
+    write_reg(CONTROL, 16'h0001);
+    wait_us(2.0);
+    source.hold_i = 6'd0;
+    fork
+      test_mode_frame({1'b0, CONTROL, 16'h0000}, OVERRUN_CYCLES);
+      begin
+        @(posedge test_mode);
+        edges = 0;
+        while (test_mode) begin
+          @(posedge core_clk);
+          edges = edges + 1;
+          @(negedge core_clk);
+          source.hold_i = (edges + 1 >= 12 && (edges + 1) % 2 == 0) ? 6'd31 : 6'd0;
+        end
+        source.hold_i = 6'd0;
+      end
+    join
+    collect_prompts(USER, 2, dumps, sum_i, sum_q);
+    reads = sum_i / 62;
+    note($sformatf("%0d nonzero dump(s), prompt %0d %0d, %0d reads of 31", dumps, sum_i, sum_q, reads));
+    if (sum_q != -sum_i / 2 || sum_i % 62 != 0 ||
+        !(reads == 0 || (reads >= OVERRUN_CYCLES / 4 - 6 && reads <= OVERRUN_CYCLES / 4 + 6)))
+      error($sformatf("FIFO overrun gave prompts %0d %0d, not 62 and -31 for either none or each of about %0d reads",
+                      sum_i, sum_q, OVERRUN_CYCLES / 4));
   endtask
 
   // ------------------------------------------------------------------
