@@ -48,7 +48,8 @@ Before routing you can try the scripts on the placed partition with
 ``make layout-metrics-dev``. These runs have no clock tree and no
 parasitics, time with ideal clocks, and write only under
 ``build/timing/dev``. Their figures show that the scripts work, not how the
-chip times, and the pad table refuses them.
+chip times. ``make pad-timing`` refuses such a run, and the development
+table goes to ``build/timing/dev/pad_timing.rst``.
 
 Flat timing
 -----------
