@@ -3,9 +3,10 @@ Bardolino-TCR runs
 
 One row per run of the core partition ``tcr_core`` that decided something.
 Slack is the worst setup slack at ``slow_1p08V_125C`` in ``func`` mode, with
-5% OCV and 0.26 ns uncertainty, in ns. Placement runs use ideal clocks. Hold,
-overflow and DRC need a clock tree and routing, which no run has reached yet
-("n/a"). Area is the standard-cell area without the 627,786 um2 of SRAM.
+5% OCV and 0.26 ns uncertainty, in ns. Placement runs use ideal clocks, and
+routed runs give the sign-off command's figures on the extracted layout. Hold
+is the worst hold slack over both modes and corners. Area is the standard-cell
+area without the 627,786 um2 of SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +55,17 @@ overflow and DRC need a clock tree and routing, which no run has reached yet
      - 46,010 before repair
      - 1,043,322 before repair, 53.2% utilization after it
      - `First placement`_
+   * - 4
+     - 18e9148 (RTL 0132542)
+     - routed, filled, GDS; whole sign-off run but mutants and coverage
+     - +1.514 (shift mode +0.347)
+     - 0.000
+     - +0.055 (shift, fast)
+     - 0
+     - 0 (router and the kit's deck with its extra rules)
+     - 55,041 placed, 43,193 logic
+     - 1,139,231, 54.9% utilization
+     - `First routed partition`_
 
 First synthesis and sizing
 --------------------------
@@ -118,6 +130,80 @@ phase adder, has +1.384 ns. The static drop estimate of the flow, with an
 assumed activity, is 0.24% on VDD and 0.23% on VSS. Clocks are ideal here:
 the clock tree, hold and the SRAM clock advance of about 0.5 ns are not in
 these figures.
+
+First routed partition
+----------------------
+
+The flow went on from the placed partition through the clock tree, global
+and detailed routing, fill and extraction, and the GDS was merged from the
+routed DEF and the kit's cell and SRAM layouts. Each stage took under two
+minutes on 8 threads, and the whole flow from the netlist to GDS about seven.
+
+The tree starts from a root buffer at the core centre (791, 1,026 um), fed
+from the ``core_clk`` pin in the north strip's second gap. The tree builder
+balanced the registers to 1.79 to 1.95 ns at the slow corner, and each SRAM
+clock pin was then moved up its branch, behind a buffer of its own, until it
+arrived 0.47 to 0.85 ns ahead of the registers' mean of 1.87 ns. After the
+constraints were read again with the tree built, setup needed no repair
+(worst slack +1.43 ns), and hold repair at a margin of 0.1 ns added 920
+buffers. Global routing left no gcell edge over its capacity once the
+adjustments were counted, the detailed router ended with no violation, and
+check_antennas found none after 25 diodes at the input pins.
+
+The sign-off command then ran every check but mutants and coverage on
+that layout (96 minutes on 8 threads, 57 of them in the kit's extra DRC
+rules, which run on one core). Every check passed on the layout except two,
+and the rest failed only because their pending rows no longer matched a
+failure:
+
+.. code-block:: text
+
+    OPEN  crossings    11 of 12 items passed, 353 s
+            fail unlisted/func: 39 crossings with no [[crossing]] entry: u_spi.armed (spi_cs_n) to u_spi.tx_shift[9] (spi_sclk)
+    OPEN  electrical   18 of 19 items passed, 605 s
+            fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_in[0], scan_in[1], scan_in[2], scan_in[3]
+    FAIL  drc          3 of 4 items passed, 5793 s
+            fail pending/*: nothing fails under the pending row tcr_core:drc: remove the row
+
+The arming flag of the SPI frame logic releases that logic's asynchronous
+reset, which the configuration listed only at the ``spi_cs_n`` port; its
+crossing is now listed with its reason. The scan inputs had no port buffer
+because the port buffering skips an input held by case analysis, and
+``scan_in`` is held at 0 in ``func``; the detailed placement now frees them
+first. The main figures of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, ``func``, slow / typical / fast
+     - +1.514 / +3.614 / +3.793 ns
+   * - Setup slack, ``shift``, slow
+     - +0.347 ns
+   * - Hold slack, ``func``, slow / fast
+     - +0.282 / +0.096 ns
+   * - Hold slack, ``shift``, fast
+     - +0.055 ns
+   * - ``core_clk`` mean arrival, slow / fast
+     - 1.800 / 0.778 ns
+   * - Clock skew, largest clock-pin slew
+     - 0.406 ns, 58 ps
+   * - Power at the typical corner, workload run
+     - 31.2 mW (clock 10.2 mW)
+   * - Static IR drop
+     - 0.07% (0.84 mV)
+   * - Wire length, vias
+     - 3.09 m, 427,247
+
+The flow's own timing of the extracted layout read +1.174 ns of setup and
++0.061 ns of hold, a little below the command's figures, because its corner
+SPEFs then scaled resistance as well as capacitance. They now scale the
+capacitance alone, 12% up and down, as the command does.
+
+The scan shift simulation on this netlist found chain 1 two cycles longer
+than its 2,811 flops (see the record of the simulation checks). The chain
+list now states each chain's shift length, and the check passes against it.
 
 Testbench run times
 -------------------

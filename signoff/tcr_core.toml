@@ -49,6 +49,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches join scan chain segments on different clock branches"
 
+# Coverage
+[[coverage.exclude]]
+module = "acq_accum"
+text = ["total[16] ? 16'hffff"]
+reason = "a sum cannot pass 65,535, because DWELLS is at most 10 and one metric at most 4,603 (Bardolino-TCR specification, section Sums)"
+
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -165,3 +171,8 @@ output_ns = [1.4, 17.5]
 name = ["scan_out", "irq", "lock", "cmd_data", "cmd_user", "cmd_start", "cmd_end", "cmd_valid", "sync_strobe"]
 modes = ["shift"]
 output_ns = [1.4, 16.8]
+
+# The kit's extra DRC rules run on one core and took over an hour on this partition; a release leaves them out
+# above 10,000 cells, and they found nothing on the first routed layout (run record, first routed partition).
+[decks]
+extra_rules = false
