@@ -200,14 +200,18 @@ own power.
 Antenna diodes
 --------------
 
-The partition's abstract gives its pins no antenna area that covers the
-wires at the chip level, and the pads' LEF gives none either. An
-``sg13g2_antennanp`` is therefore placed in the row nearest each of the
-partition's 25 inputs and joined to the input's net. The rows are kept only
-within 40 um of a partition pin, and 2.40 um (one row in y) clear of the
-partition, whose obstructions reach its edges. The diodes are fixed and
-marked as not to be touched. The partition's outputs drive pads, whose
-inputs have no gate area in the kit's LEF, and get no diode.
+The wires from the pads to the partition are up to 1.9 mm long and end on the
+gates of the partition's input buffers. An ``sg13g2_antennanp`` is placed in
+the row nearest each of the partition's 25 inputs and joined to the input's
+net, so that the wire reaches a diode at the partition's edge. The rows are
+kept only within 40 um of a partition pin, and 2.40 um (one row in y) clear
+of the partition, whose obstructions reach its edges. The diodes are fixed
+and marked as not to be touched.
+
+The partition's abstract gives each input the gate area behind it, and the
+antenna check of the final stage finds no violation. The partition's outputs
+drive pads, whose inputs have no gate area in the kit's LEF, and get no
+diode.
 
 Routing
 -------
@@ -296,7 +300,9 @@ Metal2 stays under the kit's 35%. Over the partition its routing covers 13%
 and leaves few gaps of the 2.9 um that a fill square and its clearance need,
 the partition's GDS holds no fill of its own, and the pads are not filled.
 These figures are of the GDS of the final run, with the partition's GDS of
-13:35.
+13:35. The kit's density deck read the same figures (GatPoly 22.8%, with the
+cells' poly) and also found six windows of 800 um on Metal2 and two on Metal3
+over the partition under its 25%.
 
 Running the flow
 ----------------
