@@ -90,7 +90,7 @@ $(BUILD)/global_route.sum: $(BUILD)/cts.odb $(FUNC_SDC) $(LAYOUT_SCRIPTS)/global
 	$(input_sum)
 $(BUILD)/detail_route.sum: $(BUILD)/global_route.odb $(FUNC_SDC) $(LAYOUT_SCRIPTS)/detail_route.tcl $(LAYOUT_COMMON)
 	$(input_sum)
-$(BUILD)/final.sum: $(BUILD)/detail_route.odb $(FUNC_SDC) $(LAYOUT_SCRIPTS)/finish.tcl $(LAYOUT_COMMON)
+$(BUILD)/final.sum: $(BUILD)/detail_route.odb $(FUNC_SDC) $(LAYOUT_SCRIPTS)/finish.tcl $(LAYOUT_SCRIPTS)/fill.json $(LAYOUT_COMMON)
 	$(input_sum)
 $(BUILD)/report.sum: $(BUILD)/detail_place.odb $(FUNC_SDC) $(LAYOUT_SCRIPTS)/report.tcl $(LAYOUT_COMMON)
 	$(input_sum)
@@ -135,12 +135,13 @@ $(LAYOUT_VIEWS)/$(LAYOUT_BLOCK).%.sdc: constraints/$(LAYOUT_BLOCK).%.sdc
 	@cp $< $@
 
 # Layout of the partition: the routed DEF with the layouts of its cells and SRAMs
+# Each layout comes from where its LEF comes from, the platform first.
 KIT_GDS_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 LAYOUT_SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(foreach sram,$(LAYOUT_SRAMS),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(sram).lef) $(KIT_GDS_DIR)/sg13g2_sram/lef/$(sram).lef))
-LAYOUT_GDS := $(KIT_GDS_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-    $(foreach sram,$(LAYOUT_SRAMS),$(KIT_GDS_DIR)/sg13g2_sram/gds/$(sram).gds)
+LAYOUT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+    $(foreach sram,$(LAYOUT_SRAMS),$(firstword $(wildcard $(PLATFORM_DIR)/gds/$(sram).gds) $(KIT_GDS_DIR)/sg13g2_sram/gds/$(sram).gds))
 
 $(BUILD)/final.gds: $(BUILD)/final.def $(LAYOUT_DIR)/lib/merge_gds.py
 	@echo "layout: GDS of $(LAYOUT_BLOCK)"

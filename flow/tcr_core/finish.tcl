@@ -18,6 +18,11 @@ global_connect
 check_placement -verbose
 check_supplies legal
 
+# Fill the metal layers to the kit's density
+# Metal1 is left out, because its fill must keep 1 um from transistors that the database does not hold, and the
+# top metals, because the chip's straps cross the partition on them.
+density_fill -rules $block_dir/fill.json
+
 # Save before extraction, which drops the router's patches
 save_stage final
 
