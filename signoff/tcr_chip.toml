@@ -85,7 +85,7 @@ reason = "spi_cs_n high holds the SPI frame logic in reset; its release is timed
 
 # The board's 10 pF is above the output pads' own capacitance limits, but within their tables
 [[timing.macro_pin]]
-name = ["u_pad_*.g_30ma.u_cell/pad", "u_pad_*.g_16ma.u_cell/pad", "u_pad_spi_miso.u_cell/pad"]
+name = ["u_pad_*.g_cell.u_cell/pad", "u_pad_spi_miso.u_cell/pad"]
 reason = "the 10 pF board load is above the pads' 2.1 to 2.6 pF limits at the slow corner, but inside their tables, which reach 10 to 30 pF"
 
 # spi_cs_n clocks the SPI frame-arming flag, in step with spi_sclk

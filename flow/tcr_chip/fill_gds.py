@@ -20,13 +20,13 @@ FILL = [
      [(1, 0), (5, 0), (6, 0), (31, 0), (32, 0), (26, 0)]),
     ("GatPoly", (5, 22), [([(0.0, 3.7, 4.5, 4.5), (3.7, 0.0, 4.5, 3.7)], (4.8, 4.8), 1.2)],
      [(1, 0), (5, 0), (6, 0), (14, 0), (7, 21), (28, 0), (31, 0), (32, 0)]),
-    ("Metal1", (8, 22), METAL_PASSES, [(8, 0), (8, 2), (8, 23)]),
-    ("Metal2", (10, 22), METAL_PASSES, [(10, 0), (10, 2), (10, 23)]),
-    ("Metal3", (30, 22), METAL_PASSES, [(30, 0), (30, 2), (30, 23)]),
-    ("Metal4", (50, 22), METAL_PASSES, [(50, 0), (50, 2), (50, 23)]),
-    ("Metal5", (67, 22), METAL_PASSES, [(67, 0), (67, 2), (67, 23)]),
-    ("TopMetal1", (126, 22), TOP_PASSES, [(126, 0), (126, 2), (126, 23)]),
-    ("TopMetal2", (134, 22), TOP_PASSES, [(134, 0), (134, 2), (134, 23)]),
+    ("Metal1", (8, 22), METAL_PASSES, [(8, 0), (8, 2), (8, 22), (8, 23)]),
+    ("Metal2", (10, 22), METAL_PASSES, [(10, 0), (10, 2), (10, 22), (10, 23)]),
+    ("Metal3", (30, 22), METAL_PASSES, [(30, 0), (30, 2), (30, 22), (30, 23)]),
+    ("Metal4", (50, 22), METAL_PASSES, [(50, 0), (50, 2), (50, 22), (50, 23)]),
+    ("Metal5", (67, 22), METAL_PASSES, [(67, 0), (67, 2), (67, 22), (67, 23)]),
+    ("TopMetal1", (126, 22), TOP_PASSES, [(126, 0), (126, 2), (126, 22), (126, 23)]),
+    ("TopMetal2", (134, 22), TOP_PASSES, [(134, 0), (134, 2), (134, 22), (134, 23)]),
 ]
 
 # Device layers are filled only outside every cell, since fill must not lie over a cell
@@ -108,8 +108,12 @@ def fill_layer(task):
                 placed += candidates.inside(free)
             fill += placed
 
-    # Global density of the layer with its fill
+    # Global density of the layer with its fill and the partition's own
     drawn = db.Region(top.begin_shapes_rec(layout.layer(target[0], 0))) + fill
+    if name not in DEVICE_LAYERS:
+        own_fill = layout.find_layer(target[0], 22)
+        if own_fill is not None:
+            drawn += db.Region(top.begin_shapes_rec(own_fill))
     density = 100.0 * drawn.merged().area() / die.area()
     boxes = [(shape.bbox().left, shape.bbox().bottom, shape.bbox().right, shape.bbox().top) for shape in fill.each()]
     return name, boxes, density, time.time() - start
