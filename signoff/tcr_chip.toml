@@ -124,3 +124,9 @@ sources.VSS = [
     ["TopMetal1", 2130.5, 1439.5], ["TopMetal1", 2130.5, 1474.5],
     ["TopMetal1", 1128.5, 2600.5], ["TopMetal1", 1163.5, 2600.5],
 ]
+
+# The kit's density rules after fill; the extra rules are left out as at a release, which does so above
+# 10,000 cells, and the partition's own layout passed them (run record, first routed partition).
+[decks]
+density = true
+extra_rules = false
