@@ -65,6 +65,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the core partition's layout; its RTL ties scan_out low"
 
+# Coverage
+[[coverage.exclude]]
+module = "acq_accum"
+text = ["total[16] ? 16'hffff"]
+reason = "a sum cannot pass 65,535, because DWELLS is at most 10 and one metric at most 4,603 (Bardolino-TCR specification, section Sums)"
+
 # Crossings at the pads
 [[crossing]]
 scheme = "reset"
