@@ -178,10 +178,10 @@ and passes only if the check fails there for the right reason.
 Results
 -------
 
-The figures below come from the run at commit 323e423 on the routed
-partition and the chip routed around the partition's own abstract. The pad
-table of that run is the Pad timing document, and the run record gives the
-details.
+The figures below come from the run at commit 0975292 on the routed
+partition, with its metal fill, and the chip routed around the partition's
+own abstract. The pad table of that run is the Pad timing document, and the
+run record gives the details and the earlier runs.
 
 .. list-table::
    :header-rows: 1
@@ -191,31 +191,31 @@ details.
      - Hold WNS (ns)
      - Failing endpoints, setup / hold
    * - ``func``, slow
-     - -26.525
-     - -26.871
-     - 293 / 85
+     - -26.486
+     - -26.770
+     - 308 / 86
    * - ``func``, fast
-     - -26.577
-     - -27.940
-     - 40 / 164
+     - -26.560
+     - -27.907
+     - 40 / 166
    * - ``shift``, slow
-     - -3.635
-     - +0.216
+     - -3.787
+     - +0.179
      - 2 / 0
    * - ``shift``, fast
-     - +0.902
-     - +0.055
+     - +0.852
+     - +0.064
      - 0 / 0
 
 In functional mode every failing endpoint comes from one of the two faults
 in the chip's constraints that are described under Known limits. With the
 partition's crossing bounds added to a scratch copy of the functional SDC,
-only ``rst_n`` to ``spi_miso`` still failed, and hold was +0.216 ns at the
-slow corner and +0.055 ns at the fast one. In scan shift ``spi_miso`` misses
-the tester's strobe by 0.807 ns at the slow corner, which is a real miss of
+only ``rst_n`` to ``spi_miso`` still failed, and hold was +0.245 ns at the
+slow corner and +0.064 ns at the fast one. In scan shift ``spi_miso`` misses
+the tester's strobe by 1.040 ns at the slow corner, which is a real miss of
 the layout. It is the only pad that misses its figure. The smallest margins
-of the others are 3.19 ns on the ADC inputs, 3.70 ns on ``cmd_ready`` and
-7.30 ns on the command outputs in functional mode, and 2.67 ns in scan
+of the others are 3.16 ns on the ADC inputs, 3.65 ns on ``cmd_ready`` and
+7.30 ns on the command outputs in functional mode, and 2.70 ns in scan
 shift.
 
 .. list-table::
@@ -225,30 +225,30 @@ shift.
      - Slow
      - Fast
    * - ``core_clk`` flip-flops in the partition, mean / latest latency (ns)
-     - 1.996 / 2.128
-     - 0.835 / 0.891
+     - 2.070 / 2.221
+     - 0.861 / 0.913
    * - ``core_clk`` skew in the partition (ns)
-     - 0.252
-     - 0.105
+     - 0.262
+     - 0.099
    * - ``core_clk`` SRAM clock pins, mean latency (ns)
-     - 1.386
-     - 0.581
+     - 1.452
+     - 0.605
    * - ``adc_clk`` and ``spi_sclk`` mean latency (ns)
-     - 0.881, 1.196
-     - 0.362, 0.503
+     - 0.907, 1.236
+     - 0.371, 0.516
    * - ``core_clk`` flip-flops at the chip, mean latency from the pad /
        from the partition's pin (ns)
-     - 2.252 / 2.034
-     - 0.934 / 0.850
+     - 2.338 / 2.107
+     - 0.964 / 0.876
    * - ``cmd_clk`` at its pad after ``core_clk`` at its pad (ns)
-     - 9.469
-     - 3.767
+     - 9.560
+     - 3.800
 
 The partition's utilization is 55.1%. At the chip the partition fills 93.7%
 of the core area. The layout metrics fail, because the ``core_clk`` tree
-averages 2.034 ns from the partition's pin at the slow corner once the pad
-drives it, over the tree allowance of 2.0 ns. The partition alone, driven by
-the constraints' ``sg13g2_buf_4``, averages 1.996 ns.
+averages 2.070 ns from the partition's pin at the slow corner, and 2.107 ns
+once the pad drives that pin in the chip, over the tree allowance of
+2.0 ns.
 
 Known limits
 ------------
@@ -262,14 +262,14 @@ Known limits
   flag as synchronous paths. The worst is the shift path from
   ``u_core/scan_lockup_1_5`` (``spi_cs_n``) to
   ``u_core/u_acq.u_feed.snap0_data[28]`` at -26.5 ns, and its hold twin
-  into ``u_core/u_spi.armed`` at -26.9 ns.
+  into ``u_core/u_spi.armed`` at -26.8 ns.
 * In both chip SDCs the ``set_max_delay`` from ``rst_n`` to ``spi_miso``
   (14.0 ns) ends at a port that also has an output delay, which the timer
   takes off the bound. The path must then arrive 1.0 ns before its start in
-  ``func`` and within 4.0 ns in ``shift``, and it fails by 8.6 and 3.6 ns.
+  ``func`` and within 4.0 ns in ``shift``, and it fails by 8.8 and 3.8 ns.
   The bound from ``spi_cs_n`` to ``spi_miso`` shrinks in the same way, to
   31 ns in ``func``, where it is met, and to 16 ns in ``shift``, where it
-  fails by 2.6 ns.
+  fails by 2.8 ns.
 * In scan shift ``spi_miso`` is launched by ``core_clk`` falling, so it has
   half the 40 ns period before the tester strobes it. At the slow corner the
   clock's falling edge needs 1.31 ns through the ``core_clk`` pad, because the

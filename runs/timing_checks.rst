@@ -179,6 +179,50 @@ at the slow corner with the constraints' ``sg13g2_buf_4`` as its driver, and
 
 The pad table of this run was committed as the Pad timing document.
 
+Rerun on the partition with metal fill
+--------------------------------------
+
+The partition was filled on Metal2 to Metal5 to the kit's density and
+extracted again. Its netlist and abstract did not change, so the chip was
+not routed again. The three targets ran at commit 0975292 on the new
+partition SPEFs. The fill's capacitance slowed the tree and the paths a
+little.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before fill
+     - After fill
+   * - ``func`` slow, setup WNS / failing
+     - -26.525 / 293
+     - -26.486 / 308
+   * - ``func`` fast, hold WNS / failing
+     - -27.940 / 164
+     - -27.907 / 166
+   * - ``shift`` slow, setup WNS / hold WNS
+     - -3.635 / +0.216
+     - -3.787 / +0.179
+   * - ``spi_miso`` in scan shift, margin at slow
+     - -0.807
+     - -1.040
+   * - Least functional pad margin (``adc_i``)
+     - 3.19
+     - 3.16
+   * - ``core_clk`` mean latency from the partition's pin, partition / chip
+     - 1.996 / 2.034
+     - 2.070 / 2.107
+   * - Hold WNS on the scratch SDC with crossing bounds, slow / fast
+     - +0.216 / +0.055
+     - +0.245 / +0.064
+
+The partition alone now exceeds the tree allowance too::
+
+    core slow core_clk: mean latency 2.070 ns from the core's clock pin, over the tree allowance of 2.0 ns
+    chip slow core_clk: mean latency 2.107 ns from the core's clock pin, over the tree allowance of 2.0 ns
+
+The regenerated pad table replaced the Pad timing document.
+
 Open
 ----
 
@@ -186,6 +230,7 @@ Open
   bounds and the ``rst_n`` and ``spi_cs_n`` bounds to ``spi_miso`` allow for
   the port's output delay. The constraints are not the timing scripts' to
   change.
-* ``spi_miso`` misses the scan shift strobe by 0.807 ns, and the
-  ``core_clk`` tree exceeds the tree allowance by 0.034 ns at the chip.
+* ``spi_miso`` misses the scan shift strobe by 1.040 ns, and the
+  ``core_clk`` tree exceeds the tree allowance by 0.070 ns in the partition
+  and 0.107 ns at the chip.
 * The typical corner was not timed.
