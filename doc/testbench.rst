@@ -25,7 +25,9 @@ Structure
      - ADC signal. Up to eight users, each with an amplitude, a code phase,
        a carrier frequency and phase and a symbol stream, plus Gaussian
        noise, quantized to 6 bits with saturation. It can also play an
-       ``acq_<name>.adc.hex`` file cyclically from sample 0.
+       ``acq_<name>.adc.hex`` file cyclically from sample 0, or hold the
+       pads at values that the testbench sets, for captures clocked by
+       ``core_clk`` in test mode.
    * - ``tcr_cmd_sink``
      - Command processor. It drives ``cmd_ready``, takes bytes at the rising
        edge of ``cmd_clk``, assembles records of seven bytes and drops the
@@ -102,7 +104,9 @@ Checks in every run
    * - ``cmd_clk`` phases
      - Every high and low phase lasts exactly two core periods, except
        across a reset, where none may be shorter than one core period.
-       After ``rst_n`` rises, ``cmd_clk`` first rises at the fourth core edge.
+       After ``rst_n`` rises, ``cmd_clk`` first rises at the fourth core
+       edge, or at the second with ``test_mode`` high, which bypasses the
+       reset synchronizer.
    * - Command outputs and ``sync_strobe``
      - They change only at the instant ``cmd_clk`` falls. A byte refused by
        ``cmd_ready`` is held unchanged. ``cmd_start`` only on byte 0 and
@@ -144,7 +148,11 @@ The run prints its steps and a progress line every 500,000 core cycles.
        and then found by a search, with the exact peak. A start written
        during a search (``REJECTED``), writes of 0 and 1 to ``ACQ_DONE``, and
        three clears placed around the cycle that sets ``ACQ_DONE``, after a
-       search that measures its latency.
+       search that measures its latency. User 7's code is written while
+       the first search reads the code memory, over user 6's code left in
+       its place, and the last trial must find user 7 with the exact peak.
+       ``DWELLS`` of 0 (one trial) and 15 (the rejected start) read back
+       as written.
      - 1,500,000
      - R1, R8 (``ACQ_CORRELATORS`` is an allowed count)
    * - ``workload``
@@ -211,9 +219,45 @@ The run prints its steps and a progress line every 500,000 core cycles.
        the sample count went on.
      - 600,000
      - R12
+   * - ``loops``
+     - Channel 7 on user 7 (symbols of two code periods) and channel 6 on
+       noise alone. The first dump of each must equal the specification's
+       sums over the samples that the source keeps. After every dump the
+       carrier word and the lock flag must equal the loop engine's
+       equations, which the run follows from the prompts it reads.
+       Channel 7 must lock within 16 code periods. It then runs with
+       two-period symbols, where the symbol offset must become 1, and with
+       four-period symbols and ``LOCK_LEVEL`` 0xFFFF for two dumps. It is
+       stopped and restarted with other gains and ``DUMP_SHIFT`` 0, and
+       its first three updates must start from a cleared state. The first
+       dump after the restart saturates both prompts negative.
+     - 1,400,000
+     - None
+   * - ``test_mode``
+     - ``test_mode`` driven high at the pads, as a tester does, with
+       ``scan_en`` low. ``cmd_clk`` must first rise at the second core edge
+       after ``rst_n`` rises, and the registers must keep their reset values
+       while the frame logic reads on ``core_clk``. With ``ADC_RESET`` set,
+       raising ``test_mode`` must release the ADC capture at once: a
+       frame on ``core_clk`` with ``spi_cs_n`` high clears ``ADC_RESET``,
+       and the single sample on the pads at the first core edge must reach
+       one dump of a running channel (prompt 62 and -31). The channel runs
+       on a code of +1 chips with ``DUMP_SHIFT`` 0 and both gains 0, so its
+       prompts add up the samples wherever they fall. A start sequence
+       injected for user 6 with ``test_mode`` high must not be found,
+       because the framer's forced-open clock gate shifts its window in
+       every core cycle. The same word in functional mode must give one
+       ``sync_strobe`` pulse. Last, the FIFO is overrun for 200 core cycles
+       with the pads at 31 on every second edge: each read frees one place
+       for the next sample, so the samples that pass come from one phase of
+       ``cmd_clk``, and they must add up to 31 for every read (46 to 56
+       reads) or to 0.
+     - 300,000
+     - R10 (in part)
 
-R4, R10 and R11 are not checked by the testbench. They are covered by sign-off
-and by the scan shift simulation.
+R4 and R11 are not checked by the testbench, and R10 only in the capture
+cycles that the ``test_mode`` run gives. They are covered by sign-off and by
+the scan shift simulation.
 
 The runs cover these cases of the interface's requests that meet and resets.
 
@@ -225,8 +269,9 @@ The runs cover these cases of the interface's requests that meet and resets.
      - Run
      - Remark
    * - SPI code write while the code memories are read
-     - ``workload``
-     - tracked users must keep lock
+     - ``workload``, ``regs``
+     - tracked users must keep lock, and a later search must use the
+       written code
    * - ``IRQ_STATUS`` write of 1 in the cycle that sets the bit
      - ``regs``
      - three placed clears, see the limits below
@@ -307,20 +352,31 @@ Limits of the checks
   ``spi_cs_n`` and the two edges would race in the simulator.
 * ``rst_n`` is asserted in the low phase of ``core_clk``, or at a chosen
   point of a core cycle, never on a rising edge.
-* The bench never changes the loop settings outside ``regs``, so tracking
-  runs on their reset values.
+* Only ``regs``, ``loops`` and ``test_mode`` change the loop settings, so
+  tracking runs on their reset values elsewhere.
 * The ``TRUNCATED`` flag of a record is not visible at the pads and is not
   checked.
 * Injection words are sent 1.6 us apart, which is longer than the 16
-  ``cmd_clk`` periods that a word takes, so ``INJECT_CONTROL.BUSY`` is never
-  hit.
+  ``cmd_clk`` periods that a word takes, so ``INJECT_CONTROL.BUSY`` is hit
+  only by the frame on ``core_clk`` in the ``test_mode`` run, whose later
+  words are not checked.
+* With ``test_mode`` high every read word comes back as 0, because the
+  answer returns through the two synchronizer stages on ``core_clk`` one
+  cycle after the word is loaded. The ``test_mode`` run therefore reads in
+  functional mode only. It also lowers ``test_mode`` with ``rst_n`` high,
+  which a tester would not do, to read what the capture cycles left, and
+  keeps ``spi_cs_n`` high for 100 ns before the next frame, because a frame
+  that starts in the same instant races the frame reset in the simulator.
+* The FIFO overruns only with ``test_mode`` high. Which phase of ``cmd_clk``
+  its samples come from depends on where ``test_mode`` rises, so both sums
+  are accepted.
 
 Run times
 ---------
 
-The table gives one run of each with ``+seed=1`` on the RTL, built with the
-simulator's defaults, four runs at a time. The rate was 35,000 to 50,000 core
-cycles per second.
+The table gives one run of each in the sign-off command's bench check on the
+RTL, four runs at a time. The rate was 41,000 to 57,000 core cycles per
+second.
 
 .. list-table::
    :header-rows: 1
@@ -329,32 +385,42 @@ cycles per second.
      - Core cycles
      - Seconds
    * - ``regs``
-     - 947,442
-     - 25.7
+     - 948,569
+     - 21.4
    * - ``workload``
-     - 682,931
-     - 18.8
+     - 679,490
+     - 16.2
    * - ``acq``
      - 2,794,632
-     - 60.5
+     - 59.4
    * - ``acq_limits``
      - 2,851,616
-     - 70.1
+     - 62.6
    * - ``cltu``
      - 5,796,517
-     - 134.0
+     - 117.5
    * - ``fullscale_track``
      - 903,487
-     - 20.0
+     - 21.2
    * - ``frame``
      - 104,170
-     - 2.5
+     - 2.6
    * - ``resets``
-     - 363,696
-     - 7.7
+     - 363,694
+     - 8.9
+   * - ``loops``
+     - 993,702
+     - 17.4
+   * - ``test_mode``
+     - 238,480
+     - 4.5
    * - All
-     - 14,444,491
-     - 339.3
+     - 15,674,357
+     - 331.5
+
+The bench builds in about two minutes on four cores, because the SPI frame
+runs in one process that the register tasks post to. When every task copied
+the frame, the build took about 20 minutes of one core.
 
 The runs take far longer than the 40 s aimed at. The ``cltu`` run alone needs
 5.8 million core cycles, because a CLTU at one symbol per code period spans
