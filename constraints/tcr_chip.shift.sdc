@@ -14,6 +14,10 @@ set_case_analysis 1 [get_ports test_mode]
 # Shift through every chain
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds adc_clk and spi_sclk low, because the clock muxes take core_clk in this mode.
+# The partition's timing model can't see the muxes and would take its spi_sclk pin for a clock.
+set_case_analysis 0 [get_ports {adc_clk spi_sclk}]
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -31,9 +35,11 @@ set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out* irq lock spi_mis
 # rst_n clears every register straight in this mode, and the tester holds it while it shifts
 set_max_delay 9.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-# Through the MISO pad enable, rst_n also takes the tristate pad's enable delay
-set_max_delay 14.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports spi_miso]
+# Through the MISO pad enable, rst_n also takes the tristate pad's enable delay, 14 ns in all.
+# The bound counts the 10 ns output delay of spi_miso too, so it is 24 ns.
+set_max_delay 24.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports spi_miso]
 
-# spi_cs_n drives the MISO pad enable through gates alone, within 16 ns of its tester arrival
-set_max_delay 26.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_ports spi_miso]
+# spi_cs_n drives the MISO pad enable through gates alone, within 16 ns of its tester arrival.
+# The bound counts the tester's 10 ns input delay and the 10 ns output delay of spi_miso too, so it is 36 ns.
+set_max_delay 36.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 set_false_path -hold -from [get_ports spi_cs_n] -to [get_ports spi_miso]

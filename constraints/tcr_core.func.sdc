@@ -32,8 +32,10 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Pad cells on both sides of every port
+# The chip's wire from a core pin to its pad reaches 0.44 pF at the slow corner, because the pins stand by their
+# logic and the pads spread along the whole edge, so every output drives 0.5 pF.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.1 [all_outputs]
+set_load 0.5 [all_outputs]
 
 # ADC clock: samples
 set adc [at_mean_arrival adc_clk]

@@ -69,7 +69,14 @@ corner, and every SRAM hold figure at that corner rests on it.
 In functional mode ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0 by
 case analysis. In scan shift ``test_mode`` and ``scan_en`` are held at 1, which
 selects ``core_clk`` in both clock muxes, bypasses the reset synchronizers and
-opens the clock gates.
+opens the clock gates. The tester holds ``adc_clk`` and ``spi_sclk`` low in scan
+shift, and the chip's constraints say so, because the partition's timing
+model can't see the clock muxes.
+
+The core's outputs are loaded with 0.5 pF. The chip's wire from a core pin to
+its pad reaches 0.44 pF at the slow corner, because the pins stand beside
+their logic and the pads spread along the whole edge, and a first chip run
+with 0.1 pF found the ``cmd_clk`` pin over its driver's 0.3 pF limit.
 
 ``cmd_clk`` is defined on its output port because the divider register drives
 that pin. The command outputs and ``cmd_ready`` are timed against it, so their
@@ -274,7 +281,9 @@ mode too. The layout flow puts every group of another clock between
 
 ``rst_n`` has no input delay. Its paths are bounded at 8.0 ns at the core
 and 9.0 ns at the chip, where the input pad takes up to 0.83 ns. Through the
-MISO pad enable the chip bound is 14.0 ns.
+MISO pad enable the chip allows 14.0 ns to the pad. The bound there also
+counts the output delay of ``spi_miso``, so it is written as 29.0 ns in
+functional mode and 24.0 ns in scan shift.
 
 Checking the constraints
 ------------------------

@@ -73,21 +73,16 @@ reason = "a sum cannot pass 65,535, because DWELLS is at most 10 and one metric 
 
 # Crossings at the pads
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 modes = ["func"]
 from = ["rst_n"]
-reason = "pad reset, released inside the core partition through its reset synchronizers"
+reason = "pad reset into the core partition, which releases it through its own reset synchronizers; the partition's own run checks those as reset crossings"
 
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
 from = ["rst_n"]
 reason = "in scan shift every asynchronous reset comes straight from rst_n, which the tester holds high while it shifts"
-
-[[crossing]]
-scheme = "other"
-from = ["spi_cs_n"]
-reason = "spi_cs_n high holds the SPI frame logic in reset; its release is timed as recovery against the first rising spi_sclk edge, with 20 ns of least lead"
 
 # The board's 10 pF is above the output pads' own capacitance limits, but within their tables
 [[timing.macro_pin]]

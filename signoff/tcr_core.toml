@@ -128,7 +128,7 @@ uncertainty_ns = [0.05, 0.26]
 [[timing.port]]
 name = ["*"]
 driver = "sg13g2_buf_4"
-load_ff = 100.0
+load_ff = 500.0
 
 [[timing.port]]
 name = ["adc_i", "adc_q"]
