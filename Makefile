@@ -122,9 +122,10 @@ early: $(PLACED_DEF) $(CHIP_NETLIST)
 	signoff run signoff/$(CHIP_TOP).toml -j $(THREADS) --early $(CHIP_NETLIST) --out $(SIGNOFF_DIR)/$(CHIP_TOP).early
 
 # Function checks of both levels
-# Mutants run on the core partition, which holds every module but the pad wrappers
+# Mutants and coverage, from RTL freeze on, run on the core partition, which holds every module but the pad
+# wrappers. The chip's coverage is measured by make signoff.
 CHECK_ONLY = lock,design,bench
-CORE_CHECK_ONLY = $(CHECK_ONLY),mutants
+CORE_CHECK_ONLY = $(CHECK_ONLY),mutants,coverage
 
 check-function:
 	signoff run signoff/$(CORE_TOP).toml -j $(THREADS) --only $(CORE_CHECK_ONLY) --out $(SIGNOFF_DIR)/$(CORE_TOP).function

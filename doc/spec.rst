@@ -469,3 +469,23 @@ into a register. The 256x32 and 64x64 give it after 5.2 ns and allow one
    * - ``u_ring0``, ``u_ring1``
      - 512x32
      - command rings, four users each
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 0132542. The first full pass through
+layout and sign-off of both levels, the coverage run and the project's
+scripts asked for no change to it: every fault that they found was in the
+layout flow, the constraints, the chain list or the testbench. From freeze
+on, an RTL change needs a reason from a report, a review or a failing test,
+and is listed below with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - none
+     -
+     -
