@@ -5,7 +5,8 @@ The plan was reviewed before design work began, by working concrete cases
 through it. Each row below is a fault that a case showed, with its fix and
 the test or run that covers it. Rows R1 to R13 come from that review, and
 R14 to R17 from a later reading of the corrected plan. Rows P1 to P3 were
-found while the specification was written. Test runs are those of the
+found while the specification was written, and rows L1 to L4 in the first
+pass of both levels through layout and sign-off. Test runs are those of the
 testbench plan (Bardolino-TCR testbench); "sign-off" names a check of the
 sign-off command, and "script" one of the project's own scripts.
 
@@ -50,7 +51,9 @@ sign-off command, and "script" one of the project's own scripts.
      - high
      - The command port uses ``sg13g2_IOPadOut30mA``, and every output
        pad's outside pin is held to its tables under the pad-pin exception.
-     - sign-off electrical and slack at the chip
+     - sign-off electrical and slack at the chip; the pad timing table.
+       The ``spi_miso`` pad, whose tables reach 10 pF, sees 10.25 pF with
+       its bond pad and stays open
    * - R5
      - The testbench budget did not hold a CLTU, so the framer, rings and
        command port were untested at sign-off.
@@ -92,7 +95,8 @@ sign-off command, and "script" one of the project's own scripts.
        the synchronizers are bypassed, ``ADC_RESET`` and the ``spi_cs_n``
        clear are gated off, and clock gates are forced open.
      - script: scan shift simulation through every chain with
-       ``ADC_RESET`` shifted in as 1 and ``spi_cs_n`` high
+       ``ADC_RESET`` shifted in as 1 and ``spi_cs_n`` high (``make
+       scan-shift``, passes on the routed netlist); run ``test_mode``
    * - R11
      - The kit has no SRAM view at -40 C.
      - medium
@@ -137,7 +141,8 @@ sign-off command, and "script" one of the project's own scripts.
        uncontended decision is always ready for a falling edge. The
        latency is measured from the engine's decision.
      - run ``cltu`` (users at all four phases); script: strobe latency
-       from the decision
+       from the decision (``make latency``, 4 cycles from the decision
+       register and 5 from the decision for every user)
    * - R17
      - Rings of plain bytes had no room for CLTU boundaries, so a backlog
        merged or split commands.
@@ -168,3 +173,37 @@ sign-off command, and "script" one of the project's own scripts.
        a position in every later period, and the channel starts at the next
        sample with that position.
      - run ``acq_limits`` (hand-off that locks)
+   * - L1
+     - The two falling-edge flip-flops of the SPI logic sit between lockup
+       latches in scan chain 1, and each such latch adds half a shift cycle,
+       so the chain shifts in 2,813 cycles for its 2,811 flip-flops. A
+       tester that shifts by the flip-flop count reads every bit of that
+       chain two places off.
+     - high
+     - The stitch counts the latches between flip-flops of opposite clock
+       sense and writes each chain's shift length into the chain list.
+     - script: scan shift simulation (``make scan-shift``) against the
+       chain list
+   * - L2
+     - The core's outputs were loaded with 0.1 pF, but the chip's wires from
+       the core pins to the pads reach 0.44 pF, so the ``cmd_clk`` pin's
+       driver saw 0.31 pF against its 0.3 pF limit.
+     - medium
+     - Every core output is loaded with 0.5 pF in both modes.
+     - sign-off electrical at the chip
+   * - L3
+     - The partition had no metal fill, so the chip's Metal2 reached only
+       30.7% of the die against the kit's 35%, and some 800 um windows over
+       the partition stayed under 25%.
+     - medium
+     - The partition fills Metal2 to Metal5, and the chip's fill counts
+       the partition's and keeps clear of it.
+     - sign-off DRC with the kit's density rules at the chip
+   * - L4
+     - The ``spi_miso`` pad (``sg13g2_IOPadTriOut16mA``) sees the 10 pF
+       board load and 0.25 pF of its bond pad, and its delay tables reach
+       only 10 pF.
+     - low
+     - None yet: the pad cell is the architecture's, and only the 30 mA
+       pads have tables to 30 pF. It stays open.
+     - sign-off electrical at the chip
