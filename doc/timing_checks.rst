@@ -178,10 +178,10 @@ and passes only if the check fails there for the right reason.
 Results
 -------
 
-The figures below come from the run at commit 0975292 on the routed
-partition, with its metal fill, and the chip routed around the partition's
-own abstract. The pad table of that run is the Pad timing document, and the
-run record gives the details and the earlier runs.
+The figures below come from the run at commit b13776b on the partition
+routed with 0.5 pF on its outputs and the chip routed around its abstract.
+The pad table of that run is the Pad timing document, and the run record
+gives the details and the earlier runs.
 
 .. list-table::
    :header-rows: 1
@@ -191,31 +191,32 @@ run record gives the details and the earlier runs.
      - Hold WNS (ns)
      - Failing endpoints, setup / hold
    * - ``func``, slow
-     - -26.486
-     - -26.770
-     - 308 / 86
+     - -26.531
+     - -26.940
+     - 257 / 43
    * - ``func``, fast
-     - -26.560
-     - -27.907
-     - 40 / 166
+     - -26.573
+     - -27.980
+     - 39 / 66
    * - ``shift``, slow
-     - -3.787
-     - +0.179
-     - 2 / 0
+     - -0.767
+     - +0.235
+     - 4 / 0
    * - ``shift``, fast
-     - +0.852
-     - +0.064
+     - +5.480
+     - +0.070
      - 0 / 0
 
-In functional mode every failing endpoint comes from one of the two faults
-in the chip's constraints that are described under Known limits. With the
+In functional mode every failing endpoint lies on a crossing between clocks
+that the chip's constraints leave unbounded (Known limits). With the
 partition's crossing bounds added to a scratch copy of the functional SDC,
-only ``rst_n`` to ``spi_miso`` still failed, and hold was +0.245 ns at the
-slow corner and +0.064 ns at the fast one. In scan shift ``spi_miso`` misses
-the tester's strobe by 1.040 ns at the slow corner, which is a real miss of
-the layout. It is the only pad that misses its figure. The smallest margins
-of the others are 3.16 ns on the ADC inputs, 3.65 ns on ``cmd_ready`` and
-7.30 ns on the command outputs in functional mode, and 2.70 ns in scan
+nothing failed: setup was +1.234 ns and hold +0.235 ns at the slow corner,
+and +4.105 and +0.073 ns at the fast one. In scan shift two misses at the
+slow corner are the layout's own. ``spi_miso`` misses the tester's strobe by
+0.767 ns, the only pad that misses its figure, and ``rst_n`` reaches three
+``cmd_data`` flip-flops 0.160 ns after its 9.0 ns bound. The smallest margins
+of the other pads are 3.31 ns on the ADC inputs, 5.62 ns on ``cmd_ready``
+and 6.79 ns on the command outputs in functional mode, and 3.19 ns in scan
 shift.
 
 .. list-table::
@@ -225,30 +226,29 @@ shift.
      - Slow
      - Fast
    * - ``core_clk`` flip-flops in the partition, mean / latest latency (ns)
-     - 2.070 / 2.221
-     - 0.861 / 0.913
+     - 1.885 / 2.047
+     - 0.776 / 0.843
    * - ``core_clk`` skew in the partition (ns)
-     - 0.262
-     - 0.099
+     - 0.312
+     - 0.113
    * - ``core_clk`` SRAM clock pins, mean latency (ns)
-     - 1.452
-     - 0.605
+     - 1.208
+     - 0.501
    * - ``adc_clk`` and ``spi_sclk`` mean latency (ns)
-     - 0.907, 1.236
-     - 0.371, 0.516
+     - 0.779, 1.210
+     - 0.322, 0.513
    * - ``core_clk`` flip-flops at the chip, mean latency from the pad /
        from the partition's pin (ns)
-     - 2.338 / 2.107
-     - 0.964 / 0.876
+     - 2.164 / 1.921
+     - 0.882 / 0.790
    * - ``cmd_clk`` at its pad after ``core_clk`` at its pad (ns)
-     - 9.560
-     - 3.800
+     - 7.529
+     - 3.210
 
-The partition's utilization is 55.1%. At the chip the partition fills 93.7%
-of the core area. The layout metrics fail, because the ``core_clk`` tree
-averages 2.070 ns from the partition's pin at the slow corner, and 2.107 ns
-once the pad drives that pin in the chip, over the tree allowance of
-2.0 ns.
+The partition's utilization is 54.9%. At the chip the partition fills 93.7%
+of the core area. The layout metrics pass. The ``core_clk`` tree averages
+1.921 ns from the partition's pin at the slow corner in the chip, within the
+tree allowance of 2.0 ns.
 
 Known limits
 ------------
@@ -261,19 +261,16 @@ Known limits
   FIFO pointers, the SPI handshake and the scan paths around the SPI arming
   flag as synchronous paths. The worst is the shift path from
   ``u_core/scan_lockup_1_5`` (``spi_cs_n``) to
-  ``u_core/u_acq.u_feed.snap0_data[28]`` at -26.5 ns, and its hold twin
-  into ``u_core/u_spi.armed`` at -26.8 ns.
-* In both chip SDCs the ``set_max_delay`` from ``rst_n`` to ``spi_miso``
-  (14.0 ns) ends at a port that also has an output delay, which the timer
-  takes off the bound. The path must then arrive 1.0 ns before its start in
-  ``func`` and within 4.0 ns in ``shift``, and it fails by 8.8 and 3.8 ns.
-  The bound from ``spi_cs_n`` to ``spi_miso`` shrinks in the same way, to
-  31 ns in ``func``, where it is met, and to 16 ns in ``shift``, where it
-  fails by 2.8 ns.
+  ``u_core/u_acq.u_feed.snap0_data[27]`` at -26.5 ns, and its hold twin
+  into ``u_core/u_spi.armed`` at -26.9 ns.
+* Every input pad's port net carries 0.44 pF of bond pad and wire, which the
+  constraints' board driver (``sg13g2_buf_4``) must charge. At the slow
+  corner a pad's falling edge then takes about 1.3 ns to reach the core,
+  against the 0.79 ns that the core budgets assume. This is what puts
+  ``rst_n`` over its 9.0 ns bound in scan shift.
 * In scan shift ``spi_miso`` is launched by ``core_clk`` falling, so it has
   half the 40 ns period before the tester strobes it. At the slow corner the
-  clock's falling edge needs 1.31 ns through the ``core_clk`` pad, because the
-  board driver of the constraints sees 0.44 pF of bond pad and wire, and the
+  clock's falling edge needs 1.3 ns through the ``core_clk`` pad, and the
   output leaves the partition through a ``sg13g2_buf_1`` into the 10 pF pad.
 * The typical corner is not timed. The targets take ``typ`` as a corner name
   if you set ``FLAT_CORNERS`` or ``METRICS_CORNERS``.

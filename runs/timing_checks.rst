@@ -223,14 +223,71 @@ The partition alone now exceeds the tree allowance too::
 
 The regenerated pad table replaced the Pad timing document.
 
+Rerun on the rerouted partition and chip
+----------------------------------------
+
+The partition was routed again with 0.5 pF on every output, and the chip
+around its new abstract. The chip's constraints now count the output delay
+of ``spi_miso`` in the ``rst_n`` bound (29 ns in ``func``, 24 ns in
+``shift``) and in the ``spi_cs_n`` bound of scan shift (36 ns), so that
+fault is gone. The three targets ran at commit b13776b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Filled partition, old chip
+     - Rerouted partition and chip
+   * - ``func`` slow, setup WNS / failing
+     - -26.486 / 308
+     - -26.531 / 257
+   * - ``func`` fast, hold WNS / failing
+     - -27.907 / 166
+     - -27.980 / 66
+   * - ``shift`` slow, setup WNS / failing
+     - -3.787 / 2
+     - -0.767 / 4
+   * - ``spi_miso`` in scan shift, margin at slow
+     - -1.040
+     - -0.767
+   * - Least functional pad margin
+     - 3.16 (``adc_i``)
+     - 3.31 (``adc_q[0]``)
+   * - ``core_clk`` mean latency from the partition's pin, partition / chip
+     - 2.070 / 2.107
+     - 1.885 / 1.921
+   * - Scratch SDC with crossing bounds, ``func`` slow setup / hold WNS
+     - -8.787 / +0.245
+     - +1.234 / +0.235
+
+On the scratch SDC nothing fails in functional mode any more, and the fast
+corner gave +4.105 ns of setup and +0.073 ns of hold. The layout metrics pass.
+
+Two misses remain in scan shift at the slow corner. ``spi_miso`` is 0.767 ns
+late for the strobe, for the reasons found in the first run. ``rst_n`` now
+also reaches three ``cmd_data`` flip-flops through the reset bypass and the
+command port's synchronous reset after its 9.0 ns bound::
+
+    u_core/u_frame.u_port.cmd_data[2]$_SDFFE_PP0P_/D (sg13g2_sdfrbpq_2)    8.465    8.625   -0.160 (VIOLATED)
+
+The path spends 1.93 ns before it enters the core, 0.67 ns in the board
+driver and 1.26 ns in the ``rst_n`` pad::
+
+     2    0.669    0.851    0.671    0.671 v rst_n (in)
+     3    0.057    0.262    1.259    1.930 v u_pad_rst_n.u_cell/p2c (sg13g2_IOPadIn)
+
+Every port net of the chip's SPEF carries 0.436 pF of bond pad and wire (net
+``core_clk`` here, ``irq`` the same), which the constraints' ``sg13g2_buf_4``
+drives with a slow edge. The pad then falls in about 1.3 ns at the slow
+corner, where the core budgets of the Timing constraints assume 0.79 ns.
+
 Open
 ----
 
-* Flat timing fails until the chip's SDCs carry the partition's crossing
-  bounds and the ``rst_n`` and ``spi_cs_n`` bounds to ``spi_miso`` allow for
-  the port's output delay. The constraints are not the timing scripts' to
-  change.
-* ``spi_miso`` misses the scan shift strobe by 1.040 ns, and the
-  ``core_clk`` tree exceeds the tree allowance by 0.070 ns in the partition
-  and 0.107 ns at the chip.
+* Flat timing fails in functional mode until the chip's SDCs carry the
+  partition's crossing bounds. The constraints are not the timing scripts'
+  to change.
+* In scan shift at the slow corner ``spi_miso`` misses the strobe by
+  0.767 ns and ``rst_n`` its bound by 0.160 ns, both helped along by the
+  bond pad load on the pads' port nets.
 * The typical corner was not timed.
