@@ -74,8 +74,9 @@ proc report_clock_roots {} {
 }
 
 # Move each SRAM's clock pin up its tree, with a buffer of its own, until it arrives early by lead_ns
-# The tree builder balances macro pins with the registers, so the lead is made after it.
-proc clock_macros_early {lead_ns buffer} {
+# The tree builder balances macro pins with the registers, so the lead is made after it. A net that already
+# drives max_fanout loads is passed over, since the new buffer would be one load too many.
+proc clock_macros_early {lead_ns buffer max_fanout} {
     global sram_cells report_corner
     set block [ord::get_db_block]
     set mean [register_clock_mean core_clk $report_corner]
@@ -99,6 +100,7 @@ proc clock_macros_early {lead_ns buffer} {
             set parity [expr {$parity ^ $inverts}]
             set net [$input getNet]
             if {$parity} continue
+            if {[llength [$net getITerms]] - 1 >= $max_fanout} continue
             set arrival [clock_arrival "[$cell getName]/[[$input getMTerm] getName]" $report_corner]
             set chosen $net
             if {$arrival < $target - 0.2} break

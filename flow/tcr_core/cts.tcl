@@ -26,7 +26,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Clock the SRAMs early for their read paths
-clock_macros_early $sram_early_ns $cts_macro_buffer
+clock_macros_early $sram_early_ns $cts_macro_buffer $cts_cluster_size
 report_macro_clocks
 
 # Repair setup, then hold with the SRAMs' margin
