@@ -58,12 +58,14 @@ Flat timing
 (``func``, ``shift``) and corner (``slow``, ``fast``), with only that
 corner's Liberty loaded. The SRAMs' ``fast_1p32V_m55C`` view stands in at the
 fast corner, as in sign-off. A session reads both netlists, links the chip
-with its hierarchy, reads the chip's SDC of the mode, propagates the clocks,
-and reads the chip's SPEF and the partition's SPEF into ``u_core``. It then
-fails on any driver that has a load but no parasitics, and on any endpoint
-that no constraint times. Drivers whose nets have no load (spare SRAM
-outputs, clock leaves that repair left empty) have nothing to extract and
-are only counted.
+with its hierarchy and reads the chip's flat constraints of the mode
+(``constraints/tcr_chip_flat.MODE.sdc``). These are the chip's SDC with the
+partition's crossing bounds, which only a flat run sees. The session then
+propagates the clocks and reads the chip's SPEF and the partition's SPEF
+into ``u_core``. It fails on any driver that has a load but no
+parasitics, and on any endpoint that no constraint times. Drivers whose nets
+have no load (spare SRAM outputs, clock leaves that repair left empty) have
+nothing to extract and are only counted.
 
 Each session writes to ``build/timing/flat/MODE_CORNER/``:
 

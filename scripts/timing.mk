@@ -11,6 +11,9 @@ CORE_SPEF ?= build/tcr_core/views/tcr_core_CORNER.spef
 FLAT_MODES = func shift
 FLAT_CORNERS = slow fast
 
+# The chip's constraints of each mode, with the partition's crossings that only a flat run sees
+FLAT_SDC = constraints/$(CHIP_TOP)_flat.MODE.sdc
+
 # Placed netlists for the development run, which has no clock tree and no parasitics
 FLAT_DEV_CHIP ?= $(CHIP_NETLIST)
 FLAT_DEV_CORE ?= $(BUILD)/detail_place.v
@@ -32,7 +35,7 @@ define flat_sessions
 		echo "flat timing: $$mode at $$corner"; \
 		status=0; \
 		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(1)/$${mode}_$$corner FLAT_CLOCKS=$(4) FLAT_PARASITICS=$(5) \
-		FLAT_SDC=constraints/$(CHIP_TOP).$$mode.sdc CHIP_NETLIST=$(2) CORE_NETLIST=$(3) \
+		FLAT_SDC=$(subst MODE,$$mode,$(FLAT_SDC)) CHIP_NETLIST=$(2) CORE_NETLIST=$(3) \
 		CHIP_SPEF=$(subst CORNER,$$corner,$(CHIP_SPEF)) CORE_SPEF=$(subst CORNER,$$corner,$(CORE_SPEF)) \
 		THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 		timeout $(TIMING_TIMEOUT) $(PNR) scripts/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1 || status=$$?; \
@@ -68,7 +71,7 @@ flat-timing-self-test:
 	@echo "self-test: flat timing on tests/cases/flat_partial.spef"
 	@status=0; \
 	FLAT_MODE=func FLAT_CORNER=slow FLAT_OUT=$(TIMING_DIR)/self_test/flat/func_slow FLAT_CLOCKS=propagated \
-	FLAT_PARASITICS=extracted FLAT_SDC=constraints/$(CHIP_TOP).func.sdc CHIP_NETLIST=$(FLAT_DEV_CHIP) \
+	FLAT_PARASITICS=extracted FLAT_SDC=$(subst MODE,func,$(FLAT_SDC)) CHIP_NETLIST=$(FLAT_DEV_CHIP) \
 	CORE_NETLIST=$(FLAT_DEV_CORE) CHIP_SPEF=tests/cases/flat_partial.spef CORE_SPEF=tests/cases/flat_partial.spef \
 	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	timeout $(TIMING_TIMEOUT) $(PNR) scripts/flat_timing.tcl > $(TIMING_DIR)/self_test/flat/session.log 2>&1 || status=$$?; \
