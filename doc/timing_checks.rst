@@ -180,10 +180,10 @@ and passes only if the check fails there for the right reason.
 Results
 -------
 
-The figures below come from the run at commit b13776b on the partition
-routed with 0.5 pF on its outputs and the chip routed around its abstract.
-The pad table of that run is the Pad timing document, and the run record
-gives the details and the earlier runs.
+The figures below come from the run at commit 1f2b285 on the routed
+partition and the chip routed around its abstract. The pad table of that
+run is the Pad timing document, and the run record gives the details and
+the earlier runs.
 
 .. list-table::
    :header-rows: 1
@@ -193,33 +193,28 @@ gives the details and the earlier runs.
      - Hold WNS (ns)
      - Failing endpoints, setup / hold
    * - ``func``, slow
-     - -26.531
-     - -26.940
-     - 257 / 43
+     - +1.052
+     - +0.236
+     - 0 / 0
    * - ``func``, fast
-     - -26.573
-     - -27.980
-     - 39 / 66
+     - +4.106
+     - +0.070
+     - 0 / 0
    * - ``shift``, slow
-     - -0.767
-     - +0.235
-     - 4 / 0
+     - -0.764
+     - +0.236
+     - 1 / 0
    * - ``shift``, fast
-     - +5.480
+     - +5.508
      - +0.070
      - 0 / 0
 
-In functional mode every failing endpoint lies on a crossing between clocks
-that the chip's constraints leave unbounded (Known limits). With the
-partition's crossing bounds added to a scratch copy of the functional SDC,
-nothing failed: setup was +1.234 ns and hold +0.235 ns at the slow corner,
-and +4.105 and +0.073 ns at the fast one. In scan shift two misses at the
-slow corner are the layout's own. ``spi_miso`` misses the tester's strobe by
-0.767 ns, the only pad that misses its figure, and ``rst_n`` reaches three
-``cmd_data`` flip-flops 0.160 ns after its 9.0 ns bound. The smallest margins
-of the other pads are 3.31 ns on the ADC inputs, 5.62 ns on ``cmd_ready``
-and 6.79 ns on the command outputs in functional mode, and 3.19 ns in scan
-shift.
+Functional mode passes at both corners, recovery and removal included. The
+one failing endpoint is ``spi_miso`` in scan shift at the slow corner, which
+misses the tester's strobe by 0.764 ns and is the only pad that misses its
+figure. The smallest margins of the other pads are 3.31 ns on the ADC
+inputs, 5.60 ns on ``cmd_ready`` and 6.90 ns on the command outputs in
+functional mode, and 2.65 ns in scan shift.
 
 .. list-table::
    :header-rows: 1
@@ -228,48 +223,43 @@ shift.
      - Slow
      - Fast
    * - ``core_clk`` flip-flops in the partition, mean / latest latency (ns)
-     - 1.885 / 2.047
-     - 0.776 / 0.843
+     - 1.891 / 2.041
+     - 0.779 / 0.841
    * - ``core_clk`` skew in the partition (ns)
-     - 0.312
+     - 0.311
      - 0.113
    * - ``core_clk`` SRAM clock pins, mean latency (ns)
-     - 1.208
-     - 0.501
+     - 1.191
+     - 0.496
    * - ``adc_clk`` and ``spi_sclk`` mean latency (ns)
-     - 0.779, 1.210
-     - 0.322, 0.513
+     - 0.781, 1.206
+     - 0.323, 0.511
    * - ``core_clk`` flip-flops at the chip, mean latency from the pad /
        from the partition's pin (ns)
-     - 2.164 / 1.921
-     - 0.882 / 0.790
+     - 2.167 / 1.927
+     - 0.884 / 0.794
    * - ``cmd_clk`` at its pad after ``core_clk`` at its pad (ns)
-     - 7.529
-     - 3.210
+     - 7.559
+     - 3.229
 
 The partition's utilization is 54.9%. At the chip the partition fills 93.7%
 of the core area. The layout metrics pass. The ``core_clk`` tree averages
-1.921 ns from the partition's pin at the slow corner in the chip, within the
+1.927 ns from the partition's pin at the slow corner in the chip, within the
 tree allowance of 2.0 ns.
 
 Known limits
 ------------
 
-* The chip's SDCs carry none of the partition's crossing bounds
-  (``set_max_delay 8.0 -ignore_clock_latency`` and
-  ``set_false_path -hold`` between ``core_clk`` and ``adc_clk``,
-  ``spi_sclk`` and ``spi_cs_n``). Sign-off never needs them at the chip,
-  because it times the partition by its views, but flat timing then times the
-  FIFO pointers, the SPI handshake and the scan paths around the SPI arming
-  flag as synchronous paths. The worst is the shift path from
-  ``u_core/scan_lockup_1_5`` (``spi_cs_n``) to
-  ``u_core/u_acq.u_feed.snap0_data[27]`` at -26.5 ns, and its hold twin
-  into ``u_core/u_spi.armed`` at -26.9 ns.
+* The chip's own SDCs carry none of the partition's crossing bounds, because
+  sign-off times the partition by its views. Read with them alone, flat
+  timing times the FIFO pointers, the SPI handshake and the scan paths
+  around the SPI arming flag as synchronous paths and fails by up to 27 ns.
+  The flat constraints add those bounds.
 * Every input pad's port net carries 0.44 pF of bond pad and wire, which the
   constraints' board driver (``sg13g2_buf_4``) must charge. At the slow
   corner a pad's falling edge then takes about 1.3 ns to reach the core,
-  against the 0.79 ns that the core budgets assume. This is what puts
-  ``rst_n`` over its 9.0 ns bound in scan shift.
+  against the 0.79 ns that the core budgets assume. It left ``rst_n`` over
+  its 9.0 ns bound in scan shift in an earlier layout.
 * In scan shift ``spi_miso`` is launched by ``core_clk`` falling, so it has
   half the 40 ns period before the tester strobes it. At the slow corner the
   clock's falling edge needs 1.3 ns through the ``core_clk`` pad, and the

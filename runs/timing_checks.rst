@@ -281,13 +281,57 @@ Every port net of the chip's SPEF carries 0.436 pF of bond pad and wire (net
 drives with a slow edge. The pad then falls in about 1.3 ns at the slow
 corner, where the core budgets of the Timing constraints assume 0.79 ns.
 
+Flat constraints and the latest layouts
+---------------------------------------
+
+The project added flat constraints of the chip
+(``constraints/tcr_chip_flat.MODE.sdc``), the chip's SDC with the
+partition's crossing bounds, and the flat sessions read them since commit
+67fc88a. The partition was routed again with its SRAMs' early clock hung
+only on nets with room for one more load, and the chip around that
+abstract. The three targets ran at commit 1f2b285.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rerouted partition and chip, chip SDC
+     - Latest layouts, flat constraints
+   * - ``func`` slow, setup / hold WNS
+     - -26.531 / -26.940
+     - +1.052 / +0.236
+   * - ``func`` fast, setup / hold WNS
+     - -26.573 / -27.980
+     - +4.106 / +0.070
+   * - ``shift`` slow, setup WNS / failing
+     - -0.767 / 4
+     - -0.764 / 1
+   * - Least functional pad margin
+     - 3.31 (``adc_q[0]``)
+     - 3.31 (``adc_q[0]``)
+   * - ``core_clk`` mean latency from the partition's pin, partition / chip
+     - 1.885 / 1.921
+     - 1.891 / 1.927
+
+Functional mode now passes at both corners. The ``rst_n`` bound into the
+``cmd_data`` flip-flops passes in scan shift again on this layout. The one
+failure left is ``spi_miso`` in scan shift at the slow corner, for the same
+cause as before::
+
+   0.669    0.671   20.671 v core_clk (in)
+   0.115    1.331   22.002 v u_pad_core_clk.u_cell/p2c (sg13g2_IOPadIn)
+   0.115    0.743   25.230 ^ u_core/output35710/X (sg13g2_buf_1)
+  10.686    4.754   30.502 ^ u_pad_spi_miso.u_cell/pad (sg13g2_IOPadTriOut16mA)
+                    -0.764   slack (VIOLATED)
+
+The regenerated pad table replaced the Pad timing document, and the layout
+metrics pass.
+
 Open
 ----
 
-* Flat timing fails in functional mode until the chip's SDCs carry the
-  partition's crossing bounds. The constraints are not the timing scripts'
-  to change.
-* In scan shift at the slow corner ``spi_miso`` misses the strobe by
-  0.767 ns and ``rst_n`` its bound by 0.160 ns, both helped along by the
-  bond pad load on the pads' port nets.
+* ``spi_miso`` misses the scan shift strobe by 0.764 ns at the slow corner.
+  The falling-edge launch leaves it half the 40 ns period, the ``core_clk``
+  pad falls in 1.33 ns behind 0.44 pF of bond pad and wire, and the output
+  leaves the partition through a ``sg13g2_buf_1``.
 * The typical corner was not timed.
