@@ -287,22 +287,23 @@ The script writes the global density of each layer with its fill to
      - 36.8%
      - 35 to 60%
    * - Metal2
-     - 30.7%
+     - 35.9%
      - 35 to 60%
    * - Metal3, Metal4, Metal5
-     - 45.4%, 47.9%, 48.4%
+     - 50.8%, 54.7%, 57.5%
      - 35 to 60%
    * - TopMetal1, TopMetal2
      - 49.5%, 45.4%
      - 25 to 70%
 
-Metal2 stays under the kit's 35%. Over the partition its routing covers 13%
-and leaves few gaps of the 2.9 um that a fill square and its clearance need,
-the partition's GDS holds no fill of its own, and the pads are not filled.
-These figures are of the GDS of the final run, with the partition's GDS of
-13:35. The kit's density deck read the same figures (GatPoly 22.8%, with the
-cells' poly) and also found six windows of 800 um on Metal2 and two on Metal3
-over the partition under its 25%.
+The partition fills its own Metal2 to Metal5 (``doc/floorplan.rst``, section
+Routing, fill and views), and the chip's fill counts that fill and keeps
+clear of it. Before the partition was filled, Metal2 reached only 30.7% of
+the die, and the kit's density deck found six windows of 800 um on Metal2
+and two on Metal3 over the partition under its 25%. The figures above are of
+the chip's GDS built around the partition of commit 228bdc7. Metal2 keeps
+less than a point above the kit's 35%, so a partition with less routing room
+could fall under it again.
 
 Running the flow
 ----------------

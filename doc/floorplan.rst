@@ -362,7 +362,60 @@ a column that it would overfill passes it to the next one. The list is
 written by an elaboration of the RTL with its hierarchy into
 ``synchronizers.txt`` in the build folder, one line for each instance with
 its wrapper and path. The file ``scan_chains.txt`` lists each chain's
-length, lockup latches and ends.
+flip-flops, lockup latches, shift length in cycles, and ends.
+
+A lockup latch between flip-flops of the same clock sense adds no cycle. One
+between flip-flops of opposite sense (the two falling-edge flip-flops of the
+SPI logic) opens on the edge at which the next flip-flop samples, so that
+flip-flop takes the value of one cycle before and the latch adds half a
+cycle. A falling-edge flip-flop between two such latches therefore costs two
+cycles, and chain 1 shifts in 2,813 cycles for its 2,811 flip-flops. The
+tester must use the shift length, not the flip-flop count.
+
+Clock tree
+----------
+
+The tree of ``core_clk`` grows from a root buffer (``sg13g2_buf_16``) placed
+at the core centre, which the ``core_clk`` pin in the north strip's second
+gap feeds. The tree builder then clusters at most 8 sinks a leaf buffer,
+because the cells' fanout limit of 8 binds the tree too, and aims at 0.15 ns
+of skew. Gated branches are balanced against the free ones by the tree
+builder.
+
+Each SRAM clock pin is then moved up its branch, past buffers and pairs of
+inverters but never past a clock gate, to the first net that arrives at least
+0.2 ns ahead of the target of 0.5 ns before the registers' mean arrival, and
+is driven there by a buffer of its own (``sg13g2_buf_4``). The 512x32 macros
+give their data 6.4 ns after the clock at the slow corner, so the early clock
+gives their read paths room. The constraints are read again with the tree
+built, so that the port budgets count from the tree's mean arrival, and
+setup and then hold are repaired, hold with a margin of 0.1 ns for the SRAM
+inputs.
+
+The ``scan_en`` and ``test_mode`` nets get their buffer trees in the detailed
+placement stage, where their case analysis is lifted for the repair.
+
+Routing, fill and views
+-----------------------
+
+Signals route on Metal2 to Metal5, with Metal1 for pin access, and clocks on
+Metal3 to Metal5. The global router keeps 65% of Metal2 and 50% of Metal3
+free for the cells' pins and 15% above. Before global routing an antenna
+diode (``sg13g2_antennanp``) is placed beside every input pin, because the
+chip sees the partition through an abstract without antenna figures. Timing
+is repaired again on the global routes, antennas are repaired with a margin of
+30%, and the detailed router then routes the guides. The rows are filled with
+``sg13g2_fill_*`` cells alone, because decap cells break Metal1 spacing next
+to routed wires.
+
+The final stage extracts the layout with the platform's rules, which hold one
+nominal model. The slow and fast SPEFs take its capacitance 12% up and down,
+as sign-off's extraction does. The views stage writes, each corner in a
+session of its own, a Liberty model of the partition from the functional
+constraints less the driving cell (which would count into every arc), and in
+the slow session the LEF abstract and the netlist. The GDS is merged with
+KLayout from the routed DEF and the kit's cell and SRAM layouts.
+
 
 Running the flow
 ----------------
@@ -416,6 +469,22 @@ for is read from the kit, as sign-off does. The make files stop at once if
      - worst setup slack and the 20 worst paths at the slow corner,
        electrical limits, utilization, static drop
      -
+   * - ``cts``
+     - root buffer, clock trees, early SRAM clocks, constraints read again,
+       setup and hold repair
+     - illegal placement, unconstrained endpoint, supply pin off its net
+   * - ``global_route``
+     - input diodes, global routes, repair on them, antenna repair
+     - unconstrained endpoint, supply pin off its net, grid with loose parts
+   * - ``detail_route``
+     - detailed routes, antenna check
+     - unconstrained endpoint, supply pin off its net
+   * - ``finish``
+     - fill cells, final database, extraction and timing at both corners
+     - illegal placement, supply pin off its net
+   * - ``views``
+     - Liberty of one corner; LEF and netlist with the slow one
+     -
 
 A macro is legal when it is fixed, in its planned orientation, on the track
 grid, inside the core, and clear of every other macro and its keep-out. Every
@@ -435,8 +504,15 @@ You run the stages through make, which includes ``flow/flow.mk``:
      - stages up to ``scan_stitch``, as CI runs them
    * - ``layout-place``
      - all stages, and the reports in ``reports/`` of the build folder
+   * - ``layout-cts``, ``layout-route``, ``layout-final``
+     - stages up to the tree, the detailed routes, or the final database
+   * - ``layout-gds``
+     - ``final.gds``
+   * - ``layout-views``
+     - the partition's LEF, netlist, Liberty and SPEF of each corner, and its
+       constraints, in ``views/`` of the build folder
    * - ``layout-picture``
-     - ``doc/img/tcr_core_placed.png``
+     - ``doc/img/tcr_core_placed.png`` and ``doc/img/tcr_core_routed.png``
    * - ``floorplan-check``
      - the self-test of the floorplan check, then the check on
        ``scan_stitch.def``, guarded synchronizer stages included
@@ -511,3 +587,34 @@ figures are at the slow corner.
      - no limit broken
    * - Scan chains
      - 2,865, 2,864, 2,864 and 2,864 flip-flops, 10 lockup latches in all
+
+Routed result
+-------------
+
+.. image:: img/tcr_core_routed.png
+   :width: 60%
+
+The routed partition of commit 228bdc7, as the sign-off command measured it
+in its whole run (run record, second routed partition):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Placed cells (without fill), utilization
+     - 55,146, 54.9%
+   * - Worst setup slack, ``func``, slow corner
+     - +1.508 ns
+   * - Worst setup slack, ``shift``, slow corner
+     - +0.259 ns
+   * - Worst hold slack, both modes and corners
+     - +0.077 ns (``shift``, fast corner)
+   * - ``core_clk`` mean arrival at the registers, slow corner
+     - 1.94 ns
+   * - SRAM clocks ahead of the registers' mean, slow corner
+     - 0.53 to 0.86 ns (flow's own timing)
+   * - Router violations, antenna violations, DRC markers
+     - 0, 0, 0
+   * - Static IR drop at the workload's power
+     - 0.07%

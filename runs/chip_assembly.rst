@@ -274,6 +274,51 @@ M2.j is the global density above. M2Fil.h (6 windows, the lowest 23.4%) and
 M3Fil.h (2 windows, the lowest 24.2%) are windows of 800 x 800 um over the
 partition, under the kit's 25%.
 
+Sign-off of the chip
+--------------------
+
+The first whole runs of the chip's sign-off found four faults outside the
+chip's own layout and one that stays open. They were mended in the
+constraints and in the partition (``runs/runs.rst``, second routed
+partition):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Finding
+     - Fix
+   * - ``tcr_chip.full1``
+     - ``rst_n`` to ``spi_miso`` missed its bound by 8.18 ns at the slow
+       corner, because ``set_max_delay`` also counts the port's output delay
+     - the bounds through the MISO pad enable state 14 ns and 16 ns at the
+       pad, with the output delay added
+   * - ``tcr_chip.full1``
+     - the partition's ``cmd_clk`` pin drove 0.31 pF against its driver's
+       0.3 pF
+     - the partition's outputs are loaded with 0.5 pF
+   * - ``tcr_chip.full1``
+     - in scan shift the partition's timing model took ``spi_sclk`` for a
+       clock without one
+     - the tester holds ``adc_clk`` and ``spi_sclk`` low in scan shift,
+       which the chip's constraints state
+   * - ``tcr_chip.full1``
+     - the reset crossing entry looked for flip-flops behind ``rst_n``,
+       which lie inside the partition
+     - the chip lists ``rst_n`` as the partition's own crossing
+   * - ``tcr_chip.full2``
+     - ``spi_miso``'s pad sees 10.25 pF, 10 pF of board and 0.25 pF of
+       bond pad, against the 10 pF that its tables reach
+     - open, listed in ``signoff/pending``
+
+Run ``tcr_chip.full3`` (commit 228bdc7's partition, the chip built around
+it) passed placement, macros, grid, routing, antenna, structure, equiv, rtl,
+crossings, every timing check but electrical, bench and coverage, each with
+every item. ``power`` and ``ir`` passed too, but with the partition's power
+missing: the partition's own whole run, whose power the chip takes, was
+being run again at the time, so the chip's drop read 0.00%, and the chip's
+drop was measured again once that run had ended.
+
 Not checked
 -----------
 

@@ -66,6 +66,18 @@ area without the 627,786 um2 of SRAM.
      - 55,041 placed, 43,193 logic
      - 1,139,231, 54.9% utilization
      - `First routed partition`_
+   * - 5
+     - 228bdc7 (RTL 0132542)
+     - routed, metal fill, GDS, views; whole sign-off run, every check
+       passed
+     - +1.508 (shift mode +0.259)
+     - 0.000
+     - +0.077 (shift, fast)
+     - 0
+     - 0 (router and the kit's deck)
+     - 55,146 placed, 43,193 logic
+     - 1,139,178, 54.9% utilization
+     - `Second routed partition`_
 
 First synthesis and sizing
 --------------------------
@@ -204,6 +216,95 @@ capacitance alone, 12% up and down, as the command does.
 The scan shift simulation on this netlist found chain 1 two cycles longer
 than its 2,811 flops (see the record of the simulation checks). The chain
 list now states each chain's shift length, and the check passes against it.
+
+Second routed partition
+-----------------------
+
+Three faults that the chip and the project's scripts found in run 4 were
+mended in the partition, each with a rebuild from the netlist to GDS and a
+partial sign-off run, before the whole run of commit 228bdc7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Found by
+     - Fault
+     - Fix
+   * - the chip's density deck
+     - no metal fill in the partition, so the chip's Metal2 reached 30.7%
+       of the die against 35%
+     - the final stage fills Metal2 to Metal5 by the project's own rules
+       (Metal2 of the partition 37.6%, Metal5 55.2%)
+   * - the chip's sign-off, electrical
+     - the ``cmd_clk`` pin drove 0.31 pF against its driver's 0.3 pF,
+       because the chip's wires from the pins to the pads reach 0.44 pF
+     - every core output is loaded with 0.5 pF in the constraints
+   * - the partition's sign-off, electrical, after that rebuild
+     - one leaf of the ``core_clk`` tree drove 9 loads against the limit of
+       8, after an SRAM's clock buffer joined a full cluster
+     - the early SRAM clocks pass over nets that already drive 8 loads
+
+The sign-off run of the partition without mutants and coverage that came
+between (run ``tcr_core.full3``, on the filled partition with 0.1 pF loads)
+passed every check that it reached before it was stopped for the rebuild.
+The whole run of commit 228bdc7 took 69 minutes on 8 threads and passed all
+28 checks that apply. It failed only on its own pending row for the record,
+which the run then wrote to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 1672 s
+    PASS  lvs          12 of 12 items passed, 1720 s
+    PASS  gatesim      20 of 20 items passed, 2735 s
+    PASS  mutants      2 of 2 items passed, 3883 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row tcr_core:record: remove the row
+    SIGNOFF FAIL tcr_core (not signed off): 28 passed; failed: record; not applicable: frozen, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 4
+     - Run 5
+   * - Setup slack, ``func``, slow / typical / fast (ns)
+     - +1.514 / +3.614 / +3.793
+     - +1.508 / +3.658 / +3.826
+   * - Setup slack, ``shift``, slow (ns)
+     - +0.347
+     - +0.259
+   * - Hold slack, ``func`` slow / fast, ``shift`` fast (ns)
+     - +0.282 / +0.096 / +0.055
+     - +0.263 / +0.107 / +0.077
+   * - ``core_clk`` mean arrival, slow / fast (ns)
+     - 1.800 / 0.778
+     - 1.943 / 0.838
+   * - Clock skew, largest clock-pin slew
+     - 0.406 ns, 58 ps
+     - 0.319 ns, 59 ps
+   * - Power at the typical corner (clock)
+     - 31.2 mW (10.2 mW)
+     - 30.8 mW (9.6 mW)
+   * - Static IR drop
+     - 0.07%
+     - 0.07%
+   * - Placed cells, wire length, vias
+     - 55,041, 3.09 m, 427,247
+     - 55,146, 3.12 m, 428,536
+
+Mutants and coverage ran in the same whole run for the first time: 27 of 30
+mutants and 17 of 20 in control logic were caught, and coverage passed
+(``runs/coverage.rst``).
+
+The check target in a clean clone
+---------------------------------
+
+``.ci/run`` ran in a clean clone of commit b13776b with an empty HOME, in
+37 minutes on 8 threads, with the sign-off runs of the partition and the chip
+beside it on the same machine. Every step passed: its log ends with the
+floorplan check's 0 faults and shows no make error. The exit code itself was
+not captured. The mutant draw
+took 1,884 s of it and coverage 323 s.
 
 Testbench run times
 -------------------
