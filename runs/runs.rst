@@ -78,6 +78,17 @@ area without the 627,786 um2 of SRAM.
      - 55,146 placed, 43,193 logic
      - 1,139,178, 54.9% utilization
      - `Second routed partition`_
+   * - 6
+     - f85c215 (layout of 228bdc7)
+     - whole sign-off run, ``SIGNOFF PASS``
+     - +1.508 (shift mode +0.259)
+     - 0.000
+     - +0.077 (shift, fast)
+     - 0
+     - 0
+     - 55,146 placed, 43,193 logic
+     - 1,139,178, 54.9% utilization
+     - `Second routed partition`_
 
 First synthesis and sizing
 --------------------------
@@ -295,6 +306,14 @@ which the run then wrote to ``runs/signoff.csv``:
 Mutants and coverage ran in the same whole run for the first time: 27 of 30
 mutants and 17 of 20 in control logic were caught, and coverage passed
 (``runs/coverage.rst``).
+
+With the record's pending row removed, the whole run was repeated on the same
+layout at commit f85c215 (run 6, 55 minutes on 10 threads). It compared its
+figures with ``runs/signoff.csv``, found them equal, and ended::
+
+    PASS  mutants      2 of 2 items passed, 3299 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tcr_core: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
 
 The check target in a clean clone
 ---------------------------------
