@@ -176,3 +176,9 @@ output_ns = [1.4, 16.8]
 # above 10,000 cells, and they found nothing on the first routed layout (run record, first routed partition).
 [decks]
 extra_rules = false
+
+# Supply feed at the partition's own pins
+# Each net is fed over its TopMetal1 supply pins, which the chip's TopMetal2 straps cross every 100.8 um, so
+# no sources are named; the chip's run adds the drop from its pads to these pins.
+[power]
+mode = "func"
