@@ -1,4 +1,5 @@
 name,figure,value
+tcr_chip,power_mw,35.3834
 tcr_core,bench_acq_bin_cycles,131105
 tcr_core,bench_acq_correlators,32
 tcr_core,cell_area_um2,1.13918e+06
