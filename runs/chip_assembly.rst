@@ -316,8 +316,31 @@ it) passed placement, macros, grid, routing, antenna, structure, equiv, rtl,
 crossings, every timing check but electrical, bench and coverage, each with
 every item. ``power`` and ``ir`` passed too, but with the partition's power
 missing: the partition's own whole run, whose power the chip takes, was
-being run again at the time, so the chip's drop read 0.00%, and the chip's
-drop was measured again once that run had ended.
+being run again at the time, so the chip's drop read 0.00%. Once that run
+had passed, run ``tcr_chip.full4`` took power, drop, LVS, the level check
+and the record again: the chip draws 35.4 mW with the partition's 30.75 mW,
+its supply drops 0.15% on VDD and on VSS from the pads to the partition's
+pins, LVS passes with the partition a black box signed off by its own run,
+and the level check passes.
+
+Two checks of run ``tcr_chip.full3`` stay open. The gate-level simulation
+of the chip's netlists, with the partition as its RTL, failed from random
+start states in the first SPI frames::
+
+    fail synth/test=workload: fails from seed1, seed2, seed3: BENCH FAIL 6 errors [...]
+        ERROR [533] workload: spi_miso is     high outside the data words, not low
+
+The testbench holds ``rst_n`` low from time 0, so in a two-state start the
+RTL's asynchronous resets see no edge, and the SPI frame logic, whose clock
+does not run in reset, keeps its random state until its first clock. The
+partition's own gate-level runs pass, because the kit's cell models reset on
+the level. The bench must assert ``rst_n`` after time 0. The kit's DRC deck,
+run in tiles on the chip's GDS, marked 5,120 Metal1 pin shapes off the 5 nm
+grid inside the partition's SRAMs of the north strip, which the partition's
+own DRC takes as the kit's black boxes, and 833 Pad.fR markers of the bond
+pads against the I/O cells, which sign-off does not count. Its density,
+front-end and well parts found nothing. Two of its six extra-rule parts
+were still running when this record was written.
 
 Not checked
 -----------
