@@ -63,7 +63,6 @@
       "rtl/tcr_chip.v",
       "rtl/pad_in.v",
       "rtl/pad_out.v",
-      "rtl/pad_tri.v",
       "tb/tcr_source.sv",
       "tb/tcr_cmd_sink.sv",
       "tb/tcr_checker.sv",

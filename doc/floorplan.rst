@@ -214,8 +214,7 @@ wires.
    * - North
      - east gap
      - 1,506.72 to 1,577.28
-     - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``,
-       ``spi_miso_oe``
+     - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``
    * - South
      - west of ``u_ring0``
      - 4.80 to 572.64

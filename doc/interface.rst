@@ -10,8 +10,7 @@ Pads
 ----
 
 The chip has 48 signal pads and 16 supply pads. The core partition
-``tcr_core`` has the same signal ports, plus ``spi_miso_oe``, which drives the
-enable of the ``spi_miso`` pad. The bond order is kept in the pad list
+``tcr_core`` has the same signal ports. The bond order is kept in the pad list
 (``doc/pads.csv``).
 
 .. list-table::
@@ -54,8 +53,8 @@ enable of the ``spi_miso`` pad. The bond order is kept in the pad list
    * - ``spi_miso``
      - out
      - ``spi_sclk``
-     - Changes on the falling edge of ``spi_sclk``. High impedance while
-       ``spi_cs_n`` is high or ``rst_n`` is low.
+     - Changes on the falling edge of ``spi_sclk``. Low while ``spi_cs_n``
+       is high or ``rst_n`` is low. The pad drives the line at all times.
    * - ``cmd_clk``
      - out
      - ``core_clk``
@@ -160,8 +159,11 @@ write, and bits 6 to 0 give the register address A.
 
 A write takes effect in the core within 0.3 us after the rising edge of its
 last bit. A word that is not complete when ``spi_cs_n`` rises is discarded.
-``spi_miso`` is driven (``spi_miso_oe`` high) while ``spi_cs_n`` is low and
-``rst_n`` is high. It is low outside the data words of a read frame.
+
+The ``spi_miso`` pad is a plain output and drives the line at all times.
+``spi_miso`` is low while ``spi_cs_n`` is high or ``rst_n`` is low, and within
+a frame it is low outside the data words of a read frame. The chip must
+therefore be the only device that drives its MISO line.
 
 Frame timing
 ~~~~~~~~~~~~
@@ -575,10 +577,11 @@ Resets
      - Every register of every domain, the FIFO, the divider and the
        command port. Memories keep their contents, but the code memories
        must be written again before use.
-     - ``cmd_clk``, ``cmd_valid``, ``cmd_start``, ``cmd_end``,
-       ``cmd_data``, ``cmd_user``, ``sync_strobe``, ``irq``, ``lock`` low;
-       ``spi_miso`` high impedance. SPI frames, ADC samples and
-       ``cmd_ready`` are ignored.
+     - ``irq``, ``lock`` and ``spi_miso`` low. ``cmd_clk``, ``cmd_valid``,
+       ``cmd_start``, ``cmd_end``, ``cmd_data``, ``cmd_user`` and
+       ``sync_strobe`` low from the second rising ``core_clk`` edge after
+       ``rst_n`` falls. SPI frames, ADC samples and ``cmd_ready`` are
+       ignored.
      - ``cmd_clk`` first rises at the fourth rising ``core_clk`` edge after
        ``rst_n`` rises (the fifth if ``rst_n`` rises within the
        synchronizer's setup window). The ADC sample at the third rising ``adc_clk`` edge after ``rst_n``
@@ -595,8 +598,13 @@ Resets
    * - ``spi_cs_n`` high
      - The SPI frame logic: bit count, command and shift register. A word
        not yet complete is discarded.
-     - ``spi_miso`` high impedance.
+     - ``spi_miso`` low.
      - A frame can start 100 ns after ``spi_cs_n`` rose, with the least lead.
+
+The ``cmd_clk`` divider, the command port's outputs and ``sync_strobe`` are
+cleared at rising edges of ``core_clk``, so ``core_clk`` must run while
+``rst_n`` is low. The specification gives the least time for which ``rst_n``
+must stay low (section Resets).
 
 A byte that the command port presents when ``rst_n`` falls is void, even if
 ``cmd_ready`` is high: the processor must drop a CLTU that was cut by a

@@ -6,7 +6,6 @@ module spi_slave (
     input wire mosi,
     input wire test_mode,
     output reg miso,
-    output wire miso_oe,
     output reg req_toggle,
     output reg req_write,
     output reg [6:0] req_addr,
@@ -51,9 +50,6 @@ module spi_slave (
 
     // Hold the frame logic in reset between frames
     wire frame_rst_n = rst_n & (test_mode | (armed & ~cs_n));
-
-    // Drive MISO while selected
-    assign miso_oe = ~cs_n & rst_n;
 
     // Decode the bit position
     wire [15:0] rx_word = {rx_shift, mosi};
@@ -128,6 +124,8 @@ module spi_slave (
     end
 
     // Change MISO on the falling edge
+    // The pad drives MISO at all times; the frame reset holds it low
+    // while spi_cs_n is high or rst_n is low.
     always @(negedge clk or negedge frame_rst_n) begin
         if (!frame_rst_n) begin
             miso <= 1'b0;

@@ -49,7 +49,6 @@ module tcr_chip (
     wire irq_core;
     wire lock_core;
     wire [3:0] scan_out_core;
-    wire spi_miso_oe_core;
 
     // Core partition
     tcr_core u_core (
@@ -73,7 +72,6 @@ module tcr_chip (
         .cmd_clk(cmd_clk_core),
         .sync_strobe(sync_strobe_core),
         .spi_miso(spi_miso_core),
-        .spi_miso_oe(spi_miso_oe_core),
         .irq(irq_core),
         .lock(lock_core),
         .scan_out(scan_out_core)
@@ -173,9 +171,8 @@ module tcr_chip (
         .to_core(spi_mosi_core)
     );
 
-    pad_tri u_pad_spi_miso (
+    pad_out u_pad_spi_miso (
         .from_core(spi_miso_core),
-        .enable(spi_miso_oe_core),
         .pad(spi_miso)
     );
 

@@ -22,7 +22,6 @@ module tcr_core #(
     output wire cmd_clk,
     output wire sync_strobe,
     output wire spi_miso,
-    output wire spi_miso_oe,
     output wire irq,
     output wire lock,
     output wire [3:0] scan_out
@@ -299,7 +298,6 @@ module tcr_core #(
         .mosi(spi_mosi),
         .test_mode(test_mode),
         .miso(spi_miso),
-        .miso_oe(spi_miso_oe),
         .req_toggle(req_toggle),
         .req_write(req_write),
         .req_addr(req_addr),
