@@ -69,11 +69,3 @@ set_max_delay 15.0 -ignore_clock_latency -to [get_ports scan_out*]
 # rst_n is asynchronous and is released through the core's synchronizers, or ahead of the first SPI frame
 set_max_delay 9.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-# Through the MISO pad enable, rst_n also takes the tristate pad's enable delay, 14 ns in all.
-# The bound counts the 15 ns output delay of spi_miso too, so it is 29 ns.
-set_max_delay 29.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports spi_miso]
-
-# spi_cs_n drives the MISO pad enable through gates alone, within 16 ns of its board arrival.
-# The bound counts from the clock's edge, so it holds the 30 ns of source latency too.
-set_max_delay 46.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_ports spi_miso]
-set_false_path -hold -from [get_ports spi_cs_n] -to [get_ports spi_miso]

@@ -32,14 +32,8 @@ set_input_delay -clock core_clk -min 5.0 [get_ports {scan_in* adc_i* adc_q* spi_
 set_output_delay -clock core_clk -max 10.0 [get_ports {scan_out* irq lock spi_miso cmd_data* cmd_user* cmd_start cmd_end cmd_valid sync_strobe}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out* irq lock spi_miso cmd_data* cmd_user* cmd_start cmd_end cmd_valid sync_strobe}]
 
-# rst_n clears every register straight in this mode, and the tester holds it while it shifts
-set_max_delay 9.0 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n clears every register straight in this mode, and the tester holds it while it shifts.
+# The tester moves it like every other input, 10 ns after a rising edge at the latest, so it must reach each
+# register within the 30 ns to the next edge. The bound keeps 10 ns of that for the clock's own spread.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-# Through the MISO pad enable, rst_n also takes the tristate pad's enable delay, 14 ns in all.
-# The bound counts the 10 ns output delay of spi_miso too, so it is 24 ns.
-set_max_delay 24.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports spi_miso]
-
-# spi_cs_n drives the MISO pad enable through gates alone, within 16 ns of its tester arrival.
-# The bound counts the tester's 10 ns input delay and the 10 ns output delay of spi_miso too, so it is 36 ns.
-set_max_delay 36.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_ports spi_miso]
-set_false_path -hold -from [get_ports spi_cs_n] -to [get_ports spi_miso]

@@ -8,11 +8,11 @@ create_clock -name adc_clk -period 81.46 [get_ports adc_clk]
 create_clock -name spi_sclk -period 100.0 -waveform {0.0 50.0} [get_ports spi_sclk]
 
 # The falling edge of spi_cs_n clocks the frame-arming flag and releases the frame logic.
-# It is a clock in step with spi_sclk, falling with it, and the host's delay of 7.9 to 30.7 ns
+# It is a clock in step with spi_sclk, falling with it, and the host's delay of 7.8 to 30.4 ns
 # at the core pin is its source latency.
 create_clock -name spi_cs_n -period 100.0 -waveform {0.0 50.0} [get_ports spi_cs_n]
-set_clock_latency -source -early 7.9 [get_clocks spi_cs_n]
-set_clock_latency -source -late 30.7 [get_clocks spi_cs_n]
+set_clock_latency -source -early 7.8 [get_clocks spi_cs_n]
+set_clock_latency -source -late 30.4 [get_clocks spi_cs_n]
 
 # The divider register in the command port drives the cmd_clk pin, so the forwarded clock is defined on that port
 create_generated_clock -name cmd_clk -source [get_ports core_clk] -divide_by 4 [get_ports cmd_clk]
@@ -39,21 +39,21 @@ set_load 0.5 [all_outputs]
 
 # ADC clock: samples
 set adc [at_mean_arrival adc_clk]
-set_input_delay {*}$adc -max 14.7 [get_ports {adc_i* adc_q*}]
-set_input_delay {*}$adc -min 1.9 [get_ports {adc_i* adc_q*}]
+set_input_delay {*}$adc -max 15.3 [get_ports {adc_i* adc_q*}]
+set_input_delay {*}$adc -min 1.8 [get_ports {adc_i* adc_q*}]
 
 # SPI clock: MOSI changes after the falling edge, MISO is launched on it
 set spi [at_mean_arrival spi_sclk]
-set_input_delay {*}$spi -clock_fall -max 30.7 [get_ports spi_mosi]
-set_input_delay {*}$spi -clock_fall -min 7.9 [get_ports spi_mosi]
-set_output_delay {*}$spi -max 22.5 [get_ports spi_miso]
-set_output_delay {*}$spi -min 1.8 [get_ports spi_miso]
+set_input_delay {*}$spi -clock_fall -max 30.3 [get_ports spi_mosi]
+set_input_delay {*}$spi -clock_fall -min 6.8 [get_ports spi_mosi]
+set_output_delay {*}$spi -max 23.9 [get_ports spi_miso]
+set_output_delay {*}$spi -min 2.1 [get_ports spi_miso]
 
 # Command clock: outputs against the forwarded clock at its own pin
 set_output_delay -clock cmd_clk -max 10.5 [get_ports {cmd_data* cmd_user* cmd_start cmd_end cmd_valid sync_strobe}]
 set_output_delay -clock cmd_clk -min -3.7 [get_ports {cmd_data* cmd_user* cmd_start cmd_end cmd_valid sync_strobe}]
-set_input_delay -clock cmd_clk -max 25.2 [get_ports cmd_ready]
-set_input_delay -clock cmd_clk -min 6.7 [get_ports cmd_ready]
+set_input_delay -clock cmd_clk -max 26.7 [get_ports cmd_ready]
+set_input_delay -clock cmd_clk -min 7.0 [get_ports cmd_ready]
 
 # Command outputs are loaded only where cmd_clk falls, two core cycles before it rises again
 set_multicycle_path -setup -start 2 -from [get_clocks core_clk] -to [get_clocks cmd_clk]
@@ -94,11 +94,7 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_por
 # It keeps the same bound from whichever clock that flop takes.
 set_max_delay 8.0 -ignore_clock_latency -to [get_ports scan_out*]
 
-# rst_n is asynchronous and is released through synchronizers, or ahead of the first SPI frame
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n is asynchronous and is released through synchronizers, or ahead of the first SPI frame.
+# The chip's 9.0 ns bound starts at the pad, and rst_n reaches the core pin up to 2.0 ns later.
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-
-# The MISO pad enable follows spi_cs_n through gates alone, within 10 ns of its board arrival.
-# The bound counts from the clock's edge, so it holds the 30.7 ns of source latency too.
-set_max_delay 40.7 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_ports spi_miso_oe]
-set_false_path -hold -from [get_ports spi_cs_n] -to [get_ports spi_miso_oe]

@@ -28,17 +28,15 @@ set_load 0.5 [all_outputs]
 
 # Core clock: tester inputs and strobes on every port, the command port included
 set core [at_mean_arrival core_clk]
-set_input_delay {*}$core -max 10.7 [get_ports {scan_in* adc_i* adc_q* spi_mosi spi_cs_n cmd_ready}]
-set_input_delay {*}$core -min 2.9 [get_ports {scan_in* adc_i* adc_q* spi_mosi spi_cs_n cmd_ready}]
-set_output_delay {*}$core -max 16.8 [get_ports {scan_out* irq lock cmd_data* cmd_user* cmd_start cmd_end cmd_valid sync_strobe}]
-set_output_delay {*}$core -min 1.4 [get_ports {scan_out* irq lock cmd_data* cmd_user* cmd_start cmd_end cmd_valid sync_strobe}]
-set_output_delay {*}$core -max 17.5 [get_ports spi_miso]
-set_output_delay {*}$core -min 1.4 [get_ports spi_miso]
+set_input_delay {*}$core -max 11.2 [get_ports {scan_in* adc_i* adc_q* spi_mosi spi_cs_n cmd_ready}]
+set_input_delay {*}$core -min 2.7 [get_ports {scan_in* adc_i* adc_q* spi_mosi spi_cs_n cmd_ready}]
+set_output_delay {*}$core -max 18.0 [get_ports {scan_out* irq lock cmd_data* cmd_user* cmd_start cmd_end cmd_valid sync_strobe}]
+set_output_delay {*}$core -min 1.6 [get_ports {scan_out* irq lock cmd_data* cmd_user* cmd_start cmd_end cmd_valid sync_strobe}]
+# spi_miso leaves on the falling edge, whose pad delay is the longer one
+set_output_delay {*}$core -max 18.9 [get_ports spi_miso]
+set_output_delay {*}$core -min 2.1 [get_ports spi_miso]
 
-# rst_n clears every register straight in this mode, and the tester holds it while it shifts
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n clears every register straight in this mode, and the tester holds it while it shifts.
+# The chip's 20.0 ns bound starts at the pad, and rst_n reaches the core pin up to 2.0 ns later.
+set_max_delay 18.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-
-# The MISO pad enable follows spi_cs_n through gates alone, within 10 ns of its tester arrival
-set_max_delay 20.7 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_ports spi_miso_oe]
-set_false_path -hold -from [get_ports spi_cs_n] -to [get_ports spi_miso_oe]

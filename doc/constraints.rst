@@ -76,7 +76,11 @@ model can't see the clock muxes.
 The core's outputs are loaded with 0.5 pF. The chip's wire from a core pin to
 its pad reaches 0.44 pF at the slow corner, because the pins stand beside
 their logic and the pads spread along the whole edge, and a first chip run
-with 0.1 pF found the ``cmd_clk`` pin over its driver's 0.3 pF limit.
+with 0.1 pF found the ``cmd_clk`` pin over its driver's 0.3 pF limit. The
+layout flow drives every output pin with one ``sg13g2_buf_8`` for that load
+(the ``output_buffer`` setting of its detailed placement). The default port
+buffer, ``sg13g2_buf_1``, needed a second buffer in series and cost about
+1 ns.
 
 ``cmd_clk`` is defined on its output port because the divider register drives
 that pin. The command outputs and ``cmd_ready`` are timed against it, so their
@@ -85,60 +89,105 @@ data counts from the forwarded clock at the same pin.
 Deriving the core budgets
 -------------------------
 
-The pad delays below were read from the kit's pad Liberty with a
-``sg13g2_buf_4`` driving each pad and 10 pF on each output pad. A rise of the
-input pad is much faster than a fall, so the clock edge and the data edge of
-one interface are taken separately.
+Every core budget that starts or ends at a pad edge is worked out from the
+time at which that edge reaches the partition pin in the flat timing of the
+routed chip (``make flat-timing``). That time holds the board's own driver
+(``sg13g2_buf_4``, charging about 0.67 pF of pad and bond pad) as well as the
+input pad, and the driver alone takes 0.67 to 0.79 ns at the slow corner. A
+rise through ``sg13g2_IOPadIn`` is much faster than a fall, so each clock
+edge is taken on its own. Output pads are taken at their flat load of
+10.44 pF (board, bond pad and wire). The figures below come from flat timing
+run 747b54d of the first routed chip, with the 5% derate, and the pad cells
+and the ring have not changed since.
 
-.. list-table::
+.. list-table:: Clock edges at the partition pins (ns after the board edge)
    :header-rows: 1
 
-   * - Pad cell
-     - Arc
-     - Slow rise / fall (ns)
-     - Fast rise / fall (ns)
-   * - ``sg13g2_IOPadIn``
-     - pad to ``p2c``
-     - 0.138 / 0.790
-     - 0.055 / 0.327
-   * - ``sg13g2_IOPadOut30mA``
-     - ``c2p`` to pad
-     - 4.115 / 3.907
-     - 1.813 / 1.448
-   * - ``sg13g2_IOPadOut16mA``
-     - ``c2p`` to pad
-     - 4.273 / 4.048
-     - 1.824 / 1.489
-   * - ``sg13g2_IOPadTriOut16mA``
-     - ``c2p`` to pad
-     - 4.414 / 4.250
-     - 1.886 / 1.570
+   * - Edge
+     - Slow, early
+     - Slow, late
+     - Fast, early
+     - Fast, late
+   * - ``core_clk`` rising
+     - 0.879
+     - 1.033
+     - 0.309
+     - 0.364
+   * - ``core_clk`` falling
+     - 1.744
+     - 2.002
+     - 0.642
+     - 0.737
+   * - ``adc_clk`` rising
+     - 0.834
+     - 0.984
+     - 0.298
+     - 0.352
+   * - ``spi_sclk`` rising
+     - 0.826
+     - 0.975
+     - 0.295
+     - 0.350
+   * - ``spi_sclk`` falling
+     - 1.680
+     - 1.933
+     - 0.623
+     - 0.717
 
-Each budget is worked out at both corners with the 5% derate on the pads,
-late where it hurts and early where it helps, and the worse corner is kept.
-Maxima are rounded up and minima down to 0.1 ns.
+.. list-table:: Data pads (ns)
+   :header-rows: 1
 
-* An input's maximum is the board maximum, plus the data pad's late delay,
-  less the capturing clock pad's early rise.
-* An input's minimum is the board minimum, plus the data pad's early delay,
-  less the clock pad's late rise and less the tree allowance.
-* An output's maximum is the board's setup, plus the launching clock pad's
-  late delay, the tree allowance and the output pad's late delay.
-* An output's minimum is the board's hold, plus the early delays of the
-  launching clock pad and the output pad.
-* A bound at the chip is the core's bound plus the late delays of the pads on
-  its path, and the tree allowance where the path starts at a register.
-* Against ``cmd_clk`` the outputs need no tree allowance, because clock and
-  data leave the core through the same kind of 30 mA pad. Only the spread
-  between the two pads widens their window. ``cmd_ready`` adds the clock
-  pad's rise and its own input pad to the board figures.
+   * - Pads
+     - Latest arrival at the pin, slow
+     - Earliest arrival at the pin, fast / slow
+   * - ``adc_i``, ``adc_q``, ``scan_in``
+     - 2.052
+     - 0.294 / 0.826
+   * - ``spi_mosi``
+     - 1.922
+     - 0.291 / 0.819
+   * - ``spi_cs_n`` (falling only)
+     - 2.035
+     - 0.651 / 1.773
+   * - ``sg13g2_IOPadOut16mA``, pin to pad
+     - 4.870
+     - 1.485 (fast)
+   * - ``sg13g2_IOPadOut30mA``, pin to pad
+     - 4.614
+     - 1.390 (fast)
+
+Maxima are rounded up and minima down to 0.1 ns. Where a rule takes the worse
+of both corners, both were worked out.
+
+* An input's maximum is the board maximum, plus the data's latest arrival at
+  the pin, less the capturing clock edge's early arrival at the slow corner.
+* An input's minimum is the board minimum, plus the data's earliest arrival,
+  less the clock edge's late arrival at the same corner and less the tree
+  allowance, at the worse corner.
+* An output's maximum is the board's setup, plus the launching clock edge's
+  late arrival at the slow corner, the tree allowance and the output pad's
+  late delay.
+* An output's minimum is the board's hold, plus the launching clock edge's
+  early arrival and the output pad's early delay, both at the fast corner.
+* A bound from a pad at the chip is the core's bound plus the latest arrival
+  at the pin, 2.0 ns for ``rst_n``.
+* Against ``cmd_clk`` the outputs need no clock pad and no tree allowance,
+  because clock and data leave the core through the same kind of 30 mA pad.
+  Only the spread between the two pads widens their window. ``cmd_ready``
+  adds the ``cmd_clk`` pad's rise and its own arrival at the pin to the board
+  figures.
 
 Inside the core the budgets count from the mean clock arrival at the
 registers (``at_mean_arrival``), while the board counts from the clock pad.
-The tree allowance covers that gap. You must keep the mean latency of every
-clock at its registers within 2.0 ns of the core's clock pin, at every
-corner. Otherwise the chip can miss the board figures although the core
+The tree allowance of 2.0 ns covers that gap. You must keep the mean latency
+of every clock at its registers within 2.0 ns of the core's clock pin, at
+every corner. Otherwise the chip can miss the board figures although the core
 meets its budgets.
+
+The first budgets took the input pad's delay from its Liberty with an ideal
+driver, 0.79 ns for a falling clock, so a partition that met them missed the
+tester's strobe on ``spi_miso`` at the chip by 0.76 ns. The table of the
+design review (row L5) keeps that case.
 
 ADC
 ~~~
@@ -153,7 +202,7 @@ The ADC's samples change 4 to 14 ns after ``adc_clk`` rises at the pads.
      - Core (ns)
    * - ``adc_i``, ``adc_q`` in, against ``adc_clk`` rising
      - 4.0 to 14.0
-     - 1.9 to 14.7
+     - 1.8 to 15.3
 
 SPI
 ~~~
@@ -170,13 +219,13 @@ edge.
      - Core (ns)
    * - ``spi_mosi`` in, against ``spi_sclk`` falling
      - 10.0 to 30.0
-     - 7.9 to 30.7
+     - 6.8 to 30.3
    * - ``spi_cs_n`` falling, source latency after ``spi_sclk`` falls
      - 10.0 to 30.0
-     - 7.9 to 30.7
+     - 7.8 to 30.4
    * - ``spi_miso`` out, against ``spi_sclk`` rising
      - 0.0 to 15.0
-     - 1.8 to 22.5
+     - 2.1 to 23.9
 
 The falling edge of ``spi_cs_n`` clocks the frame-arming flag and releases
 the frame logic. In functional mode ``spi_cs_n`` is therefore a clock and not
@@ -189,12 +238,10 @@ chip the latest fall comes 30 ns after ``spi_sclk`` falls, which leaves the
 specification's least lead of 20 ns. Do not give ``spi_cs_n`` an input delay
 in this mode, because its data paths already count from the clock's edge.
 
-``spi_miso_oe`` follows ``spi_cs_n`` and ``rst_n`` through gates alone. It
-has no board figure and is bounded instead. The pad enable must follow
-``spi_cs_n`` within 10 ns at the core, and within 16 ns at the chip, where
-the tristate pad's enable delay of up to 4.6 ns comes on top. The bound
-counts from the clock's edge and holds the source latency, so it is written
-as 40.7 ns at the core and 46.0 ns at the chip.
+``spi_miso`` is driven at all times. While ``spi_cs_n`` is high or ``rst_n``
+is low, the frame logic's asynchronous reset holds it low. That reset reaches
+the pin through the flip-flop's clear, which the timing analysis does not
+follow, so the testbench checks that MISO is low within 20 ns of either edge.
 
 Command port
 ~~~~~~~~~~~~
@@ -214,7 +261,7 @@ edge of ``cmd_clk``, and ``cmd_ready`` changes 5 to 20 ns after that edge.
      - -3.7 to 10.5
    * - ``cmd_ready`` in, against ``cmd_clk``
      - 5.0 to 20.0
-     - 6.7 to 25.2
+     - 7.0 to 26.7
 
 The outputs are loaded only at the core edge where ``cmd_clk`` falls, two core
 cycles before it rises again. A multicycle of 2 for setup gives them that
@@ -250,13 +297,21 @@ the project's own choice, a quarter of the period each way.
      - Core (ns)
    * - Inputs other than clocks, ``rst_n``, ``scan_en`` and ``test_mode``
      - 5.0 to 10.0
-     - 2.9 to 10.7
+     - 2.7 to 11.2
    * - ``spi_miso`` out, launched at the falling edge
      - 0.0 to 10.0
-     - 1.4 to 17.5
+     - 2.1 to 18.9
    * - Other outputs
      - 0.0 to 10.0
-     - 1.4 to 16.8
+     - 1.6 to 18.0
+
+The layout flow times the functional mode alone, in which ``spi_miso`` has
+half an SPI period. In scan shift it leaves on the falling edge of
+``core_clk`` and must reach its pin 1.1 ns after that edge. The flow
+therefore reads a margin of its own (``flow/tcr_core/margins.sdc``) that
+holds ``spi_miso`` to 49.0 ns against ``spi_sclk`` in functional mode, which
+places the MISO flip-flop next to its pin. Sign-off reads only the files in
+``constraints/``.
 
 Asynchronous paths
 ------------------
@@ -279,11 +334,14 @@ mode too. The layout flow puts every group of another clock between
 ``core_clk`` flip-flops in its chain, which leaves only the pairs above. The
 ``spi_cs_n`` pair has no other path.
 
-``rst_n`` has no input delay. Its paths are bounded at 8.0 ns at the core
-and 9.0 ns at the chip, where the input pad takes up to 0.83 ns. Through the
-MISO pad enable the chip allows 14.0 ns to the pad. The bound there also
-counts the output delay of ``spi_miso``, so it is written as 29.0 ns in
-functional mode and 24.0 ns in scan shift.
+``rst_n`` has no input delay. Its paths are bounded at 9.0 ns at the chip in
+functional mode. Its falling edge reaches the partition pin up to 2.0 ns
+after the board's edge, so the core's bound is 7.0 ns. In scan shift every
+reset comes straight from ``rst_n`` through the bypass muxes, and the tester
+moves it like every other input, 10 ns after a rising edge at the latest.
+It must then reach every register within the 30 ns to the next edge, so the
+chip bounds it at 20.0 ns, which keeps 10 ns for the spread of the clock, and
+the core at 18.0 ns.
 
 Checking the constraints
 ------------------------

@@ -5,7 +5,7 @@ The plan was reviewed before design work began, by working concrete cases
 through it. Each row below is a fault that a case showed, with its fix and
 the test or run that covers it. Rows R1 to R13 come from that review, and
 R14 to R17 from a later reading of the corrected plan. Rows P1 to P3 were
-found while the specification was written, and rows L1 to L4 in the first
+found while the specification was written, and rows L1 to L7 in the first
 pass of both levels through layout and sign-off. Test runs are those of the
 testbench plan (Bardolino-TCR testbench); "sign-off" names a check of the
 sign-off command, and "script" one of the project's own scripts.
@@ -52,8 +52,7 @@ sign-off command, and "script" one of the project's own scripts.
      - The command port uses ``sg13g2_IOPadOut30mA``, and every output
        pad's outside pin is held to its tables under the pad-pin exception.
      - sign-off electrical and slack at the chip; the pad timing table.
-       The ``spi_miso`` pad, whose tables reach 10 pF, sees 10.25 pF with
-       its bond pad and stays open
+       The ``spi_miso`` pad's own case is row L4
    * - R5
      - The testbench budget did not hold a CLTU, so the framer, rings and
        command port were untested at sign-off.
@@ -201,9 +200,52 @@ sign-off command, and "script" one of the project's own scripts.
      - sign-off DRC with the kit's density rules at the chip
    * - L4
      - The ``spi_miso`` pad (``sg13g2_IOPadTriOut16mA``) sees the 10 pF
-       board load and 0.25 pF of its bond pad, and its delay tables reach
-       only 10 pF.
-     - low
-     - None yet: the pad cell is the architecture's, and only the 30 mA
-       pads have tables to 30 pF. It stays open.
-     - sign-off electrical at the chip
+       board load and 0.25 pF of its bond pad, 10.44 pF in the flat run with
+       its wire, and every tristate and bidirectional pad of the kit has
+       delay tables only to 10 pF.
+     - high
+     - ``spi_miso`` uses ``sg13g2_IOPadOut16mA`` (tables to 15 pF) and is
+       driven at all times, low while ``spi_cs_n`` is high or ``rst_n`` is
+       low. The partition's ``spi_miso_oe`` and the bounds through the pad
+       enable are gone. The chip must be the only device on its MISO line
+       (Bardolino-TCR integration notes, section SPI bus).
+     - sign-off electrical at the chip; the testbench's MISO check in every
+       run; the pad timing table
+   * - L5
+     - The partition's budgets took the clock pad's edge from its Liberty
+       with an ideal driver (0.79 ns for a fall), but in the flat timing the
+       clock reaches the partition pin 2.00 ns after the tester's edge
+       (0.67 ns in the board driver, 1.33 ns in the pad). ``spi_miso``, launched on the
+       falling edge and leaving through a ``buf_1`` and a second buffer in
+       series (1.05 ns), missed the tester's strobe in scan shift by
+       0.76 ns. The ``rst_n`` bound had the same error and held only
+       because the partition's worst path was about 6.5 ns.
+     - medium
+     - Every budget that starts or ends at a pad edge is derived from the
+       arrival at the partition pin in the flat timing, board driver
+       included, and each output pad at its flat load of 10.44 pF
+       (Bardolino-TCR timing constraints, section Deriving the core
+       budgets): 18.9 ns for ``spi_miso`` in scan shift, 7.0 ns for
+       ``rst_n``. Every partition output is driven by one
+       ``sg13g2_buf_8``.
+     - script: flat timing (``make flat-timing``) in both modes at both
+       corners; the pad timing table (``make pad-timing``)
+   * - L6
+     - The chip's DRC ran before the partition's passing run existed, so it
+       read inside the partition and marked the kit SRAMs' off-grid Metal1
+       pin shapes, which the partition's own run takes as the kit's black
+       boxes.
+     - medium
+     - The chip's entry for ``tcr_core`` names the partition's passing
+       report, and ``make signoff`` signs the partition off before the chip,
+       on the same GDS file.
+     - sign-off DRC at the chip, whose notes name the partition as passed
+   * - L7
+     - The testbench held ``rst_n`` low from time 0, so in a two-state start
+       from random register values the RTL's asynchronous resets saw no
+       edge, and the chip's gate-level runs failed in the first SPI frames.
+     - medium
+     - The testbench drives ``rst_n`` high at time 0 and low shortly after,
+       as at power-up, and judges the outputs only once the specification
+       says they have reached their reset values.
+     - sign-off gate-level simulation at both levels, from four starts

@@ -18,7 +18,7 @@ $(error PLATFORM_DIR ($(PLATFORM_DIR)) holds no lef/sg13g2_tech.lef; set FLOW_HO
 endif
 
 LAYOUT_SCRIPTS := $(LAYOUT_DIR)/$(LAYOUT_BLOCK)
-LAYOUT_COMMON := $(wildcard $(LAYOUT_DIR)/lib/*.tcl) $(LAYOUT_SCRIPTS)/setup.tcl
+LAYOUT_COMMON := $(wildcard $(LAYOUT_DIR)/lib/*.tcl) $(LAYOUT_SCRIPTS)/setup.tcl $(wildcard $(LAYOUT_SCRIPTS)/*.sdc)
 LAYOUT_ENV = BUILD=$(BUILD) THREADS=$(THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) \
     PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR)
 

@@ -16,6 +16,15 @@ proc read_constraints {sdc} {
     puts "check constraints: every name in $sdc matches"
 }
 
+# Read the functional constraints, then the layout's own margins where the block has them
+proc read_flow_constraints {} {
+    global flow_sdc
+    read_constraints $::env(FUNC_SDC)
+    if {[info exists flow_sdc]} {
+        read_constraints $flow_sdc
+    }
+}
+
 # Fail on any endpoint that no constraint times, and on any register without a clock
 # A generated clock's own source port is no endpoint, because sign-off takes it as the clock's source.
 proc check_constrained {} {

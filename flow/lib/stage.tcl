@@ -26,7 +26,7 @@ proc open_stage {stage} {
     global build_dir dont_use
     read_db $build_dir/$stage.odb
     read_views
-    read_constraints $::env(FUNC_SDC)
+    read_flow_constraints
     set_wire_model
     set_dont_use $dont_use
 }

@@ -21,7 +21,7 @@ report_clock_roots
 # Read the constraints again with the tree built
 # Port budgets then count from the tree's mean arrival at each corner.
 set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
+read_flow_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

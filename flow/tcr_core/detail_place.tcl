@@ -9,9 +9,12 @@ open_stage scan_stitch
 
 # Buffer the ports, then repair slew, load and fanout
 # The test and scan inputs are freed of their case analysis first, since a port held by it gets no buffer.
+# Each output gets one buffer sized for the chip's 0.5 pF wire to its pad. The smallest buffer, the
+# default, needs a second one in series for that load and costs about 1 ns.
 estimate_parasitics -placement
 unset_case_analysis [get_ports [concat $test_ports $scan_in_ports]]
-buffer_ports
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $output_buffer
 repair_design
 set_case_analysis 0 [get_ports [concat $test_ports $scan_in_ports]]
 

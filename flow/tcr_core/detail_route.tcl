@@ -7,7 +7,7 @@ source $block_dir/../lib/checks.tcl
 
 open_stage global_route
 set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
+read_flow_constraints
 set_propagated_clock [all_clocks]
 
 # Route the guides again, since they are not kept in the database

@@ -15,7 +15,7 @@ foreach lef $sram_lefs {
 read_views
 read_verilog $::env(SYNTH_NETLIST)
 link_design $design
-read_constraints $::env(FUNC_SDC)
+read_flow_constraints
 set_dont_use $dont_use
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -43,27 +43,32 @@ foreach inst [$block getInsts] {
 }
 set cell_um2 [tcl::mathop::+ {*}[dict values $band_um2]]
 
-# Size the core for the target utilization and aspect, in whole sites and rows
-# The core follows the netlist, so that the utilization stays on target while the design changes.
+# Take the outline frozen at RTL freeze
+# The chip's pad ring and die are built around this outline, so it no longer follows the netlist.
 foreach lib [$db getLibs] {
     if {[$lib findSite $site] ne "NULL"} {
         lassign [master_size [$lib findSite $site]] site_width row_height
     }
 }
 lassign $core_margin margin_x margin_y
-set core_um2 [expr {($cell_um2 + $macro_um2) * 100.0 / $utilization_target}]
-set width [expr {ceil(sqrt($core_um2 / $aspect_ratio) / $site_width) * $site_width}]
+lassign $core_size width height
+if {abs($width / $site_width - round($width / $site_width)) > 1e-6 || abs($height / $row_height - round($height / $row_height)) > 1e-6} {
+    utl::error FLW 13 "core of $width x $height um is not whole sites and rows"
+}
 
-# Keep the width that the widest strip needs with its narrowest gaps
+# Stop on a strip that doesn't fit with its narrowest gaps
 set narrowest [expr {ceil($min_gap / $site_width) * $site_width}]
 foreach {strip macros} $macro_strips {
     set needed [expr {$narrowest * $middle_west_gap}]
     foreach {wrapper orient} $macros {
         set needed [expr {$needed + [lindex [master_size [[find_macro $wrapper] getMaster]] 0] + $narrowest}]
     }
-    set width [expr {max($width, ceil($needed / $site_width) * $site_width)}]
+    if {$needed > $width} {
+        utl::error FLW 14 [format "strip %s needs %.2f um, the core is %.2f um wide" $strip $needed $width]
+    }
 }
-set height [expr {round($core_um2 / $width / $row_height) * $row_height}]
+set core_um2 [expr {$width * $height}]
+puts [format "floorplan: utilization %.1f%%" [expr {100.0 * ($cell_um2 + $macro_um2) / $core_um2}]]
 set x0 $margin_x
 set y0 $margin_y
 set x1 [expr {$x0 + $width}]

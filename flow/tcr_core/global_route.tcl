@@ -8,7 +8,7 @@ source $block_dir/../lib/route.tcl
 
 open_stage cts
 set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
+read_flow_constraints
 set_propagated_clock [all_clocks]
 
 # Protect the inputs from the chip's wires

@@ -44,13 +44,14 @@ foreach cell $sram_cells {
 }
 set report_corner slow
 set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set output_buffer sg13g2_buf_8
+set flow_sdc [file join [file dirname [info script]] margins.sdc]
 
 # Floorplan
 set site CoreSite
-set utilization_target 52
-set utilization_band {47 57}
-set aspect_ratio 1.30
+set core_size {1572.48 2044.98}
 set core_margin {4.80 3.78}
+set utilization_band {47 57}
 
 # Routing layers and tracks
 set signal_layers {Metal2 Metal5}
@@ -83,7 +84,7 @@ set pin_groups {
     right  framing  {cmd_clk cmd_data[*] cmd_user[*] cmd_start cmd_end cmd_valid cmd_ready sync_strobe}
     top    gap1     {core_clk rst_n}
     top    gap2     {irq lock}
-    top    gap3     {spi_sclk spi_cs_n spi_mosi spi_miso spi_miso_oe}
+    top    gap3     {spi_sclk spi_cs_n spi_mosi spi_miso}
     bottom west     {scan_in[*] scan_out[*] scan_en test_mode}
 }
 
