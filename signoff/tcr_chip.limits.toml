@@ -116,3 +116,9 @@ load_ff = 10000.0
 figure = "acq_correlator_cycles"
 value = "bench_acq_bin_cycles * bench_acq_correlators"
 max = 4266000
+
+# outline at RTL freeze: the core partition's outline inside the pad ring, with 1% for rounding
+# (die 2,443 x 2,913 um = 7,116,459 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 7190000

@@ -2,6 +2,9 @@
 include = "signoff/tcr_chip.limits.toml"
 design = "design.json"
 
+# The kit's extra DRC rules run on one core over the whole die and take hours
+patience = 4
+
 [files]
 synth = "build/tcr_chip/synth/tcr_chip.v"
 def = "build/tcr_chip/final.def"
@@ -28,11 +31,13 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# Core partition, hardened by the layout flow with a timing view for each corner
+# Core partition, hardened by the layout flow with a timing view for each corner.
+# Its own passing run on the same GDS signs off the layout inside it.
 [[macro]]
 name = "tcr_core"
 lef = "build/tcr_core/views/tcr_core.lef"
 gds = "build/tcr_core/final.gds"
+report = "build/signoff/tcr_core/report.json"
 lib = { slow = "build/tcr_core/views/tcr_core_slow.lib", typical = "build/tcr_core/views/tcr_core_typ.lib", fast = "build/tcr_core/views/tcr_core_fast.lib" }
 
 # Kit SRAMs inside the core partition. Their only fast view is fast_1p32V_m55C, which stands in at fast_1p32V_m40C.
@@ -86,7 +91,7 @@ reason = "in scan shift every asynchronous reset comes straight from rst_n, whic
 
 # The board's 10 pF is above the output pads' own capacitance limits, but within their tables
 [[timing.macro_pin]]
-name = ["u_pad_*.g_cell.u_cell/pad", "u_pad_spi_miso.u_cell/pad"]
+name = ["u_pad_*.g_cell.u_cell/pad"]
 reason = "the 10 pF board load is above the pads' 2.1 to 2.6 pF limits at the slow corner, but inside their tables, which reach 10 to 30 pF"
 
 # spi_cs_n clocks the SPI frame-arming flag, in step with spi_sclk

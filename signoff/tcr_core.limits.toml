@@ -70,3 +70,9 @@ uncertainty_ns = [0.05, 0.26]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.05, 0.26]
+
+# outline at RTL freeze: cells and SRAMs at 52% utilization, 1.3:1, with 1% for rounding
+# (die 1,582.08 x 2,052.54 um = 3,247,282 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 3280000
