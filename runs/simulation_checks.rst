@@ -2,12 +2,13 @@ Bardolino-TCR simulation check runs
 ===================================
 
 These runs of the project's own simulation checks decided something. The
-checks are described in the Bardolino-TCR simulation checks. The RTL is at
-commit 0132542 in every run, and the benches and scripts at b34fefc. The
+checks are described in the Bardolino-TCR simulation checks. In runs 1 to 5
+the RTL is at commit 0132542, and the benches and scripts at b34fefc. Their
 netlist runs use the stitched netlist of ``make layout-global`` written at
 13:29 UTC on 2026-12-21 (``scan_stitch.v``, SHA-256 ``010c32ae...``, and
 ``scan_chains.txt``, ``c556a767...``) and the routed ``final.v`` written at
-13:33 UTC (``fec9261e...``).
+13:33 UTC (``fec9261e...``). Runs 6 to 8 are described in `Order check, SPI
+output pad and latencies on the netlist`_.
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +42,23 @@ netlist runs use the stitched netlist of ``make layout-global`` written at
      - ``make latency``
      - RTL
      - loop update 13, strobe 4 and 5 cycles for every user
+     - PASS
+   * - 6
+     - ``make scan-shift``
+     - ``final.v`` of 20:26 UTC and its chain list
+     - every chain shifts in its listed cycles, all 11,242 flip-flops
+       placed, ends as listed
+     - PASS
+   * - 7
+     - ``make four-state``
+     - RTL, then ``final.v`` of 20:26 UTC
+     - no unknown control output, ``spi_miso`` low in reset and between
+       frames
+     - PASS
+   * - 8
+     - ``make latency``
+     - RTL, then ``final.v`` of 20:26 UTC
+     - loop update 13, strobe 4 and 5 cycles for every user in both runs
      - PASS
 
 Scan shift: chain 1 is two cycles long
@@ -153,3 +171,98 @@ The netlist runs have no delays, so they say nothing about timing. The order
 of the flip-flops in each chain is not compared with the stitch. The
 latencies with contention, and with another read slot of the FIFO, were not
 run.
+
+Order check, SPI output pad and latencies on the netlist
+--------------------------------------------------------
+
+Runs 6 to 8 were made at commit fa57f9a with local changes. The partition
+has lost its ``spi_miso_oe`` port and ``spi_miso`` sits on a plain output
+pad, and the checks compare the order of the scan flip-flops with the chain
+list, check ``spi_miso`` low outside frames, and measure the latencies on
+the netlist too. The layout was rebuilt twice while the checks were written,
+so the routed ``final.v`` and ``scan_chains.txt`` of 20:26 UTC on 2026-12-21
+were copied aside and every netlist run read the copy (``final.v``, SHA-256
+``d41946b1...``, and ``scan_chains.txt``, ``d9041ecd...``). That netlist has
+no ``spi_miso_oe`` port. The times are wall-clock times of the whole target,
+self-tests included, with the simulator's builds of earlier runs at hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Start (UTC)
+     - Time
+     - Self-tests
+   * - 6
+     - 20:29:27
+     - 18 s
+     - missing log, cleared flip-flops, swapped ends of chain 3
+   * - 7
+     - 20:29:46
+     - 3 s
+     - missing log, strobe without reset, ``spi_miso`` idle high
+   * - 8
+     - 20:29:49
+     - 7 min 5 s, of which the netlist run took 4 min 58 s and the RTL
+       run 1 min 13 s
+     - missing log, slow loop log, late strobe
+
+The stitch of this layout put the falling-edge flip-flops into chains 1 and
+3, so two chains now shift in one cycle more than they have flip-flops. The
+verdict of run 6::
+
+    chain  flops   lockups  cycles  measured  mismatches  placed  ends   result
+    0      2811    2        2811    2811      0           2811    ok     ok
+    1      2811    4        2812    2812      0           2811    ok     ok
+    2      2810    0        2810    2810      0           2810    ok     ok
+    3      2810    2        2811    2811      0           2810    ok     ok
+    scan-shift: PASS
+
+In the measured order each falling-edge flip-flop is followed by a gap of one
+shift cycle, as the lockup latches explain. The verdict of run 8::
+
+    user  RTL                    netlist
+    0     13, 4, 5               13, 4, 5
+    ...
+    7     13, 4, 5               13, 4, 5
+    latency: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Runs 1 to 5
+     - Runs 6 to 8
+   * - Scan shift
+     - length and bits of each chain
+     - also the chain and shift cycle of every flip-flop, the flip-flop
+       count and the first and last flip-flop of each chain
+   * - Four-state
+     - ``spi_miso_oe`` known, ``spi_miso`` high impedance while it is low
+     - ``spi_miso`` known, and 0 in 14 cycles of the reset and 2,145
+       cycles outside frames
+   * - Latencies
+     - RTL
+     - RTL and routed netlist, with the same figures
+
+An earlier set of the same three checks ran on the routed netlist of
+20:16 UTC (``08711245...``) with the same verdicts. Its chain list gave chain
+1 2,813 cycles for 2,811 flip-flops and chain 3 no lockup latch.
+
+Faults in the checks while they were written:
+
+* The first order file of the verdict was sorted by position before chain,
+  which the ends check does not read, so the verdict still passed. It is now
+  sorted by chain and then position.
+* The falling-edge flip-flop of the scan bad case takes its clock through an
+  inverter, and the lockup latches take theirs as the stitch connects them.
+  The cell models then resolve the zero-delay races at both latches as the
+  routed netlist does, and chain 0 of the case shifts in 6 cycles for 5
+  flip-flops.
+
+Not checked: the chain list names only the ends of each chain, so the order
+between them is measured and written to ``chain_order.txt`` but compared
+with nothing. No netlist with the ``spi_miso_oe`` port ran through these
+checks, because the layout was rebuilt first. The old bad case of the scan
+check, whose core still has that port, elaborated and ran under the new chip
+RTL. The netlist runs have no delays.

@@ -16,9 +16,9 @@ module four_state_tb;
   localparam logic [6:0] INJECT_DATA = 7'h31;
 
   // Control outputs, in the order of the report
-  localparam int OUTPUTS = 11;
+  localparam int OUTPUTS = 10;
   localparam string NAMES [OUTPUTS] = '{"cmd_valid", "cmd_start", "cmd_end", "cmd_clk", "sync_strobe", "irq", "lock",
-                                        "spi_miso_oe", "cmd_data", "cmd_user", "spi_miso"};
+                                        "cmd_data", "cmd_user", "spi_miso"};
 
   // Pads
   logic       core_clk = 1'b0;
@@ -74,9 +74,6 @@ module four_state_tb;
     .adc_q   (adc_q)
   );
 
-  // The pad enable of spi_miso is a port of the core partition in both the RTL and the netlist
-  wire spi_miso_oe = dut.u_core.spi_miso_oe;
-
   // Clocks
   always begin
     #(CORE_PERIOD / 2.0);
@@ -99,7 +96,11 @@ module four_state_tb;
   int     errors = 0;
   int     first_known [OUTPUTS];
   int     unknown_count [OUTPUTS];
-  int     driven_cycles = 0;
+  int     frame_cycles = 0;
+  int     miso_reset_cycles = 0;
+  int     miso_reset_high = 0;
+  int     miso_idle_cycles = 0;
+  int     miso_idle_high = 0;
 
   task automatic note(input string message);
     $display("[%0t] four-state: %s", $time, message);
@@ -129,10 +130,9 @@ module four_state_tb;
       4: return !$isunknown(sync_strobe);
       5: return !$isunknown(irq);
       6: return !$isunknown(lock);
-      7: return !$isunknown(spi_miso_oe);
-      8: return !$isunknown(cmd_data);
-      9: return !$isunknown(cmd_user);
-      default: return spi_miso_oe !== 1'b1 || !$isunknown(spi_miso);
+      7: return !$isunknown(cmd_data);
+      8: return !$isunknown(cmd_user);
+      default: return !$isunknown(spi_miso);
     endcase
   endfunction
 
@@ -161,15 +161,23 @@ module four_state_tb;
     if (!rst_n && cycle >= 2) begin
       if ({cmd_valid, cmd_start, cmd_end, cmd_clk, sync_strobe, irq, lock, cmd_data, cmd_user} !== 15'd0)
         error("a command output, sync_strobe, irq or lock is not low during reset");
-      if (spi_miso !== 1'bz || spi_miso_oe !== 1'b0)
-        error($sformatf("spi_miso is %b with enable %b during reset, not released", spi_miso, spi_miso_oe));
+      miso_reset_cycles++;
+      if (spi_miso !== 1'b0) begin
+        miso_reset_high++;
+        error($sformatf("spi_miso is %b during reset, not 0", spi_miso));
+      end
     end
 
-    // The pad follows its enable
-    if (spi_miso_oe === 1'b0 && spi_miso !== 1'bz)
-      error($sformatf("spi_miso is %b while its enable is low", spi_miso));
-    if (spi_miso_oe === 1'b1)
-      driven_cycles++;
+    // spi_miso is driven at all times, and low between frames
+    if (rst_n && spi_cs_n === 1'b1) begin
+      miso_idle_cycles++;
+      if (spi_miso !== 1'b0) begin
+        miso_idle_high++;
+        error($sformatf("spi_miso is %b outside a frame, not 0", spi_miso));
+      end
+    end
+    if (rst_n && spi_cs_n === 1'b0)
+      frame_cycles++;
   end
 
   // Command processor: count the bytes taken at rising cmd_clk edges
@@ -301,9 +309,13 @@ module four_state_tb;
     // Report
     for (int k = 0; k < OUTPUTS; k++)
       $display("four-state: %s unknown in %0d core cycles after release", NAMES[k], unknown_count[k]);
-    note($sformatf("%0d core cycles, spi_miso driven in %0d of them", cycle, driven_cycles));
-    if (driven_cycles == 0)
-      error("spi_miso was never driven");
+    $display("four-state: spi_miso not low in %0d of %0d core cycles of the reset", miso_reset_high,
+             miso_reset_cycles);
+    $display("four-state: spi_miso not low in %0d of %0d core cycles outside frames", miso_idle_high,
+             miso_idle_cycles);
+    note($sformatf("%0d core cycles, %0d of them inside SPI frames", cycle, frame_cycles));
+    if (frame_cycles == 0)
+      error("no SPI frame ran");
     if (errors == 0)
       $display("FOUR_STATE PASS");
     else

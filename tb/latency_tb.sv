@@ -1,7 +1,9 @@
 // Loop update and strobe latencies
 `timescale 1ns/1ps
 
-module latency_tb;
+module latency_tb #(
+  parameter bit NETLIST = 0
+);
 
   localparam int  USERS = 8;
   localparam int  PERIOD_SAMPLES = 4092;
@@ -74,28 +76,135 @@ module latency_tb;
     .adc_q   (adc_q)
   );
 
-  // Probe the channels, the loop engine and the strobe
-  wire [7:0] dump_strobe;
-  wire [7:0] word_load;
+  // Registers that the measurements read
+  wire [7:0] chan_enable;
+  wire       chan_start;
+  wire [7:0] acc_stage2;
+  wire [7:0] acc_dump;
+  wire [7:0] tracking;
   wire [7:0] start_found;
+  wire [3:0] step;
+  wire [2:0] engine_user;
+  wire       decision_valid;
+  wire [2:0] decision_user;
+  wire       strobe_register;
+  wire [1:0] cmd_phase;
 
   genvar n;
   generate
-    for (n = 0; n < USERS; n = n + 1) begin : probe
-      assign dump_strobe[n] = dut.u_core.u_track.channel[n].u_channel.dump_strobe;
-      assign word_load[n] = dut.u_core.u_track.channel[n].u_channel.word_write
-                            & dut.u_core.u_track.channel[n].u_channel.tracking;
-      assign start_found[n] = dut.u_core.u_frame.u_search.framer[n].start_found;
+    if (NETLIST) begin : netlist_probe
+      localparam int REGISTERS = 55;
+
+      // Read each register through the flop probe, at the index of its flop in the probe's list
+      scan_probe probe ();
+      int  at [REGISTERS];
+      wire [REGISTERS-1:0] bits;
+
+      for (genvar k = 0; k < REGISTERS; k++) begin : read
+        assign bits[k] = probe.state[at[k]];
+      end
+      assign {cmd_phase, strobe_register, decision_user, decision_valid, engine_user, step, start_found, tracking,
+              acc_dump, acc_stage2, chan_start, chan_enable} = bits;
+
+      // Find the flops by their RTL names, in the order of the bits above
+      initial begin
+        string wanted [$];
+        int    found [REGISTERS];
+        string file;
+        string line;
+        int    fd;
+        int    position;
+        bit    lost;
+
+        for (int u = 0; u < USERS; u++)
+          wanted.push_back($sformatf("u_regs.chan_enable[%0d]", u));
+        wanted.push_back("u_regs.chan_start");
+        for (int u = 0; u < USERS; u++)
+          wanted.push_back($sformatf("u_track.channel[%0d].u_channel.acc_stage[2]", u));
+        for (int u = 0; u < USERS; u++)
+          wanted.push_back($sformatf("u_track.channel[%0d].u_channel.acc_dump", u));
+        for (int u = 0; u < USERS; u++)
+          wanted.push_back($sformatf("u_track.channel[%0d].u_channel.tracking", u));
+        for (int u = 0; u < USERS; u++)
+          wanted.push_back($sformatf("u_frame.u_search.framer[%0d].start_found", u));
+        for (int b = 0; b < 4; b++)
+          wanted.push_back($sformatf("u_track.u_loop.step[%0d]", b));
+        for (int b = 0; b < 3; b++)
+          wanted.push_back($sformatf("u_track.u_loop.user[%0d]", b));
+        wanted.push_back("u_track.u_loop.sym_valid");
+        for (int b = 0; b < 3; b++)
+          wanted.push_back($sformatf("u_track.u_loop.sym_user[%0d]", b));
+        wanted.push_back("u_frame.u_strobe.sync_strobe");
+        for (int b = 0; b < 2; b++)
+          wanted.push_back($sformatf("u_frame.u_port.cmd_phase[%0d]", b));
+        if (wanted.size() != REGISTERS) begin
+          $display("LATENCY FAIL %0d register names for %0d probes", wanted.size(), REGISTERS);
+          $finish;
+        end
+
+        // Read the probe's flop list
+        if (!$value$plusargs("flop_list=%s", file)) begin
+          $display("LATENCY FAIL no +flop_list=FILE given (the flop list of the probe)");
+          $finish;
+        end
+        fd = $fopen(file, "r");
+        if (fd == 0) begin
+          $display("LATENCY FAIL can't read the flop list %s", file);
+          $finish;
+        end
+        // A flop is named after its register, with the kind of flop after a dollar sign
+        for (int k = 0; k < REGISTERS; k++) begin
+          wanted[k] = {wanted[k], "$"};
+          found[k] = 0;
+        end
+        position = 0;
+        while ($fgets(line, fd)) begin
+          for (int k = 0; k < REGISTERS; k++) begin
+            if (line.len() > wanted[k].len() && line.substr(0, wanted[k].len() - 1) == wanted[k]) begin
+              at[k] = position;
+              found[k]++;
+            end
+          end
+          position++;
+        end
+        $fclose(fd);
+        lost = 0;
+        for (int k = 0; k < REGISTERS; k++) begin
+          if (found[k] != 1) begin
+            $display("ERROR latency: %0d flops of the netlist are named %s", found[k], wanted[k]);
+            lost = 1;
+          end
+        end
+        if (lost) begin
+          $display("LATENCY FAIL registers missing from the netlist");
+          $finish;
+        end
+        $display("latency: %0d registers found among the %0d flops of the netlist", REGISTERS, position);
+      end
+    end else begin : rtl_probe
+      for (n = 0; n < USERS; n = n + 1) begin : user
+        assign chan_enable[n] = dut.u_core.u_regs.chan_enable[n];
+        assign acc_stage2[n] = dut.u_core.u_track.channel[n].u_channel.acc_stage[2];
+        assign acc_dump[n] = dut.u_core.u_track.channel[n].u_channel.acc_dump;
+        assign tracking[n] = dut.u_core.u_track.channel[n].u_channel.tracking;
+        assign start_found[n] = dut.u_core.u_frame.u_search.framer[n].start_found;
+      end
+      assign chan_start = dut.u_core.u_regs.chan_start;
+      assign step = dut.u_core.u_track.u_loop.step;
+      assign engine_user = dut.u_core.u_track.u_loop.user;
+      assign decision_valid = dut.u_core.u_track.u_loop.sym_valid;
+      assign decision_user = dut.u_core.u_track.u_loop.sym_user;
+      assign strobe_register = dut.u_core.u_frame.u_strobe.sync_strobe;
+      assign cmd_phase = dut.u_core.u_frame.u_port.cmd_phase;
     end
   endgenerate
 
-  wire       engine_idle = dut.u_core.u_track.u_loop.step == 4'd0;
-  wire       engine_decides = dut.u_core.u_track.u_loop.s3 & dut.u_core.u_track.u_loop.symbol_end;
-  wire [2:0] engine_user = dut.u_core.u_track.u_loop.user;
-  wire       decision_valid = dut.u_core.u_track.u_loop.sym_valid;
-  wire [2:0] decision_user = dut.u_core.u_track.u_loop.sym_user;
-  wire       strobe_register = dut.u_core.u_frame.u_strobe.sync_strobe;
-  wire [1:0] cmd_phase = dut.u_core.cmd_phase;
+  // Events, formed from the registers as the RTL forms them
+  wire [7:0] dump_strobe = acc_stage2 & acc_dump & chan_enable;
+  wire       finishing = (step == 4'd13) & ~chan_start;
+  wire [7:0] word_load = ({7'd0, finishing} << engine_user) & tracking;
+  wire       engine_idle = step == 4'd0;
+  wire       engine_step3 = step == 4'd3;
 
   // Clocks
   always begin
@@ -221,8 +330,9 @@ module latency_tb;
         end
       end
 
-      // Keep each user's last engine decision and decision register write
-      if (engine_decides === 1'b1) begin
+      // Keep each user's last step 3, in which the engine decides, and decision register write
+      // The decision register is written at the end of step 3, so the last step 3 of its user is the deciding one.
+      if (engine_step3 === 1'b1) begin
         last_engine[engine_user] = cycle;
         last_dump_of_decision[engine_user] = last_dump[engine_user];
       end
@@ -363,7 +473,7 @@ module latency_tb;
     longint stop;
     bit done;
 
-    $display("latency: %0d users, loop and strobe latencies on the RTL", USERS);
+    $display("latency: %0d users, loop and strobe latencies on the %s", USERS, NETLIST ? "netlist" : "RTL");
     hertz = '{120.0, -240.0, 310.0, -90.0, 205.0, -330.0, 60.0, -150.0};
 
     // Users an eighth of a code period apart, so that no two dumps meet
@@ -442,5 +552,14 @@ module latency_tb;
       $display("LATENCY FAIL %0d errors", errors);
     $finish;
   end
+
+endmodule
+
+// The same bench on the gate netlist of the core partition
+module latency_netlist_tb;
+
+  latency_tb #(
+    .NETLIST (1)
+  ) bench ();
 
 endmodule

@@ -416,6 +416,7 @@ proc scan_stitch {in_ports out_ports band synchronizer_file} {
             utl::error FLW 37 "chain $chain changes clock sense an odd number of times"
         }
         lappend report [list $chain [llength $order] $lockups $cycles [[lindex $order 0] getName] [[lindex $order end] getName]]
+        dict set ::scan_order $chain [lmap inst $order {$inst getName}]
         puts "scan chain $chain: [llength $order] flops, $lockups lockup latches, shifts in $cycles cycles, ends on [[lindex $order end] getName]"
     }
     return $report

@@ -19,6 +19,18 @@ foreach chain $chains {
 }
 close $file
 
+# Record every flop's place in its chain, from scan_in on, for the tester's patterns
+set file [open $build_dir/scan_order.txt w]
+puts $file "chain position flop"
+dict for {chain names} $::scan_order {
+    set position 0
+    foreach name $names {
+        puts $file [list $chain $position $name]
+        incr position
+    }
+}
+close $file
+
 # Supply pins of the new cells
 global_connect
 

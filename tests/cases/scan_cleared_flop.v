@@ -1,6 +1,6 @@
 // Core stand-in that clears flops in shift
 module tcr_core (adc_clk, cmd_clk, cmd_end, cmd_ready, cmd_start, cmd_valid, core_clk, irq, lock, rst_n, scan_en,
-    spi_cs_n, spi_miso, spi_miso_oe, spi_mosi, spi_sclk, sync_strobe, test_mode, adc_i, adc_q, cmd_data, cmd_user,
+    spi_cs_n, spi_miso, spi_mosi, spi_sclk, sync_strobe, test_mode, adc_i, adc_q, cmd_data, cmd_user,
     scan_in, scan_out);
  input adc_clk;
  output cmd_clk;
@@ -15,7 +15,6 @@ module tcr_core (adc_clk, cmd_clk, cmd_end, cmd_ready, cmd_start, cmd_valid, cor
  input scan_en;
  input spi_cs_n;
  output spi_miso;
- output spi_miso_oe;
  input spi_mosi;
  input spi_sclk;
  output sync_strobe;
@@ -28,6 +27,10 @@ module tcr_core (adc_clk, cmd_clk, cmd_end, cmd_ready, cmd_start, cmd_valid, cor
  output [3:0] scan_out;
 
  wire [3:0] chain0;
+ wire core_clk_n;
+ wire chain0_fall;
+ wire lockup0;
+ wire lockup1;
  wire [3:0] chain1;
  wire [3:0] chain2;
  wire [3:0] chain3;
@@ -41,14 +44,18 @@ module tcr_core (adc_clk, cmd_clk, cmd_end, cmd_ready, cmd_start, cmd_valid, cor
  assign irq = 1'b0;
  assign lock = 1'b0;
  assign spi_miso = 1'b0;
- assign spi_miso_oe = 1'b0;
  assign sync_strobe = 1'b0;
  assign cmd_data = 8'd0;
  assign cmd_user = 3'd0;
  assign scan_out = {chain3[3], chain2[3], chain1[3], chain0[3]};
 
+ // A flop on the falling edge between two lockup latches, as the stitch places one, adds a shift cycle
  sg13g2_sdfrbpq_1 \chain0_0$_DFF_PN0_ (.Q(chain0[0]), .CLK(core_clk), .D(1'b0), .RESET_B(rst_n), .SCD(scan_in[0]), .SCE(scan_en));
- sg13g2_sdfrbpq_1 \chain0_1$_DFF_PN0_ (.Q(chain0[1]), .CLK(core_clk), .D(1'b0), .RESET_B(rst_n), .SCD(chain0[0]), .SCE(scan_en));
+ sg13g2_dllrq_1 scan_lockup_0_0 (.D(chain0[0]), .GATE_N(core_clk), .RESET_B(1'b1), .Q(lockup0));
+ sg13g2_inv_1 clock_inverter (.Y(core_clk_n), .A(core_clk));
+ sg13g2_sdfrbpq_1 \chain0_fall$_DFF_NN0_ (.Q(chain0_fall), .CLK(core_clk_n), .D(1'b0), .RESET_B(rst_n), .SCD(lockup0), .SCE(scan_en));
+ sg13g2_dllrq_1 scan_lockup_0_1 (.D(chain0_fall), .GATE_N(core_clk_n), .RESET_B(1'b1), .Q(lockup1));
+ sg13g2_sdfrbpq_1 \chain0_1$_DFF_PN0_ (.Q(chain0[1]), .CLK(core_clk), .D(1'b0), .RESET_B(rst_n), .SCD(lockup1), .SCE(scan_en));
  sg13g2_sdfrbpq_1 \chain0_2$_DFF_PN0_ (.Q(chain0[2]), .CLK(core_clk), .D(1'b0), .RESET_B(rst_n), .SCD(chain0[1]), .SCE(scan_en));
  sg13g2_sdfrbpq_1 \chain0_3$_DFF_PN0_ (.Q(chain0[3]), .CLK(core_clk), .D(1'b0), .RESET_B(rst_n), .SCD(chain0[2]), .SCE(scan_en));
 
