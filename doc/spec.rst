@@ -96,6 +96,9 @@ is a flip-flop clocked by ``spi_cs_n``), so a frame that was running when
 ``rst_n`` rose is ignored to its end. The falling edge of
 ``spi_cs_n`` releases the frame logic, and that release is timed as recovery
 against the first rising edge of ``spi_sclk`` (a lead of 20 ns or more).
+The MISO register is part of the frame logic, so ``spi_miso``, which the
+chip drives at all times, is low while ``spi_cs_n`` is high or ``rst_n`` is
+low.
 The registers that carry a finished word from the frame logic to the core
 are reset only by ``rst_n``.
 
@@ -425,16 +428,27 @@ the specification's six.
 Sizing
 ------
 
-``ACQ_CORRELATORS`` is 32. The first synthesis put one correlator at about
-466 cells (two segments of I and Q sums, shadow registers and two 16-bit
-adders), and the rest of the core at about 31,000 cells. Every allowed count
-(32, 33, 35, 36, 38, 39, 41 to 50, 53, 54, 57, 59, 62 and 64) therefore puts
-the core above the specification's size of about 31,000 cells, and 32 comes
-nearest: the core is 46,010 cells. At 32 correlators a bin takes 64 passes,
-131,105 cycles in all, and 131,105 x 32 = 4,195,360 is within the limit of
-4,266,000. The floorplan, the power grid and the scan chains are derived in
-the core partition floorplan document, and every constraint in the timing
-constraints document.
+``ACQ_CORRELATORS`` is 32. The first estimate put the core at about 31,000
+cells, 20,400 of them outside the correlator array. Every allowed count (32,
+33, 35, 36, 38, 39, 41 to 50, 53, 54, 57, 59, 62 and 64) puts the core above
+that estimate, and 32 comes nearest. At 32 correlators synthesis gives
+45,954 cells (synthesis of the RTL of commit 0132542), about 48% above the
+first estimate, so the planned size is corrected to about 46,000 cells. The
+locked ceiling of 62,000 cells stays.
+
+Two parts of the core exceed the estimate:
+
+* A correlator costs about 466 cells, for two segments of I and Q sums,
+  their shadow registers and two 16-bit adders. The second segment is the
+  fix of row R14 of the Bardolino-TCR design review. The array of 32 takes
+  about 14,900 cells.
+* The logic outside the array takes about 31,000 cells against the 20,400
+  planned, because the estimate left out tracking and framing registers.
+
+At 32 correlators a bin takes 64 passes, 131,105 cycles in all, and
+131,105 x 32 = 4,195,360 is within the limit of 4,266,000. The floorplan,
+the power grid and the scan chains are derived in the core partition
+floorplan document, and every constraint in the timing constraints document.
 
 Memories
 --------
