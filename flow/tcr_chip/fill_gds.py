@@ -8,18 +8,19 @@ import time
 
 import klayout.db as db
 
-# Fill of each layer: fill layer, passes of (shapes in a grid cell, pitch, clearance to drawn shapes), and the
-# layers that the fill keeps clear of, all in um. The sizes and clearances are the kit's filler rules with some
-# margin. A GatPoly L of 0.8 um runs in the gaps of the Activ grid, 0.3 um from the Activ tiles, so the fill
-# forms no gate. The second pass of each metal puts squares of the least fill width, 2 um, between the wires
-# that the first pass leaves, which over the partition's cells is most of the room.
-METAL_PASSES = [([(0.0, 0.0, 5.0, 2.0)], (6.2, 3.2), 1.0), ([(0.0, 0.0, 2.0, 2.0)], (2.6, 2.6), 0.45)]
-TOP_PASSES = [([(0.0, 0.0, 5.0, 10.0)], (8.0, 13.0), 3.5)]
+# Fill of each layer: fill layer, passes of (shapes in a grid cell, pitch, clearance to drawn shapes, inset of
+# the shapes written), and the layers that the fill keeps clear of, all in um. The sizes and clearances are the
+# kit's filler rules with some margin. Each Activ square lies under a GatPoly square that overhangs it by
+# 0.2 um, which the kit's filler rules ask for (GFil.j, end cap of 0.18 um), and the squares stand 1.0 um
+# apart (GFil.c, 0.8 um). Both layers are placed from the GatPoly square with the same keep-outs, so they
+# take the same grid cells. The second pass of each metal puts squares of the least fill width, 2 um, between
+# the wires that the first pass leaves, which over the partition's cells is most of the room.
+METAL_PASSES = [([(0.0, 0.0, 5.0, 2.0)], (6.2, 3.2), 1.0, 0.0), ([(0.0, 0.0, 2.0, 2.0)], (2.6, 2.6), 0.45, 0.0)]
+TOP_PASSES = [([(0.0, 0.0, 5.0, 10.0)], (8.0, 13.0), 3.5, 0.0)]
+DEVICE_CLEAR_OF = [(1, 0), (5, 0), (6, 0), (14, 0), (7, 21), (26, 0), (28, 0), (31, 0), (32, 0)]
 FILL = [
-    ("Activ", (1, 22), [([(0.0, 0.0, 3.4, 3.4)], (4.8, 4.8), 1.2)],
-     [(1, 0), (5, 0), (6, 0), (31, 0), (32, 0), (26, 0)]),
-    ("GatPoly", (5, 22), [([(0.0, 3.7, 4.5, 4.5), (3.7, 0.0, 4.5, 3.7)], (4.8, 4.8), 1.2)],
-     [(1, 0), (5, 0), (6, 0), (14, 0), (7, 21), (28, 0), (31, 0), (32, 0)]),
+    ("Activ", (1, 22), [([(0.0, 0.0, 3.8, 3.8)], (4.8, 4.8), 1.2, 0.2)], DEVICE_CLEAR_OF),
+    ("GatPoly", (5, 22), [([(0.0, 0.0, 3.8, 3.8)], (4.8, 4.8), 1.2, 0.0)], DEVICE_CLEAR_OF),
     ("Metal1", (8, 22), METAL_PASSES, [(8, 0), (8, 2), (8, 22), (8, 23)]),
     ("Metal2", (10, 22), METAL_PASSES, [(10, 0), (10, 2), (10, 22), (10, 23)]),
     ("Metal3", (30, 22), METAL_PASSES, [(30, 0), (30, 2), (30, 22), (30, 23)]),
@@ -92,7 +93,7 @@ def fill_layer(task):
             drawn.merge()
 
             placed = db.Region()
-            for boxes, pitch, clearance in passes:
+            for boxes, pitch, clearance, inset in passes:
                 free = room - drawn.sized(units(clearance)) - placed.sized(units(PASS_CLEARANCE))
                 if free.is_empty():
                     continue
@@ -105,8 +106,9 @@ def fill_layer(task):
                         for left, bottom, right, top_edge in boxes:
                             candidates.insert(db.Box(x + units(left), y + units(bottom),
                                                      x + units(right), y + units(top_edge)))
-                placed += candidates.inside(free)
-            fill += placed
+                chosen = candidates.inside(free)
+                placed += chosen
+                fill += chosen.sized(-units(inset)) if inset else chosen
 
     # Global density of the layer with its fill and the partition's own
     drawn = db.Region(top.begin_shapes_rec(layout.layer(target[0], 0))) + fill
