@@ -124,7 +124,7 @@ modes = ["func"]
 period_ns = 100.0
 uncertainty_ns = [0.05, 0.26]
 
-# Port budgets: the board's figures less the pad cells' delays
+# Port budgets: the board's figures less the delays from the board to the partition pins in the flat timing
 [[timing.port]]
 name = ["*"]
 driver = "sg13g2_buf_4"
@@ -133,17 +133,17 @@ load_ff = 500.0
 [[timing.port]]
 name = ["adc_i", "adc_q"]
 modes = ["func"]
-input_ns = [1.9, 14.7]
+input_ns = [1.8, 15.3]
 
 [[timing.port]]
 name = ["spi_mosi"]
 modes = ["func"]
-input_ns = [7.9, 30.7]
+input_ns = [6.8, 30.3]
 
 [[timing.port]]
 name = ["spi_miso"]
 modes = ["func"]
-output_ns = [1.8, 22.5]
+output_ns = [2.1, 23.9]
 
 [[timing.port]]
 name = ["cmd_data", "cmd_user", "cmd_start", "cmd_end", "cmd_valid", "sync_strobe"]
@@ -154,23 +154,23 @@ against = "pin"
 [[timing.port]]
 name = ["cmd_ready"]
 modes = ["func"]
-input_ns = [6.7, 25.2]
+input_ns = [7.0, 26.7]
 against = "pin"
 
 [[timing.port]]
 name = ["scan_in", "adc_i", "adc_q", "spi_mosi", "spi_cs_n", "cmd_ready"]
 modes = ["shift"]
-input_ns = [2.9, 10.7]
+input_ns = [2.7, 11.2]
 
 [[timing.port]]
 name = ["spi_miso"]
 modes = ["shift"]
-output_ns = [1.4, 17.5]
+output_ns = [2.1, 18.9]
 
 [[timing.port]]
 name = ["scan_out", "irq", "lock", "cmd_data", "cmd_user", "cmd_start", "cmd_end", "cmd_valid", "sync_strobe"]
 modes = ["shift"]
-output_ns = [1.4, 16.8]
+output_ns = [1.6, 18.0]
 
 # The kit's extra DRC rules run on one core and took over an hour on this partition; a release leaves them out
 # above 10,000 cells, and they found nothing on the first routed layout (run record, first routed partition).
