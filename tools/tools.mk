@@ -25,12 +25,6 @@ define write_chip_netlist
 @$(SYNTH) tools/chip_netlist.tcl $(CHIP_TOP) $(CORE_TOP) $@ $(CHIP_RTL) rtl/$(CORE_TOP).v 2>&1 | tee $(@D)/netlist.log
 endef
 
-# One run of the bench: $(call simulate,LOG,PLUSARGS)
-# The kit's models run without timing checks, which fail at zero delay. Their specify blocks stay, because the
-# cell models take their inputs through them. The simulator's own messages go to LOG.err.
-simulate = $(SIM) sim --threads 1 --build-threads $(THREADS) --cache $(BENCH_DIR)/cache -f $(BENCH_DIR)/files.f \
-	-notimingchecks --timescale 1ns/1ps --top $(BENCH_TOP) $(2) +period_ns=$(CORE_PERIOD) > $(1) 2> $(1).err
-
 # Equivalence of $(EQUIV_DB) with the RTL in functional mode, scan outputs taken off both
 # The checker refuses links and inputs in its own folder, so it runs in the real folder with its inputs one below.
 define check_equivalence
