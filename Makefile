@@ -80,22 +80,59 @@ BENCH_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_b
 	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-bench:
+# Runs go side by side, BENCH_JOBS at a time, and each must end within BENCH_TIMEOUT seconds
+BENCH_JOBS = $(THREADS)
+BENCH_TIMEOUT = 1800
+
+bench: bench-self-test
 	@mkdir -p $(BENCH_DIR)
+	@rm -f $(BENCH_DIR)/run*.log $(BENCH_DIR)/run*.log.err $(BENCH_DIR)/run*.result
 	@printf '%s\n' $(BENCH_MODELS) $(RTL) $(BENCH_FILES) > $(BENCH_DIR)/files.f
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
-	@failed=0; count=0; \
+	@run_one() { \
+		log=$(BENCH_DIR)/run$$1.log; start=$$(date +%s.%N); verdict=failed; \
+		if timeout $(BENCH_TIMEOUT) $(call bench_simulate,$(BENCH_DIR),$$log,$$2) && \
+			[ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then verdict=passed; fi; \
+		seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
+		echo "$$1 $$verdict $$seconds $$2" > $(BENCH_DIR)/run$$1.result; \
+		echo "bench: run $$1 $$verdict in $$seconds s: $$2"; \
+		if [ $$verdict = failed ]; then echo "bench: see $$log"; tail -n 5 $$log; fi; \
+	}; \
+	started=$$(date +%s.%N); count=0; \
 	while read -r args; do \
-		count=$$((count + 1)); log=$(BENCH_DIR)/run$$count.log; \
-		echo "bench: run $$count: $$args"; \
-		if $(call simulate,$$log,$$args) && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
-			echo "bench: run $$count passed"; \
-		else \
-			echo "bench: run $$count failed, see $$log"; tail -n 5 $$log; failed=$$((failed + 1)); \
-		fi; \
+		count=$$((count + 1)); \
+		while [ $$(jobs -rp | wc -l) -ge $(BENCH_JOBS) ]; do wait -n || true; done; \
+		echo "bench: run $$count started: $$args"; \
+		run_one $$count "$$args" < /dev/null & \
 	done < $(BENCH_DIR)/runs.txt; \
-	echo "$$((count - failed)) passed, $$failed failed"; \
-	test $$failed -eq 0
+	wait; \
+	passed=$$(cat $(BENCH_DIR)/run*.result 2> /dev/null | awk '$$2 == "passed"' | wc -l); \
+	awk -v start=$$started -v end=$$(date +%s.%N) 'BEGIN { printf "bench: %.1f s in all, ", end - start }'; \
+	awk '{ sum += $$3 } END { printf "%.1f s of runs\n", sum }' $(BENCH_DIR)/run*.result; \
+	echo "$$passed passed, $$((count - passed)) failed"; \
+	test $$count -gt 0 && test $$passed -eq $$count
+
+# The bench must fail the chip when spi_miso is high while spi_cs_n is high
+BENCH_SELF_TEST_DIR = build/bench_self_test
+BENCH_MISO_CASE = tests/cases/miso_high_idle.v
+
+.PHONY: bench-self-test
+
+bench-self-test:
+	@mkdir -p $(BENCH_SELF_TEST_DIR)
+	@rm -f $(BENCH_SELF_TEST_DIR)/run.log
+	@printf '%s\n' $(BENCH_MODELS) $(filter-out rtl/spi_slave.v,$(RTL)) $(BENCH_MISO_CASE) $(BENCH_FILES) \
+		> $(BENCH_SELF_TEST_DIR)/files.f
+	@echo "bench-self-test: +test=regs with $(BENCH_MISO_CASE) in place of rtl/spi_slave.v"
+	@timeout $(BENCH_TIMEOUT) $(call bench_simulate,$(BENCH_SELF_TEST_DIR),$(BENCH_SELF_TEST_DIR)/run.log,+test=regs) || true
+	@if grep -q "BENCH FAIL" $(BENCH_SELF_TEST_DIR)/run.log && \
+		grep -q "ERROR .*spi_miso is high while spi_cs_n is high or rst_n is low" $(BENCH_SELF_TEST_DIR)/run.log; then \
+		grep -m 1 "ERROR .*spi_miso" $(BENCH_SELF_TEST_DIR)/run.log; \
+		echo "bench-self-test: passed, the bench failed the chip on spi_miso"; \
+	else \
+		tail -n 5 $(BENCH_SELF_TEST_DIR)/run.log 2> /dev/null; \
+		echo "bench-self-test: FAIL, the bench did not fail the chip on spi_miso"; exit 1; \
+	fi
 
 # Layout of the core partition through detailed placement
 place: layout-place

@@ -102,6 +102,13 @@ low.
 The registers that carry a finished word from the frame logic to the core
 are reset only by ``rst_n``.
 
+When ``rst_n`` falls, ``irq``, ``lock`` and ``spi_miso`` go low at once,
+because their registers are cleared asynchronously. The ``cmd_clk`` divider,
+the command port's outputs and ``sync_strobe`` are cleared synchronously and
+reach their reset values at the first rising edge of ``core_clk`` after
+``rst_n`` falls (the second if ``rst_n`` falls within the setup window of
+the first), so ``rst_n`` must stay low across that edge.
+
 Input chain
 -----------
 

@@ -18,9 +18,8 @@ Structure
    * - Module
      - Role
    * - ``tcr_tb``
-     - Clocks, reset, the SPI host, register access, the runs and the
-       watchdog. It also checks that ``spi_miso`` is released while
-       ``spi_cs_n`` is high or ``rst_n`` is low.
+     - Clocks, power-up and reset, the SPI host, register access, the runs
+       and the watchdog. It also checks ``spi_miso`` (table below).
    * - ``tcr_source``
      - ADC signal. Up to eight users, each with an amplitude, a code phase,
        a carrier frequency and phase and a symbol stream, plus Gaussian
@@ -44,6 +43,17 @@ p (half chips) starts chip 0 at sample 2p, modulo 4,092, and the chip rate is
 exactly a quarter of the sample rate. Codes come from ``tests/cases/codes.hex``
 and are loaded over SPI, one frame per user. A symbol of 0 is sent as +1.
 Before and after its stream, a user sends alternating idle symbols.
+
+Every run begins as at power-up, with ``rst_n`` high at time 0. The bench
+drives ``spi_cs_n`` low for 100 ns while ``rst_n`` is still high, and then
+asserts ``rst_n`` at the next falling edge of ``core_clk``, about 209 ns
+after time 0. The run then goes through its own reset sequence. The
+``spi_cs_n`` pulse is needed because the SPI frame logic is cleared only
+when ``spi_cs_n`` rises, and its clock does not run in reset. In a
+two-state simulation that starts from random register values, the frame
+logic would otherwise keep its random state, and ``spi_miso`` its random
+level, into the first frame. The fall of ``rst_n`` gives every other
+asynchronous reset its edge.
 
 ``rst_n`` is always released in the low phase of both ``adc_clk`` and
 ``core_clk``, so that the first captured sample and the first ``cmd_clk``
@@ -96,11 +106,14 @@ Checks in every run
      - How it is checked
    * - No unknown output after reset
      - Every output except ``spi_miso`` and ``scan_out`` is compared with
-       ``===`` in the middle of every core cycle, once ``rst_n`` has been low
-       for three core edges. ``scan_out`` carries no meaning in functional
-       mode and is not checked.
+       ``===`` in the middle of every core cycle, from the first rising
+       ``core_clk`` edge after ``rst_n`` first falls. Nothing is judged
+       before that edge. ``scan_out`` carries no meaning in functional mode
+       and is not checked.
    * - Outputs low during reset
-     - From the second core edge after ``rst_n`` falls until it rises.
+     - From the first rising ``core_clk`` edge after ``rst_n`` falls until
+       it rises, the edge at which the Bardolino-TCR specification (section
+       Resets) puts the last reset value.
    * - ``cmd_clk`` phases
      - Every high and low phase lasts exactly two core periods, except
        across a reset, where none may be shorter than one core period.
@@ -114,8 +127,11 @@ Checks in every run
    * - ``sync_strobe`` pulses
      - Each lasts a whole number of ``cmd_clk`` periods. The runs count them.
    * - ``spi_miso``
-     - High impedance while ``spi_cs_n`` is high or ``rst_n`` is low, low
-       outside the data words of a frame, driven in them.
+     - Driven, 0 or 1 and never Z or X, at every time from the first fall of
+       ``rst_n`` on. Low while ``spi_cs_n`` is high or ``rst_n`` is low, from
+       10 ns after the edge that made it so. Low outside the data words of a
+       frame. The check acts on every change of ``spi_miso``, ``spi_cs_n``
+       and ``rst_n``, so it is continuous and not sampled.
    * - ``irq`` and ``lock``
      - Whenever a run reads ``IRQ_STATUS`` and ``IRQ_ENABLE`` (or ``LOCK``),
        ``irq`` (or ``lock``) must have shown the matching level during that
@@ -326,16 +342,23 @@ rising (``ACQ_DONE`` is the only enabled bit), divided by four.
 Running it
 ----------
 
-You run the bench from the top of the repository, because it reads
-``tests/cases`` by relative path. A missing case file fails the run. Build it
-with the simulator (see ``tools/``), with the RTL, the kit's models of the
-512x32, 256x32 and 64x64 SRAMs, its I/O pads and its standard cells, and the
-four files of ``tb/``, and then start one run per ``+test``. For example::
+You run the bench from the top of the repository with ``make bench``,
+because it reads ``tests/cases`` by relative path. A missing case file fails
+the run. The target builds the bench with the simulator (see ``tools/``),
+with the RTL, the kit's models of the 512x32, 256x32 and 64x64 SRAMs, its I/O
+pads and its standard cells, and the four files of ``tb/``. It then starts
+every run of ``design.json``, ``BENCH_JOBS`` at a time (``THREADS``, 4 by
+default), each on one thread, and prints each run's verdict and time as it
+ends. A run passes when its last line is ``BENCH PASS`` and no line says
+``BENCH FAIL``. A run that is still going after ``BENCH_TIMEOUT`` (1,800 s)
+fails. The logs are ``build/bench/runN.log``, and the last line of the
+target gives the passed and failed runs.
 
-    obj_dir/Vtcr_tb +test=frame +seed=1 +period_ns=8.695
-
-The last line of a passing run is ``BENCH PASS``. Known misses are listed in
-``tb/pending``.
+``make bench-self-test``, which ``make bench`` runs first, shows that the
+``spi_miso`` check can fail. It runs ``regs`` with
+``tests/cases/miso_high_idle.v``, whose MISO register resets to 1, in place of
+``rtl/spi_slave.v``, and passes only if the run ends in ``BENCH FAIL`` with
+the error ``spi_miso is high while spi_cs_n is high or rst_n is low``.
 
 Limits of the checks
 --------------------
@@ -367,6 +390,12 @@ Limits of the checks
   which a tester would not do, to read what the capture cycles left, and
   keeps ``spi_cs_n`` high for 100 ns before the next frame, because a frame
   that starts in the same instant races the frame reset in the simulator.
+* The first capture of the ``test_mode`` run starts two code periods after
+  the channel's start, once the channel has dumped and the loop engine has
+  written its state word. In test mode the loop engine's operand register
+  loads every cycle, and an unwritten word carries X into the channel's code
+  NCO in a four-state simulation, which stops the channel. From zeroed
+  memories, as in sign-off's run, the run passed with one code period.
 * The FIFO overruns only with ``test_mode`` high. Which phase of ``cmd_clk``
   its samples come from depends on where ``test_mode`` rises, so both sums
   are accepted.
@@ -374,56 +403,72 @@ Limits of the checks
 Run times
 ---------
 
-The table gives one run of each in the sign-off command's bench check on the
-RTL, four runs at a time. The rate was 41,000 to 57,000 core cycles per
-second.
+The table gives one run of each on the RTL, one thread each, in sign-off's
+bench simulator and in ``make bench``, on a machine shared with other jobs.
+Single runs varied by up to a factor of two with the load.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Core cycles
-     - Seconds
+     - Sign-off (s)
+     - ``make bench`` (s)
    * - ``regs``
-     - 948,569
-     - 21.4
+     - 948,580
+     - 18.1
+     - 68.6
    * - ``workload``
-     - 679,490
-     - 16.2
+     - 673,358
+     - 14.2
+     - 65.4
    * - ``acq``
-     - 2,794,632
-     - 59.4
+     - 2,794,650
+     - 50.5
+     - 244.8
    * - ``acq_limits``
-     - 2,851,616
-     - 62.6
+     - 2,851,641
+     - 50.8
+     - 207.1
    * - ``cltu``
-     - 5,796,517
-     - 117.5
+     - 5,796,491
+     - 126.9
+     - 297.9
    * - ``fullscale_track``
-     - 903,487
-     - 21.2
+     - 903,538
+     - 18.2
+     - 27.8
    * - ``frame``
-     - 104,170
-     - 2.6
+     - 104,084
+     - 2.5
+     - 3.5
    * - ``resets``
-     - 363,694
-     - 8.9
+     - 363,700
+     - 8.3
+     - 20.7
    * - ``loops``
-     - 993,702
-     - 17.4
+     - 993,731
+     - 20.1
+     - 34.3
    * - ``test_mode``
-     - 238,480
-     - 4.5
+     - 276,839
+     - 6.1
+     - 9.1
    * - All
-     - 15,674,357
-     - 331.5
+     - 15,706,632
+     - 315.7
+     - 979.2
 
-The bench builds in about two minutes on four cores, because the SPI frame
-runs in one process that the register tasks post to. When every task copied
-the frame, the build took about 20 minutes of one core.
+``make bench`` runs four at a time, so it takes about as long as its longest
+runs, 363 s in one measurement. The runs take far longer than the 40 s aimed
+at, and the bench cannot close the gap. In sign-off's simulator the chip takes
+about 90% of the work, and the ``cltu`` run alone needs 5.8 million core
+cycles, because a CLTU at one symbol per code period spans 148 code periods
+from the first dump to the tail. The model cases of ``acq`` and ``acq_limits``
+need 34 bin dwells of 131,000 cycles each. With ``+full``, ``fullscale_track``
+takes about 5.7 million core cycles. The Bardolino-TCR bench run times record
+gives the measurements before and after the bench was reworked for speed.
 
-The runs take far longer than the 40 s aimed at. The ``cltu`` run alone needs
-5.8 million core cycles, because a CLTU at one symbol per code period spans
-148 code periods from the first dump to the tail, and the model cases of
-``acq`` and ``acq_limits`` need 34 bin dwells of 131,000 cycles each. With
-``+full``, ``fullscale_track`` takes 5,731,377 core cycles (138 s).
+The bench builds in about two minutes on four cores in sign-off, because
+the SPI frame runs in one process that the register tasks post to. When
+every task copied the frame, the build took about 20 minutes of one core.

@@ -17,6 +17,11 @@ module tcr_checker (
 
   localparam real TOLERANCE = 0.002;
 
+  // Rising core_clk edges after rst_n falls by which every output has its
+  // reset value: the divider, the command port and sync_strobe are cleared
+  // synchronously at the first, the other outputs at once
+  localparam int RESET_EDGES = 1;
+
   // Core edge after rst_n rises at which cmd_clk first rises: 4 through the
   // reset synchronizer, 2 when test_mode bypasses it
   int  first_rise_edge = 4;
@@ -68,7 +73,7 @@ module tcr_checker (
     last_core_rise = $realtime;
     if (!rst_n && $realtime > reset_fall_time) begin
       reset_edges = reset_edges + 1;
-      if (reset_edges >= 3)
+      if (reset_edges >= RESET_EDGES)
         armed = 1;
     end else if (wait_first_rise && first_edge_after_release < 0.0 && $realtime > reset_rise_time) begin
       first_edge_after_release = $realtime;
@@ -81,14 +86,15 @@ module tcr_checker (
       if ($isunknown({cmd_clk, cmd_data, cmd_user, cmd_start, cmd_end, cmd_valid, sync_strobe, irq, lock}))
         error($sformatf("unknown output: cmd_clk %b data %b user %b start %b end %b valid %b strobe %b irq %b lock %b",
                         cmd_clk, cmd_data, cmd_user, cmd_start, cmd_end, cmd_valid, sync_strobe, irq, lock));
-      if (!rst_n && reset_edges >= 2 && $realtime > reset_fall_time &&
+      if (!rst_n && reset_edges >= RESET_EDGES && $realtime > reset_fall_time &&
           {cmd_clk, cmd_data, cmd_user, cmd_start, cmd_end, cmd_valid, sync_strobe, irq, lock} !== '0)
         error($sformatf("outputs not low while rst_n is low: cmd_clk %b data %h user %h start %b end %b valid %b strobe %b irq %b lock %b",
                         cmd_clk, cmd_data, cmd_user, cmd_start, cmd_end, cmd_valid, sync_strobe, irq, lock));
     end
   end
 
-  // Check the cmd_clk phases and its first rise after reset
+  // Check the cmd_clk phases and its first rise after reset, counting no
+  // edge from before the first reset
   always @(cmd_clk) begin
     real now;
     real length;
@@ -96,30 +102,32 @@ module tcr_checker (
     bit clean;
 
     now = $realtime;
-    if (armed && last_cmd_edge >= 0.0) begin
-      length = now - last_cmd_edge;
-      clean = rst_n && reset_fall_time < last_cmd_edge && reset_rise_time < last_cmd_edge && !wait_first_rise;
-      if (clean && !near(length, 2.0 * period))
-        error($sformatf("cmd_clk %s phase lasted %.3f ns, not two core periods", cmd_clk ? "low" : "high", length));
-      if (length < period - TOLERANCE)
-        error($sformatf("cmd_clk runt phase of %.3f ns", length));
+    if (armed) begin
+      if (last_cmd_edge >= 0.0) begin
+        length = now - last_cmd_edge;
+        clean = rst_n && reset_fall_time < last_cmd_edge && reset_rise_time < last_cmd_edge && !wait_first_rise;
+        if (clean && !near(length, 2.0 * period))
+          error($sformatf("cmd_clk %s phase lasted %.3f ns, not two core periods", cmd_clk ? "low" : "high", length));
+        if (length < period - TOLERANCE)
+          error($sformatf("cmd_clk runt phase of %.3f ns", length));
+      end
+      if (cmd_clk === 1'b1 && !rst_n && now > reset_fall_time)
+        error("cmd_clk rose while rst_n is low");
+      if (cmd_clk === 1'b1 && rst_n && wait_first_rise) begin
+        edge_number = $rtoi((now - first_edge_after_release) / period + 0.5) + 1;
+        if (first_edge_after_release < 0.0)
+          edge_number = 0;
+        if (!(edge_number == first_rise_edge ||
+              (edge_number == first_rise_edge + 1 && first_edge_after_release - reset_rise_time < 1.0)))
+          error($sformatf("cmd_clk first rose at core edge %0d after rst_n rose", edge_number));
+        wait_first_rise = 0;
+        reset_window = 0;
+        cmd_clk_starts = cmd_clk_starts + 1;
+      end
+      if (cmd_clk === 1'b0)
+        last_cmd_fall = now;
+      last_cmd_edge = now;
     end
-    if (cmd_clk === 1'b1 && !rst_n && now > reset_fall_time)
-      error("cmd_clk rose while rst_n is low");
-    if (cmd_clk === 1'b1 && rst_n && wait_first_rise) begin
-      edge_number = $rtoi((now - first_edge_after_release) / period + 0.5) + 1;
-      if (first_edge_after_release < 0.0)
-        edge_number = 0;
-      if (armed && !(edge_number == first_rise_edge ||
-                     (edge_number == first_rise_edge + 1 && first_edge_after_release - reset_rise_time < 1.0)))
-        error($sformatf("cmd_clk first rose at core edge %0d after rst_n rose", edge_number));
-      wait_first_rise = 0;
-      reset_window = 0;
-      cmd_clk_starts = cmd_clk_starts + 1;
-    end
-    if (cmd_clk === 1'b0)
-      last_cmd_fall = now;
-    last_cmd_edge = now;
   end
 
   // Check that port outputs change only where cmd_clk falls

@@ -38,6 +38,7 @@ module tcr_cmd_sink (
 
   bit          stalled = 0;
   logic [13:0] stall_outputs;
+  bit          reset_seen = 0;
 
   initial cmd_ready = 1'b1;
 
@@ -75,19 +76,21 @@ module tcr_cmd_sink (
     end
   endtask
 
-  // Void the record in progress when rst_n falls
+  // Void the record in progress when rst_n falls, and take nothing before
+  // the first fall, while the chip is not yet reset
   always @(negedge rst_n) begin
     if (part_count != 0)
       reset_cuts = reset_cuts + 1;
     part_count = 0;
     stalled = 0;
+    reset_seen = 1;
   end
 
   always @(posedge cmd_clk) begin
     logic next_ready;
     real delay;
 
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       // Check that a refused byte is held
       if (stalled && {cmd_valid, cmd_start, cmd_end, cmd_user, cmd_data} !== stall_outputs)
         error($sformatf("outputs changed while cmd_ready was low: %h to %h", stall_outputs,
@@ -98,17 +101,20 @@ module tcr_cmd_sink (
       stall_outputs = {cmd_valid, cmd_start, cmd_end, cmd_user, cmd_data};
     end
 
-    // Change cmd_ready 5 to 20 ns after the rising edge
+    // Change cmd_ready 5 to 20 ns after the rising edge. A level that stays
+    // is not driven again, which saves the simulator a time step.
     case (ready_mode)
       READY_HIGH: next_ready = 1'b1;
       READY_LOW:  next_ready = 1'b0;
       default:    next_ready = ($urandom % 100) < ready_percent;
     endcase
-    delay = 5.0 + 15.0 * real'($urandom % 1000) / 1000.0;
-    if (delay > cmd_period - 10.0)
-      delay = cmd_period - 10.0;
-    #(delay);
-    cmd_ready = next_ready;
+    if (next_ready !== cmd_ready) begin
+      delay = 5.0 + 15.0 * real'($urandom % 1000) / 1000.0;
+      if (delay > cmd_period - 10.0)
+        delay = cmd_period - 10.0;
+      #(delay);
+      cmd_ready = next_ready;
+    end
   end
 
 endmodule

@@ -68,10 +68,13 @@ module tcr_tb;
   localparam real SEARCH_PHASE   = 30.0 * 3.141592653589793 / 180.0;
   localparam int  EXPECT_MAX     = 1024;
   localparam int  HISTORY_SAMPLES = 64 * 4092;
+  localparam real POWER_UP_DELAY = 100.0;
+  localparam int  WATCH_CYCLES    = 1000;
+  localparam int  PROGRESS_CYCLES = 500000;
 
   // Pads
   logic       core_clk = 1'b0;
-  logic       rst_n = 1'b0;
+  logic       rst_n = 1'b1;
   logic       adc_clk = 1'b0;
   wire  [5:0] adc_i;
   wire  [5:0] adc_q;
@@ -156,7 +159,8 @@ module tcr_tb;
   string  test_name = "regs";
   int     seed = 1;
   real    period_ns = 8.695;
-  longint cycle = 0;
+  real    clock_period = 8.695;
+  real    first_rise = 0.0;
   longint budget = 0;
   int     errors = 0;
   real    reset_release_time = 0.0;
@@ -174,7 +178,9 @@ module tcr_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.695;
     high = $floor(period_ns * 500.0) / 1000.0;
-    low = period_ns - high;
+    low = $floor((period_ns - high) * 1000.0 + 0.5) / 1000.0;
+    clock_period = high + low;
+    first_rise = low;
     sink.cmd_period = 4.0 * period_ns;
     forever begin
       #(low);
@@ -195,18 +201,26 @@ module tcr_tb;
     end
   end
 
-  // Watchdog and progress
-  always @(posedge core_clk) begin
-    cycle = cycle + 1;
-    if (budget > 0 && cycle > budget) begin
-      $display("BENCH FAIL watchdog: %0d core cycles, over the budget of %0d for %s", cycle, budget, test_name);
-      $finish;
-    end
-    if (cycle % 500000 == 0)
-      $display("[%0t] progress: %0d core cycles", $time, cycle);
-    if (cycle % 1000 == 0 && total_errors() > 40) begin
-      $display("BENCH FAIL too many errors (%0d)", total_errors());
-      $finish;
+  // Watchdog and progress, every WATCH_CYCLES core cycles
+  initial begin
+    longint next_progress;
+    next_progress = PROGRESS_CYCLES;
+    @(posedge core_clk);
+    forever begin
+      #(real'(WATCH_CYCLES) * clock_period);
+      if (budget > 0 && core_cycles() > budget) begin
+        $display("BENCH FAIL watchdog: %0d core cycles, over the budget of %0d for %s", core_cycles(), budget,
+                 test_name);
+        $finish;
+      end
+      if (core_cycles() >= next_progress) begin
+        $display("[%0t] progress: %0d core cycles", $time, core_cycles());
+        next_progress = next_progress + PROGRESS_CYCLES;
+      end
+      if (total_errors() > 40) begin
+        $display("BENCH FAIL too many errors (%0d)", total_errors());
+        $finish;
+      end
     end
   end
 
@@ -218,28 +232,55 @@ module tcr_tb;
   always @(negedge irq)
     irq_fall_time = $realtime;
 
-  // Check that spi_miso is released while spi_cs_n is high or rst_n is low.
-  // This stays here, and the tasks read spi_miso_released, because the
-  // simulator sees high impedance only in this module's own processes.
-  real  cs_rise_time = 0.0;
-  real  rst_fall_time = 0.0;
-  logic spi_miso_released;
+  // spi_miso is driven from the first fall of rst_n on, and low while
+  // spi_cs_n is high or rst_n is low once MISO_SETTLE has passed. The check
+  // stays in this module, because the simulator shows high impedance on
+  // spi_miso only to this module's own processes.
+  localparam real MISO_SETTLE = 10.0;
 
-  always_comb
-    spi_miso_released = (spi_miso === 1'bz);
+  bit   miso_judged = 0;
+  logic miso_idle = 1'b1;
+  real  miso_low_from = 0.0;
 
-  always @(posedge spi_cs_n)
-    cs_rise_time = $realtime;
+  task automatic check_miso();
+    if (!miso_judged)
+      return;
+    if ($isunknown(spi_miso))
+      error($sformatf("spi_miso is %b, not driven", spi_miso));
+    else if (miso_idle && $realtime >= miso_low_from && spi_miso !== 1'b0)
+      error("spi_miso is high while spi_cs_n is high or rst_n is low");
+  endtask
 
-  always @(negedge rst_n)
-    rst_fall_time = $realtime;
-
-  always @(negedge core_clk) begin
-    if ((spi_cs_n && $realtime - cs_rise_time > 10.0) || (!rst_n && $realtime - rst_fall_time > 10.0)) begin
-      if (!spi_miso_released)
-        error($sformatf("spi_miso is %b, not high impedance, while spi_cs_n is high or rst_n is low", spi_miso));
-    end
+  initial begin
+    @(negedge rst_n);
+    miso_judged = 1;
+    #(MISO_SETTLE);
+    check_miso();
   end
+
+  // Track the idle condition
+  always @(spi_cs_n or rst_n) begin
+    logic idle;
+    idle = spi_cs_n !== 1'b0 || rst_n !== 1'b1;
+    if (idle && !miso_idle)
+      miso_low_from = $realtime + MISO_SETTLE;
+    miso_idle = idle;
+  end
+
+  always @(posedge miso_idle) begin
+    #(MISO_SETTLE);
+    check_miso();
+  end
+
+  always @(spi_miso)
+    check_miso();
+
+  // Rising edges of core_clk up to now, from the clock's own timing
+  function automatic longint core_cycles();
+    if ($realtime < first_rise)
+      return 0;
+    return longint'($floor(($realtime - first_rise) / clock_period + 1.0e-6)) + 1;
+  endfunction
 
   function automatic int total_errors();
     return errors + pad_check.errors + sink.errors;
@@ -262,7 +303,8 @@ module tcr_tb;
 
   task automatic finish_bench();
     #200;
-    note($sformatf("%0d core cycles, %0d records, %0d strobe pulses", cycle, sink.records, pad_check.strobe_pulses));
+    note($sformatf("%0d core cycles, %0d records, %0d strobe pulses", core_cycles(), sink.records,
+                   pad_check.strobe_pulses));
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -298,8 +340,35 @@ module tcr_tb;
       fail_now($sformatf("missing case file %s", path));
   endtask
 
+  // Wait for the count-th rising edge of core_clk. The clock is strictly
+  // periodic, so the task sleeps to the middle of the cycle before that edge.
   task automatic wait_cycles(input int count);
-    repeat (count) @(posedge core_clk);
+    if (count <= 0)
+      return;
+    @(posedge core_clk);
+    if (count > 1) begin
+      #(real'(count - 1) * clock_period - 0.5 * clock_period);
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Wait for the first core_clk edge that finds irq high, or for the given
+  // core cycle. The edge after the rise lets the irq processes run first.
+  task automatic wait_irq(input longint stop);
+    if (irq === 1'b1 || core_cycles() >= stop)
+      return;
+    fork
+      begin
+        fork
+          begin
+            wait (irq === 1'b1);
+            @(posedge core_clk);
+          end
+          wait_cycles(int'(stop - core_cycles()));
+        join_any
+        disable fork;
+      end
+    join
   endtask
 
   task automatic wait_us(input real microseconds);
@@ -309,6 +378,19 @@ module tcr_tb;
   // ------------------------------------------------------------------
   // Resets
   // ------------------------------------------------------------------
+
+  // Power up with rst_n high, then assert it. spi_cs_n is pulsed low first,
+  // because the frame logic is cleared only when spi_cs_n rises, and its
+  // clock does not run in reset: a two-state start would otherwise keep its
+  // random state into the first frame.
+  task automatic power_up();
+    #(POWER_UP_DELAY);
+    spi_cs_n = 1'b0;
+    #(POWER_UP_DELAY);
+    spi_cs_n = 1'b1;
+    spi_cs_rise_time = $realtime;
+    assert_reset();
+  endtask
 
   // Assert rst_n in the low phase of core_clk, away from its rising edges
   task automatic assert_reset();
@@ -422,8 +504,8 @@ module tcr_tb;
     end else if (!spi_least_lead) begin
       #(random_real(0.0, 40.0));
     end
-    if (!spi_miso_released)
-      error($sformatf("spi_miso is %b before the frame, not high impedance", spi_miso));
+    if (rst_n && spi_miso !== 1'b0)
+      error($sformatf("spi_miso is %b before the frame, not low", spi_miso));
 
     // Lead of 20 ns (the least) or up to 45 ns
     lead = spi_least_lead ? 20.0 : random_real(20.0, 45.0);
@@ -453,11 +535,11 @@ module tcr_tb;
       // Sample spi_miso at the rising edge
       if (read && b >= 16) begin
         word = (b - 16) / 16;
-        if ((spi_miso_released || $isunknown(spi_miso)) && rst_n)
+        if ($isunknown(spi_miso) && rst_n)
           error("spi_miso is not driven in a read word");
         spi_buffer[word][15 - (b - 16) % 16] = spi_miso;
-      end else if (rst_n && (spi_miso_released || spi_miso !== 1'b0)) begin
-        error($sformatf("spi_miso is %s outside the data words, not low", spi_miso_released ? "released" : "high"));
+      end else if (rst_n && spi_miso !== 1'b0) begin
+        error($sformatf("spi_miso is %b outside the data words, not low", spi_miso));
       end
 
       #50.0;
@@ -585,8 +667,15 @@ module tcr_tb;
       source.active[u] = 0;
   endtask
 
-  // Wait until the chip has numbered the given sample
+  // Wait until the chip has numbered the given sample. The task sleeps to
+  // the middle of the adc_clk cycle before the one in which the source counts it.
   task automatic wait_sample(input longint index);
+    real lead;
+    if (source.sample_index >= index)
+      return;
+    lead = sample_time(index) - 3.0 * ADC_HALF - $realtime;
+    if (lead > 0.0)
+      #(lead);
     while (source.sample_index < index)
       @(posedge adc_clk);
   endtask
@@ -602,8 +691,9 @@ module tcr_tb;
     spi_buffer[0] = word[31:16];
     spi_buffer[1] = word[15:0];
     spi_frame(0, channel_reg(user, CH_CARRIER_HI), 2);
-    while (modulo(source.sample_index - (2 * phase - 90), PERIOD_SAMPLES) > 20)
-      @(posedge adc_clk);
+    now = source.sample_index;
+    if (modulo(now - (2 * phase - 90), PERIOD_SAMPLES) > 20)
+      wait_sample(now + PERIOD_SAMPLES - modulo(now - (2 * phase - 90), PERIOD_SAMPLES));
     now = source.sample_index;
     start_sample = now + modulo(2 * phase - now, PERIOD_SAMPLES);
 
@@ -737,8 +827,8 @@ module tcr_tb;
   // Wait for every expected record, up to a limit in core cycles
   task automatic wait_delivered(input longint limit, input string what);
     longint stop;
-    stop = cycle + limit;
-    while (!all_delivered() && cycle < stop) begin
+    stop = core_cycles() + limit;
+    while (!all_delivered() && core_cycles() < stop) begin
       wait_cycles(64);
       check_records();
     end
@@ -803,10 +893,7 @@ module tcr_tb;
 
   // Wait for irq (ACQ_DONE enabled) and read the result
   task automatic finish_search(input longint limit);
-    longint stop;
-    stop = cycle + limit;
-    while (irq !== 1'b1 && cycle < stop)
-      @(posedge core_clk);
+    wait_irq(core_cycles() + limit);
     if (irq !== 1'b1)
       error($sformatf("search did not end within %0d core cycles", limit));
     spi_frame(1, ACQ_STATUS, 5);
@@ -1259,7 +1346,7 @@ module tcr_tb;
     write_checked(INPUT, 16'h0002, 16'hFFFF);
     write_checked(IRQ_ENABLE, IRQ_ACQ_DONE, 16'hFFFF);
     start_search(search_value(0, 0, 1, 1));
-    search_cycle = cycle;
+    search_cycle = core_cycles();
     expect_reg(ACQ_START, search_value(0, 0, 1, 1), "ACQ_START read back");
     read_reg(ACQ_STATUS, value);
     if (value[0] !== 1'b1 || value[2] !== 1'b0 || value[12:10] !== 3'd0)
@@ -1272,14 +1359,13 @@ module tcr_tb;
 
     // Write user 7's code while the search reads the code memory. Its passes run
     // from at most two code periods after the start for 131,000 cycles.
-    wait_cycles(int'(search_cycle + 90000 - cycle));
+    wait_cycles(int'(search_cycle + 90000 - core_cycles()));
     load_code(7);
     if (irq === 1'b1)
       error("the code load did not fall inside the search");
 
     // Test writes of 0 and 1 on its ACQ_DONE and measure the clear-to-irq latency
-    while (irq !== 1'b1 && cycle < budget)
-      @(posedge core_clk);
+    wait_irq(budget);
     spi_frame(1, ACQ_STATUS, 5);
     result_status = spi_buffer[0];
     result_phase = spi_buffer[1];
@@ -1317,8 +1403,7 @@ module tcr_tb;
         expect_reg(ACQ_START, search_value(0, 0, 0, 1), "ACQ_START read back with DWELLS 0");
       rises_before = irq_rises;
       if (trial == 0) begin
-        while (irq !== 1'b1 && cycle < budget)
-          @(posedge core_clk);
+        wait_irq(budget);
         rise_latency = irq_rise_time - target;
         note($sformatf("start to irq %.1f ns, clear to irq %.1f ns", rise_latency, clear_latency));
         write_reg(IRQ_STATUS, IRQ_ACQ_DONE);
@@ -1430,9 +1515,9 @@ module tcr_tb;
   // Wait until LOCK shows the given bits, polling every tenth of a code period
   task automatic wait_lock(input logic [7:0] bits, input int periods, output logic [15:0] value);
     longint stop;
-    stop = cycle + longint'(periods) * 38333;
+    stop = core_cycles() + longint'(periods) * 38333;
     value = 0;
-    while ((value[7:0] & bits) != bits && cycle < stop) begin
+    while ((value[7:0] & bits) != bits && core_cycles() < stop) begin
       wait_cycles(3833);
       read_reg(LOCK, value);
     end
@@ -1690,7 +1775,7 @@ module tcr_tb;
 
     // Lock, then the start sequence
     wait_lock(8'h02, 16, value);
-    while (pad_check.strobe_pulses == pulses_before && cycle < budget - 2 * 38333)
+    while (pad_check.strobe_pulses == pulses_before && core_cycles() < budget - 2 * 38333)
       wait_cycles(1000);
     if (pad_check.strobe_pulses == pulses_before)
       error("no sync_strobe for the full-scale user");
@@ -1852,8 +1937,8 @@ module tcr_tb;
     // Release: the CLTU is cut after the ring and the kept record
     first_record = sink.records;
     sink.ready_mode = sink.READY_RANDOM;
-    stop = cycle + 20000;
-    while (!(sink.records > first_record && sink.record_last[sink.records - 1]) && cycle < stop)
+    stop = core_cycles() + 20000;
+    while (!(sink.records > first_record && sink.record_last[sink.records - 1]) && core_cycles() < stop)
       wait_cycles(100);
     wait_cycles(500);
     cut = sink.records - first_record;
@@ -2030,7 +2115,7 @@ module tcr_tb;
   longint irq_rise_cycle = 0;
 
   always @(posedge irq)
-    irq_rise_cycle = cycle;
+    irq_rise_cycle = core_cycles();
 
   task automatic run_workload();
     int phases [4];
@@ -2079,12 +2164,11 @@ module tcr_tb;
     read_reg(CAPABILITY, capability);
     note("timed search");
     start_search(search_value(0, 0, 1, 4));
-    start_cycle = cycle;
+    start_cycle = core_cycles();
     injecting = 1;
     fork
       begin
-        while (irq !== 1'b1 && cycle < budget)
-          @(posedge core_clk);
+        wait_irq(budget);
         injecting = 0;
       end
       while (injecting) begin
@@ -2419,8 +2503,8 @@ module tcr_tb;
     last = 0;
     sum_i = 0;
     sum_q = 0;
-    stop = cycle + longint'(periods) * 38333;
-    while (cycle < stop) begin
+    stop = core_cycles() + longint'(periods) * 38333;
+    while (core_cycles() < stop) begin
       spi_frame(1, channel_reg(user, CH_PROMPT_I), 2);
       if ({spi_buffer[0], spi_buffer[1]} != 0 && {spi_buffer[0], spi_buffer[1]} != last) begin
         dumps = dumps + 1;
@@ -2514,7 +2598,11 @@ module tcr_tb;
     write_checked(CARRIER_KI, 16'h0000, 16'hFFFF);
     write_checked(channel_reg(USER, CH_CONFIG), 16'h0000, 16'hFFFF);
     write_reg(channel_reg(USER, CH_START), 16'd100);
-    wait_cycles(38333);
+
+    // Wait for the channel's first dump, so that the loop engine has written
+    // its state word. Its operand register loads every cycle in test mode, and
+    // an unwritten word would carry X into the channel's code NCO.
+    wait_cycles(2 * 38333);
     write_reg(CONTROL, 16'h0001);
     wait_us(2.0);
     source.hold_i = 6'd31;
@@ -2608,6 +2696,7 @@ module tcr_tb;
     $timeformat(-9, 0, "", 0);
     #1;
     note($sformatf("start, seed %0d, core period %.3f ns", seed, period_ns));
+    power_up();
     case (test_name)
       "regs":            run_regs();
       "workload":        run_workload();
