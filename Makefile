@@ -192,20 +192,29 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"
 
-# Hand-off views of both levels
+# Hand-off views of both levels, each as COPY=SOURCE=RUN
 HANDOFF_DIR = build/handoff
-HANDOFF_FILES = build/tcr_chip/final.gds build/tcr_chip/final.v $(foreach corner,slow typ fast,build/tcr_chip/final_$(corner).spef) \
-	$(BUILD)/final.gds $(LAYOUT_VIEWS)/$(CORE_TOP).lef $(LAYOUT_VIEWS)/$(CORE_TOP).v \
-	$(foreach corner,slow typ fast,$(LAYOUT_VIEWS)/$(CORE_TOP)_$(corner).lib $(LAYOUT_VIEWS)/$(CORE_TOP)_$(corner).spef) \
-	$(LAYOUT_VIEWS)/$(CORE_TOP).func.sdc $(LAYOUT_VIEWS)/$(CORE_TOP).shift.sdc \
-	constraints/$(CHIP_TOP).func.sdc constraints/$(CHIP_TOP).shift.sdc doc/pads.csv
+CORE_LAYOUT = make:layout-views
+CHIP_LAYOUT = make:chip-gds
+HANDOFF = \
+	$(CHIP_TOP)/$(CHIP_TOP).gds=build/$(CHIP_TOP)/final.gds=$(CHIP_LAYOUT) \
+	$(CHIP_TOP)/$(CHIP_TOP).v=build/$(CHIP_TOP)/final.v=$(CHIP_LAYOUT) \
+	$(foreach corner,slow typ fast,$(CHIP_TOP)/$(CHIP_TOP)_$(corner).spef=build/$(CHIP_TOP)/final_$(corner).spef=$(CHIP_LAYOUT)) \
+	$(foreach mode,func shift,$(CHIP_TOP)/$(CHIP_TOP).$(mode).sdc=constraints/$(CHIP_TOP).$(mode).sdc=committed) \
+	$(CHIP_TOP)/pads.csv=doc/pads.csv=committed \
+	$(CHIP_TOP)/pad_timing.rst=doc/pad_timing.rst=make:pad-timing \
+	$(CORE_TOP)/$(CORE_TOP).gds=$(BUILD)/final.gds=$(CORE_LAYOUT) \
+	$(CORE_TOP)/$(CORE_TOP).v=$(LAYOUT_VIEWS)/$(CORE_TOP).v=$(CORE_LAYOUT) \
+	$(CORE_TOP)/$(CORE_TOP).lef=$(LAYOUT_VIEWS)/$(CORE_TOP).lef=$(CORE_LAYOUT) \
+	$(foreach corner,slow typ fast,$(CORE_TOP)/$(CORE_TOP)_$(corner).lib=$(LAYOUT_VIEWS)/$(CORE_TOP)_$(corner).lib=$(CORE_LAYOUT) \
+		$(CORE_TOP)/$(CORE_TOP)_$(corner).spef=$(LAYOUT_VIEWS)/$(CORE_TOP)_$(corner).spef=$(CORE_LAYOUT)) \
+	$(foreach mode,func shift,$(CORE_TOP)/$(CORE_TOP).$(mode).sdc=$(LAYOUT_VIEWS)/$(CORE_TOP).$(mode).sdc=$(CORE_LAYOUT))
 
 views: layout-gds layout-views chip-layout chip-gds
+	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/$(CORE_TOP) $(HANDOFF_DIR)/$(CHIP_TOP)
-	@for file in $(HANDOFF_FILES); do \
-		case $$file in *$(CHIP_TOP)*|doc/*) level=$(CHIP_TOP) ;; *) level=$(CORE_TOP) ;; esac; \
-		name=$$(basename $$file); \
-		case $$file in build/$(CHIP_TOP)/final*) name=$(CHIP_TOP)$${name#final} ;; $(BUILD)/final*) name=$(CORE_TOP)$${name#final} ;; esac; \
-		cp $$file $(HANDOFF_DIR)/$$level/$$name; \
+	@printf '%s\n' $(foreach entry,$(HANDOFF),"$(entry)") | while IFS='=' read -r copy source run; do \
+		cp "$$source" "$(HANDOFF_DIR)/$$copy" || exit 1; \
 	done
-	@ls $(HANDOFF_DIR)/*
+	@python3 scripts/manifest.py --out $(HANDOFF_DIR) --report $(CORE_TOP)=$(SIGNOFF_DIR)/$(CORE_TOP)/report.json \
+		--report $(CHIP_TOP)=$(SIGNOFF_DIR)/$(CHIP_TOP)/report.json $(foreach entry,$(HANDOFF),"$(entry)")

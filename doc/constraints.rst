@@ -241,7 +241,7 @@ in this mode, because its data paths already count from the clock's edge.
 ``spi_miso`` is driven at all times. While ``spi_cs_n`` is high or ``rst_n``
 is low, the frame logic's asynchronous reset holds it low. That reset reaches
 the pin through the flip-flop's clear, which the timing analysis does not
-follow, so the testbench checks that MISO is low within 20 ns of either edge.
+follow, so the testbench checks that MISO is low within 10 ns of either edge.
 
 Command port
 ~~~~~~~~~~~~

@@ -94,8 +94,8 @@ release it.
 
 ``core_clk`` must therefore run while ``rst_n`` is low. At power-up, hold
 ``rst_n`` low until both supplies are stable and ``core_clk`` runs, and then
-for at least the number of ``core_clk`` cycles that the Bardolino-TCR
-specification gives in section Resets. A reset during operation needs the
+across at least two rising edges of ``core_clk``, which clear the command
+port and the divider (Bardolino-TCR specification, section Resets). A reset during operation needs the
 same. ``adc_clk`` need not run during reset, but the ADC domain leaves reset
 only on edges of ``adc_clk``.
 
@@ -111,8 +111,9 @@ While ``rst_n`` is low the outputs show:
      - low from the moment ``rst_n`` falls
    * - ``cmd_clk``, ``cmd_data``, ``cmd_user``, ``cmd_start``, ``cmd_end``,
        ``cmd_valid``, ``sync_strobe``
-     - low from the second rising edge of ``core_clk`` after ``rst_n``
-       falls. Until then they can still change as in operation, and after
+     - low from the first rising edge of ``core_clk`` after ``rst_n``
+       falls, or the second if ``rst_n`` falls within that edge's setup
+       window. Until then they can still change as in operation, and after
        power-up their state is unknown.
    * - ``scan_out``
      - the last flip-flop of its chain, with no meaning
@@ -125,9 +126,11 @@ at the points that the Bardolino-TCR interface gives in section Resets.
 The chip's registers reset on the level of ``rst_n``. In an RTL simulation
 that starts in two states, however, an asynchronous reset acts only on an
 edge. The project's testbench therefore drives ``rst_n`` high at time 0 and
-low shortly after, as at power-up, and a testbench for the chip or the
-partition must do the same. If it holds ``rst_n`` low from time 0, the SPI
-frame logic keeps a random state until its first clock.
+low shortly after, as at power-up, with one low pulse of ``spi_cs_n`` before
+that, which arms the frame logic so that its reset sees an edge. A testbench
+for the chip or the partition must do the same. If it holds ``rst_n`` low
+from time 0, the SPI frame logic keeps a random state until its first
+clock.
 
 No order in which VDD and IOVDD come up has been analysed or checked.
 

@@ -579,8 +579,9 @@ Resets
        must be written again before use.
      - ``irq``, ``lock`` and ``spi_miso`` low. ``cmd_clk``, ``cmd_valid``,
        ``cmd_start``, ``cmd_end``, ``cmd_data``, ``cmd_user`` and
-       ``sync_strobe`` low from the second rising ``core_clk`` edge after
-       ``rst_n`` falls. SPI frames, ADC samples and ``cmd_ready`` are
+       ``sync_strobe`` low from the first rising ``core_clk`` edge after
+       ``rst_n`` falls (the second if ``rst_n`` falls within its setup
+       window). SPI frames, ADC samples and ``cmd_ready`` are
        ignored.
      - ``cmd_clk`` first rises at the fourth rising ``core_clk`` edge after
        ``rst_n`` rises (the fifth if ``rst_n`` rises within the
