@@ -177,17 +177,23 @@ SIGNOFF_SCRIPTS = scan-shift four-state latency flat-timing pad-timing layout-me
 
 .PHONY: signoff signoff-core signoff-chip views
 
+# Sign-off's own jobs, and its options (--record to renew runs/signoff.csv after a change that moves the figures)
+SIGNOFF_JOBS = $(THREADS)
+SIGNOFF_ARGS =
+
+# The partition is signed off first, since the chip's run takes its passing report on the same GDS
 signoff-core: layout-final layout-gds layout-views
-	signoff run signoff/$(CORE_TOP).toml -j $(THREADS)
+	signoff run signoff/$(CORE_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-chip: layout-views chip-layout chip-gds
-	signoff run signoff/$(CHIP_TOP).toml -j $(THREADS)
+	signoff run signoff/$(CHIP_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff:
 	@failed=""; \
 	for target in signoff-core signoff-chip $(SIGNOFF_SCRIPTS) views; do \
 		echo "signoff: make $$target"; \
-		$(MAKE) --no-print-directory $$target THREADS=$(THREADS) || failed="$$failed $$target"; \
+		$(MAKE) --no-print-directory $$target THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
+			SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"

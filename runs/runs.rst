@@ -1,17 +1,20 @@
 Bardolino-TCR runs
 ==================
 
-One row per run of the core partition ``tcr_core`` that decided something.
-Slack is the worst setup slack at ``slow_1p08V_125C`` in ``func`` mode, with
-5% OCV and 0.26 ns uncertainty, in ns. Placement runs use ideal clocks, and
-routed runs give the sign-off command's figures on the extracted layout. Hold
-is the worst hold slack over both modes and corners. Area is the standard-cell
-area without the 627,786 um2 of SRAM.
+One row per run of either level that decided something: the core partition
+``tcr_core`` and the chip ``tcr_chip``. Slack is the worst setup slack at
+``slow_1p08V_125C`` in ``func`` mode, with 5% OCV and 0.26 ns uncertainty, in
+ns. Placement runs use ideal clocks, and routed runs give the sign-off
+command's figures on the extracted layout. Hold is the worst hold slack over
+both modes and corners. Area is the standard-cell area without the
+627,786 um2 of SRAM. The chip's first runs, on the partition's interim
+abstract, are kept in the chip assembly runs.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - Level
      - RTL commit
      - Stage reached
      - WNS
@@ -23,6 +26,7 @@ area without the 627,786 um2 of SRAM.
      - Cell area (um2)
      - Record
    * - 1
+     - core
      - before 5e3ed52
      - synthesis
      - -1.21 (estimate)
@@ -34,6 +38,7 @@ area without the 627,786 um2 of SRAM.
      - n/a
      - `First synthesis and sizing`_
    * - 2
+     - core
      - fe95fa0
      - synthesis
      - -1.03 (ideal wires), +0.25 (layout estimate)
@@ -45,6 +50,7 @@ area without the 627,786 um2 of SRAM.
      - 1,507,673 (with SRAM)
      - `First synthesis and sizing`_
    * - 3
+     - core
      - 24b47eb
      - detailed placement, four chains stitched
      - +1.370
@@ -56,6 +62,7 @@ area without the 627,786 um2 of SRAM.
      - 1,043,322 before repair, 53.2% utilization after it
      - `First placement`_
    * - 4
+     - core
      - 18e9148 (RTL 0132542)
      - routed, filled, GDS; whole sign-off run but mutants and coverage
      - +1.514 (shift mode +0.347)
@@ -67,6 +74,7 @@ area without the 627,786 um2 of SRAM.
      - 1,139,231, 54.9% utilization
      - `First routed partition`_
    * - 5
+     - core
      - 228bdc7 (RTL 0132542)
      - routed, metal fill, GDS, views; whole sign-off run, every check
        passed
@@ -79,6 +87,7 @@ area without the 627,786 um2 of SRAM.
      - 1,139,178, 54.9% utilization
      - `Second routed partition`_
    * - 6
+     - core
      - f85c215 (layout of 228bdc7)
      - whole sign-off run, ``SIGNOFF PASS``
      - +1.508 (shift mode +0.259)
