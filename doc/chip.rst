@@ -252,8 +252,7 @@ Seal ring and fill
      - 4.8 x 4.8
      - 1.2 to cells and device layers
    * - GatPoly
-     - an L of 0.8 wide bars in the gaps of the Activ grid, 0.3 from the
-       Activ tiles
+     - 3.8 x 3.8 over each Activ square, which it overhangs by 0.2
      - 4.8 x 4.8
      - 1.2 to cells and device layers
    * - Metal1 to Metal5
@@ -265,11 +264,17 @@ Seal ring and fill
      - 8.0 x 13.0
      - 3.5
 
-Activ and GatPoly are filled only outside every cell. The metals are also
+Activ and GatPoly are filled only outside every cell. Both are placed from
+the GatPoly square with the same keep-outs, so every Activ square has its
+GatPoly square, as the kit's filler rules ask (GFil.j, an end cap of
+0.18 um, and GFil.c, 0.8 um between GatPoly fill). An earlier fill ran
+GatPoly bars in the gaps of the Activ grid, 0.3 um from each other, and the
+extra rules of the chip's DRC marked it 219,000 times. The metals are also
 filled over the partition, between its own shapes, and over the pad ring's
 fillers and corners. The squares of 2 um are the kit's least fill width.
 The script writes the global density of each layer with its fill to
-``build/tcr_chip/reports/fill.txt``:
+``build/tcr_chip/reports/fill.txt``, which gave in run 9 of the
+Bardolino-TCR runs:
 
 .. list-table::
    :header-rows: 1
@@ -281,16 +286,16 @@ The script writes the global density of each layer with its fill to
      - 36.7%
      - 35 to 55%
    * - GatPoly
-     - 15.3%
+     - 19.7%
      - 15% or more
    * - Metal1
-     - 36.8%
+     - 36.9%
      - 35 to 60%
    * - Metal2
-     - 35.9%
+     - 36.0%
      - 35 to 60%
    * - Metal3, Metal4, Metal5
-     - 50.8%, 54.7%, 57.5%
+     - 50.9%, 55.0%, 57.9%
      - 35 to 60%
    * - TopMetal1, TopMetal2
      - 49.5%, 45.4%

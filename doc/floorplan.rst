@@ -14,12 +14,19 @@ scripts are in ``flow/``, and the settings named here are in
 Size
 ----
 
-The core area is the cell area, with every flip-flop counted at the size of its
-scan twin, plus the SRAM area, divided by the utilization target of 52%. The
-width is the square root of that area over the aspect ratio of 1.30, rounded
-up to whole sites of 0.48 um. The height is the area over the width, rounded
-to whole rows of 3.78 um. The die is 4.80 um wider than the core on each side
-and 3.78 um taller at each end, so the core starts on a site and on a row.
+The outline was frozen at RTL freeze, so that the chip's die and pad ring stay
+where they are while closure adds buffers. The core is 1,572.48 x 2,044.98 um
+(``core_size`` in the flow's settings) and the die 1,582.08 x 2,052.54 um,
+4.80 um wider than the core on each side and 3.78 um taller at each end, so
+the core starts on a site and on a row. The floorplan stops if the core is
+not whole sites and rows, or if a strip of macros does not fit with its
+narrowest gaps.
+
+The frozen core is the one that the integrated RTL gave: its cell area, with
+every flip-flop counted at the size of its scan twin, plus the SRAM area,
+divided by the utilization target of 52%, at an aspect ratio of 1.30. The
+table below keeps that sizing for earlier netlists. The RTL with the plain
+MISO pad (46,154 cells) fills the frozen core to 52.0% before buffering.
 
 .. list-table::
    :header-rows: 1

@@ -229,8 +229,8 @@ strobed. ``spi_miso`` is launched at the falling edge of ``core_clk``, so it
 must reach the strobe within 10 ns of its launch.
 
 Shift each chain for its length in cycles, not for its flip-flop count. The
-chain list ``build/tcr_core/scan_chains.txt`` of the layout signed off in
-run 6 (layout of commit 228bdc7) gives:
+chain list ``build/tcr_core/scan_chains.txt`` of the release layout (run 9
+of the Bardolino-TCR runs) gives:
 
 .. list-table::
    :header-rows: 1
@@ -245,23 +245,25 @@ run 6 (layout of commit 228bdc7) gives:
      - 2,811
    * - 1
      - 2,811
-     - 6
-     - 2,813
+     - 4
+     - 2,812
    * - 2
      - 2,810
      - 0
      - 2,810
    * - 3
      - 2,810
-     - 0
-     - 2,810
+     - 2
+     - 2,811
 
-A lockup latch between flip-flops of the same clock sense adds no cycle. One
-between flip-flops of opposite sense adds half a cycle, and chain 1 holds the
-two falling-edge flip-flops of the SPI logic between such latches, so it
-shifts in two cycles more than it has flip-flops (Bardolino-TCR design
-review, row L1). Use the ``cycles`` column of the chain list of the release
-layout, which replaces the figures above.
+A lockup latch between flip-flops of the same clock sense adds no cycle. A
+flip-flop of the falling edge stands between two latches, and each such
+flip-flop adds one cycle. Chains 1 and 3 hold the two falling-edge
+flip-flops of the SPI logic, so each shifts in one cycle more than it has
+flip-flops (Bardolino-TCR design review, row L1). The order list
+``build/tcr_core/scan_order.txt`` gives every flip-flop's chain and position
+from ``scan_in`` on, and ``make scan-shift`` checks that the shift follows
+it. Build your patterns from these two files of the layout you receive.
 
 Only the shift is constrained and checked. No constraint covers a capture
 cycle with ``scan_en`` low, and the project holds no test patterns.

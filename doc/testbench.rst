@@ -379,6 +379,17 @@ Limits of the checks
   tracking runs on their reset values elsewhere.
 * The ``TRUNCATED`` flag of a record is not visible at the pads and is not
   checked.
+* Neighbouring acquisition bins differ by only a few percent in the peak
+  metric, so a hand-off can be one bin off. The searched users' Doppler
+  words are multiples of 8, with the other bins 16 words away, so the bench
+  does not exercise that case.
+* Near a carrier of 0 Hz the carrier word varies by about 100 Hz rms,
+  because the wipe-off phase has 3 bits (Bardolino-TCR loop engine, section
+  Tested range). The bench's lock checks allow for it and do not measure
+  it.
+* The ten runs take about 316 s of sign-off's simulator, against the 40 s
+  aim of its bench guidance. The chip itself is about 87% of that work, and
+  no run could be shortened without dropping a check.
 * Injection words are sent 1.6 us apart, which is longer than the 16
   ``cmd_clk`` periods that a word takes, so ``INJECT_CONTROL.BUSY`` is hit
   only by the frame on ``core_clk`` in the ``test_mode`` run, whose later

@@ -457,3 +457,78 @@ With the core's mutant draw added, ``make check`` took 34 minutes in a clean
 clone of commit ad32d1c on 8 threads (function checks of the core 1,760 s,
 of which the mutants 1,594 s, and of the chip 160 s), and ended with exit
 code 0: every failing item is on the pending list.
+
+Closure of both levels
+----------------------
+
+The first full pass left the chip open on its MISO pad, its gate-level
+simulation and its DRC, and the flat timing missed ``spi_miso`` in scan shift
+(design review rows L4 to L7). These runs closed them on one rebuilt layout
+of each level, built at 8 threads from commit 469cd5a onwards. The layout
+flow now takes the outline frozen at RTL freeze (1,582.08 x 2,052.54 um), so
+the chip's die and pad ring stay as they were.
+
+``spi_miso`` moved to a plain ``sg13g2_IOPadOut16mA`` pad, driven at all
+times (row L4), and the partition lost ``spi_miso_oe``. Synthesis then gave
+46,154 cells. The partition's pad budgets were derived again from the flat
+arrival at its pins (row L5), every output got one ``sg13g2_buf_8``, and the
+flow holds ``spi_miso`` to its scan shift budget through a margin of its own.
+The first rebuild, without that margin, missed by 1.26 ns::
+
+    fail output_setup/shift/slow_1p08V_125C: -1.256 ns (at least 0), u_spi.miso$_DFF_NN0_/Q to spi_miso
+    fail recovery/shift/slow_1p08V_125C: -0.33308 ns (at least 0), rst_n to u_frame.u_search.framer[2].cut$_DFFE_PN0P_/RESET_B
+
+The MISO flip-flop stood far from its pin behind a ``buf_1`` inserted for its
+wire and the output buffer, which the flow had sized down to ``buf_4``,
+because in functional mode the path has half an SPI period. The ``rst_n``
+miss was the 7.0 ns bound applied in scan shift, where every reset comes
+straight from the pad through the bypass muxes, and the tester moves
+``rst_n`` like every other input, so the shift bound became 18.0 ns at the
+core and 20.0 ns at the chip. With the margin the flip-flop stands beside
+its pin and drives a ``buf_16``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (run 6's layout)
+     - After
+   * - ``spi_miso`` in scan shift, flat, slow corner
+     - -0.764 ns
+     - +0.789 ns
+   * - Flat timing, worst setup (``func`` slow, ``shift`` slow)
+     - +1.052, -0.764 ns
+     - +1.282, +0.789 ns
+   * - Flat timing, worst hold (``func`` fast, ``shift`` fast)
+     - +0.070 ns, n/a
+     - +0.077, +0.016 ns
+   * - Pad table, ``spi_miso`` in scan shift ahead of the strobe
+     - 9.23 ns (10 ns needed)
+     - 10.79 ns
+   * - Partition, worst setup slack over both modes
+     - +0.259 ns (``shift``)
+     - +0.289 ns (``shift``)
+   * - Partition, worst hold slack
+     - +0.077 ns (``shift``, fast)
+     - +0.014 ns (``shift``, fast)
+
+The partition's hold slack in scan shift fell to 0.014 ns (a lockup latch
+into the snapshot words), because the flow times only the functional mode.
+It passes, but with little room.
+
+The chip's DRC, with the partition's passing report named in its
+``tcr_core`` entry (row L6), took the partition as a signed-off black box
+and reached the kit's extra rules for the first time. They marked the
+chip's own device fill: 140,067 GFil.c and 79,260 GFil.j markers, GatPoly
+fill 0.3 um apart and Activ fill not enclosed by GatPoly fill. Each Activ
+square of the fill now lies under a GatPoly square that overhangs it by
+0.2 um. A test patch under the same rules gave 770 GFil.c markers for the
+old pattern and none for the new. The chip's DRC then passed every counted
+rule in 30 minutes on 8 threads, of which the extra rules took about 2 and
+density 18. It notes the partition as ``passed in
+build/signoff/tcr_core/report.json`` and does not count 829 Pad.fR markers
+where the kit's bond pads meet its I/O cells.
+
+The chip's electrical check passed with every output pad's 10 pF inside its
+tables (15 pF for the 16 mA pads, 30 pF for the 30 mA pads), and its LVS with
+the partition as a signed-off black box.
