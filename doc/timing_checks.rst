@@ -180,10 +180,10 @@ and passes only if the check fails there for the right reason.
 Results
 -------
 
-The figures below come from the run at commit 1f2b285 on the routed
-partition and the chip routed around its abstract. The pad table of that
-run is the Pad timing document, and the run record gives the details and
-the earlier runs.
+The figures below come from run 9 of the Bardolino-TCR runs (``make
+signoff`` in a clean checkout of commit 07416db) on the routed partition and
+the chip routed around its abstract. The pad table of that run is the Pad
+timing document.
 
 .. list-table::
    :header-rows: 1
@@ -193,28 +193,27 @@ the earlier runs.
      - Hold WNS (ns)
      - Failing endpoints, setup / hold
    * - ``func``, slow
-     - +1.052
-     - +0.236
+     - +1.282
+     - +0.280
      - 0 / 0
    * - ``func``, fast
-     - +4.106
-     - +0.070
+     - +4.163
+     - +0.077
      - 0 / 0
    * - ``shift``, slow
-     - -0.764
-     - +0.236
-     - 1 / 0
+     - +0.789
+     - +0.126
+     - 0 / 0
    * - ``shift``, fast
-     - +5.508
-     - +0.070
+     - +6.049
+     - +0.016
      - 0 / 0
 
-Functional mode passes at both corners, recovery and removal included. The
-one failing endpoint is ``spi_miso`` in scan shift at the slow corner, which
-misses the tester's strobe by 0.764 ns and is the only pad that misses its
-figure. The smallest margins of the other pads are 3.31 ns on the ADC
-inputs, 5.60 ns on ``cmd_ready`` and 6.90 ns on the command outputs in
-functional mode, and 2.65 ns in scan shift.
+Both modes pass at both corners, recovery and removal included. The least
+margin of the pad table is ``spi_miso`` in scan shift, 0.79 ns ahead of the
+tester's strobe, which missed it by 0.764 ns before its budget was derived
+from the flat arrival at the partition's pin (design review, row L5). In
+functional mode the least margin is 3.06 ns, on the ADC inputs.
 
 .. list-table::
    :header-rows: 1
@@ -223,28 +222,28 @@ functional mode, and 2.65 ns in scan shift.
      - Slow
      - Fast
    * - ``core_clk`` flip-flops in the partition, mean / latest latency (ns)
-     - 1.891 / 2.041
-     - 0.779 / 0.841
+     - 1.862 / 2.011
+     - 0.772 / 0.843
    * - ``core_clk`` skew in the partition (ns)
-     - 0.311
-     - 0.113
+     - 0.286
+     - 0.120
    * - ``core_clk`` SRAM clock pins, mean latency (ns)
-     - 1.191
-     - 0.496
+     - 1.219
+     - 0.506
    * - ``adc_clk`` and ``spi_sclk`` mean latency (ns)
-     - 0.781, 1.206
-     - 0.323, 0.511
+     - 0.974, 1.183
+     - 0.390, 0.496
    * - ``core_clk`` flip-flops at the chip, mean latency from the pad /
        from the partition's pin (ns)
-     - 2.167 / 1.927
-     - 0.884 / 0.794
+     - 2.085 / 1.901
+     - 0.857 / 0.784
    * - ``cmd_clk`` at its pad after ``core_clk`` at its pad (ns)
-     - 7.559
-     - 3.229
+     - 7.975
+     - 3.371
 
-The partition's utilization is 54.9%. At the chip the partition fills 93.7%
+The partition's utilization is 55.2%. At the chip the partition fills 93.7%
 of the core area. The layout metrics pass. The ``core_clk`` tree averages
-1.927 ns from the partition's pin at the slow corner in the chip, within the
+1.901 ns from the partition's pin at the slow corner in the chip, within the
 tree allowance of 2.0 ns.
 
 Known limits

@@ -260,9 +260,20 @@ Faults in the checks while they were written:
   routed netlist does, and chain 0 of the case shifts in 6 cycles for 5
   flip-flops.
 
-Not checked: the chain list names only the ends of each chain, so the order
-between them is measured and written to ``chain_order.txt`` but compared
-with nothing. No netlist with the ``spi_miso_oe`` port ran through these
+The stitch then got an order list of every flip-flop's chain and position
+(``scan_order.txt``), and the verdict compares the measured order with it at
+every position; a third self-test swaps the two middle flip-flops of chain 3
+of the case and must fail on positions 1 and 2.
+
+In run 9 of the Bardolino-TCR runs (``make signoff`` in a clean checkout of
+commit 07416db) all three checks passed with their self-tests: every
+flip-flop of the four chains stood at its listed position, chains of 2,811,
+2,812, 2,810 and 2,811 cycles; the four-state run held ``spi_miso`` low in
+reset and outside frames on the RTL and the routed netlist; and the
+latencies were 13 cycles for the loop update and 4 and 5 cycles for the
+strobe, for every user, on both.
+
+Not checked before run 9: the order between the ends of each chain. No netlist with the ``spi_miso_oe`` port ran through these
 checks, because the layout was rebuilt first. The old bad case of the scan
 check, whose core still has that port, elaborated and ran under the new chip
 RTL. The netlist runs have no delays.

@@ -327,11 +327,50 @@ cause as before::
 The regenerated pad table replaced the Pad timing document, and the layout
 metrics pass.
 
+Budgets from the flat arrival
+-----------------------------
+
+The partition's budgets were derived again from the arrival of each pad edge
+at the partition's pins in the flat run of commit 747b54d, board driver
+included, and each partition output now leaves through one
+``sg13g2_buf_8``; the layout flow also holds ``spi_miso`` to its scan shift
+budget (design review, row L5). On the rebuilt layouts, in run 9 of the
+Bardolino-TCR runs (commit 07416db):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (commit 1f2b285)
+     - Run 9
+   * - ``func``, setup / hold WNS at slow / fast
+     - +1.052 / +0.070
+     - +1.282 / +0.077
+   * - ``shift``, setup WNS at slow / failing endpoints
+     - -0.764 / 1
+     - +0.789 / 0
+   * - ``shift``, hold WNS at fast
+     - +0.070
+     - +0.016
+   * - Least functional pad margin
+     - 3.31 (``adc_q[0]``)
+     - 3.06 (``adc_q[1]``)
+   * - ``core_clk`` mean latency from the partition's pin, partition / chip
+     - 1.891 / 1.927
+     - 1.862 / 1.901
+
+The layout flow's final report shows the MISO flip-flop beside its pin::
+
+   0.409   51.654 ^ u_spi.miso$_DFF_NN0_/Q (sg13g2_sdfrbpq_2)
+   0.293   51.947 ^ output34892/X (sg13g2_buf_16)
+
+The pad table passes every figure, and the layout metrics pass. The hold
+slack of scan shift at the fast corner fell to 0.016 ns, because the layout
+flow times the functional mode alone.
+
 Open
 ----
 
-* ``spi_miso`` misses the scan shift strobe by 0.764 ns at the slow corner.
-  The falling-edge launch leaves it half the 40 ns period, the ``core_clk``
-  pad falls in 1.33 ns behind 0.44 pF of bond pad and wire, and the output
-  leaves the partition through a ``sg13g2_buf_1``.
+* Scan shift hold at the fast corner has 0.016 ns of margin flat and
+  0.014 ns in the partition's own sign-off.
 * The typical corner was not timed.
