@@ -507,6 +507,9 @@ and is listed below with it.
    * - Commit
      - Change
      - Reason
-   * - none
-     -
-     -
+   * - 119edcf
+     - ``spi_miso`` leaves through a plain output pad and is driven at all
+       times; the partition's ``spi_miso_oe`` and its gate are removed
+     - the chip's electrical check: every tristate pad of the kit has delay
+       tables only to 10 pF, and the MISO pad sees 10.44 pF (Bardolino-TCR
+       design review, row L4)

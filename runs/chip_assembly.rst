@@ -342,11 +342,25 @@ pads against the I/O cells, which sign-off does not count. Its density,
 front-end and well parts found nothing. Two of its six extra-rule parts
 were still running when this record was written.
 
+Closure
+-------
+
+The chip's open checks were closed on a rebuilt partition and chip, and the
+record of those runs is in the Bardolino-TCR runs, section Closure of both
+levels. ``spi_miso`` uses ``sg13g2_IOPadOut16mA``, and the electrical check
+then found every output pad's 10 pF inside its tables. The testbench's
+power-up reset let the chip's gate-level runs pass from every start. The
+chip's DRC, with the partition taken as signed off by its own report on the
+same GDS file, reached the kit's extra rules and marked the chip's own
+device fill (GFil.c and GFil.j); the fill now puts a GatPoly square over each
+Activ square, and the DRC passes in 30 minutes on 8 threads. In run 9 the
+chip passed its whole sign-off run, its mutant draw included.
+
 Not checked
 -----------
 
-* The kit's DRC and LVS decks, beyond density, have not run on the chip's
-  GDS. They are left to a whole sign-off run.
+* Before run 9, the kit's DRC and LVS decks, beyond density, had not run on
+  the chip's GDS.
 * The stricter antenna deck of the kit, which sees the partition's pins, has
   not run.
 * The drop with the partition's real power (sign-off's ``ir``) has not run,
