@@ -209,7 +209,7 @@ HANDOFF = \
 	$(foreach mode,func shift,$(CHIP_TOP)/$(CHIP_TOP).$(mode).sdc=constraints/$(CHIP_TOP).$(mode).sdc=committed) \
 	$(CHIP_TOP)/pads.csv=doc/pads.csv=committed \
 	$(CHIP_TOP)/pad_timing.rst=doc/pad_timing.rst=make:pad-timing \
-	$(CORE_TOP)/$(CORE_TOP).gds=$(BUILD)/final.gds=$(CORE_LAYOUT) \
+	$(CORE_TOP)/$(CORE_TOP).gds=$(BUILD)/final.gds=make:layout-gds \
 	$(CORE_TOP)/$(CORE_TOP).v=$(LAYOUT_VIEWS)/$(CORE_TOP).v=$(CORE_LAYOUT) \
 	$(CORE_TOP)/$(CORE_TOP).lef=$(LAYOUT_VIEWS)/$(CORE_TOP).lef=$(CORE_LAYOUT) \
 	$(foreach corner,slow typ fast,$(CORE_TOP)/$(CORE_TOP)_$(corner).lib=$(LAYOUT_VIEWS)/$(CORE_TOP)_$(corner).lib=$(CORE_LAYOUT) \

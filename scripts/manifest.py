@@ -54,11 +54,9 @@ def main():
         digest = sha256(target)
         if digest != sha256(source):
             failed.append(f"{copy}: differs from {source}")
-        signed = ""
-        for level, report in reports.items():
-            if report.get("inputs", {}).get(source) == digest:
-                signed = f"{level} sign-off {report.get('verdict', 'unknown')}"
-        rows.append((copy, digest, source, run, signed))
+        signed = [f"{level} sign-off {report.get('verdict', 'unknown')}" for level, report in reports.items()
+                  if report.get("inputs", {}).get(source) == digest]
+        rows.append((copy, digest, source, run, ", ".join(signed)))
 
     # Write the manifest
     lines = ["# file\tsha256\tsource\tmade by\tread by"]
