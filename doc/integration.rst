@@ -424,47 +424,21 @@ section Rings and straps).
 Sign-off status
 ---------------
 
-The core partition ``tcr_core`` is signed off. Its whole sign-off run, the
-tcr_core run of commit f85c215 on the layout of commit 228bdc7 (run 6 of the
-Bardolino-TCR runs), ended in ``SIGNOFF PASS`` with all 29 checks that apply.
-That layout has a ``spi_miso_oe`` port that the present RTL lacks, so the
-partition's release layout needs a new run.
+Both levels are signed off. Run 9 of the Bardolino-TCR runs rebuilt both
+from a clean checkout of commit 07416db with ``make signoff``. The core
+partition ``tcr_core`` passed its whole sign-off run (``SIGNOFF PASS``, 28
+checks, both modes at every corner, gate-level simulation, mutants,
+coverage, DRC, LVS and drop among them). The chip ``tcr_chip`` passed its
+whole run, with the partition taken as signed off by that report on the same
+GDS file, once the pending list had been emptied (commit ebd8fed). Every
+project script passed in the same run: scan shift with the order of every
+chain, four-state, both latencies, flat timing in both modes at both
+corners, the pad timing table and the layout metrics.
 
-The chip ``tcr_chip`` is not signed off. These items stay open in
-``signoff/pending``:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 53 25
-
-   * - Item
-     - Finding
-     - Run
-   * - ``tcr_chip:electrical``
-     - The MISO pad of that layout, a tristate pad, sees 10.25 pF against
-       the 10 pF that its delay tables reach. The plain output pad of the
-       design has tables to 15 pF and has not been through a run.
-     - ``tcr_chip.full2``
-   * - ``tcr_chip:gatesim``
-     - The chip's netlists fail in the first SPI frames from random start
-       states, because the testbench held ``rst_n`` low from time 0.
-     - ``tcr_chip.full3``
-   * - ``tcr_chip:drc``
-     - The kit's deck marks 5,120 off-grid Metal1 pin shapes inside the
-       partition's SRAMs of the north strip, and two of its six extra-rule
-       parts did not finish.
-     - ``tcr_chip.full3``
-   * - ``tcr_chip:mutants``
-     - Not run on the chip. Mutants are drawn on the partition.
-     -
-   * - ``flat_timing``, ``pad_timing``
-     - ``spi_miso`` misses the tester's strobe in scan shift by 0.76 ns at
-       the slow corner. Every functional board figure is met.
-     - flat timing and pad timing table of commit 1f2b285
-   * - ``core_size``
-     - 45,954 cells, above the first estimate of about 31,000
-       (Bardolino-TCR specification, section Sizing)
-     - synthesis of the RTL of commit 0132542
+The partition's worst hold slack is 0.014 ns, in scan shift at the fast
+corner, because its layout flow times the functional mode alone. If your
+chip's clock reaches the partition with more skew in scan shift than this
+one's, time that mode flat.
 
 Nothing on this page has been measured on a board or on silicon, and no chip
 other than ``tcr_chip`` has been built around the partition.

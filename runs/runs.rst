@@ -98,6 +98,58 @@ abstract, are kept in the chip assembly runs.
      - 55,146 placed, 43,193 logic
      - 1,139,178, 54.9% utilization
      - `Second routed partition`_
+   * - full3, full4
+     - chip
+     - 228bdc7 (RTL 0132542)
+     - routed, seal ring, fill, GDS; whole sign-off run but mutants; open
+       on electrical, gatesim and drc
+     - no negative slack (partition's views)
+     - 0.000
+     - no negative slack
+     - 0
+     - 0 (router); the kit's deck not finished
+     - 25 diodes, 64 pads
+     - n/a
+     - chip assembly runs
+   * - 7
+     - core
+     - 469cd5a (RTL 119edcf)
+     - routed, filled, GDS, views; slack, electrical and clocks, then DRC
+       and LVS
+     - +1.623 (shift mode +0.289)
+     - 0.000
+     - +0.014 (shift, fast)
+     - 0
+     - 0
+     - 56,238 placed, 43,260 logic
+     - 1,148,708, 55.2% utilization
+     - `Closure of both levels`_
+   * - 8
+     - chip
+     - 3932729 to 5a0dd9a
+     - routed, filled, GDS; electrical, slack, LVS, then DRC with the
+       partition as a signed-off black box
+     - no negative slack (partition's views)
+     - 0.000
+     - no negative slack
+     - 0
+     - 219,327 fill markers of the extra rules, then 0
+     - 25 diodes, 64 pads
+     - n/a
+     - `Closure of both levels`_
+   * - 9
+     - both
+     - 07416db (RTL 119edcf); chip again at ebd8fed
+     - ``make signoff`` in a clean checkout: both levels rebuilt, whole
+       sign-off runs, every project script; ``SIGNOFF PASS`` at both levels
+     - core +1.623 (shift +0.289); chip +5.729
+     - 0.000
+     - core +0.014 (shift, fast); chip +2.405
+     - 0
+     - 0
+     - 56,238 placed, 43,260 logic
+     - 1,148,708, 55.2% utilization
+     - `Final run`_
 
 First synthesis and sizing
 --------------------------
@@ -532,3 +584,115 @@ where the kit's bond pads meet its I/O cells.
 The chip's electrical check passed with every output pad's 10 pF inside its
 tables (15 pF for the 16 mA pads, 30 pF for the 30 mA pads), and its LVS with
 the partition as a signed-off black box.
+
+Final run
+---------
+
+Run 9 was ``make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record``
+in a clean checkout of commit 07416db, with ``build/`` a link to an empty
+folder. It took 86 minutes, with CI running beside it at a lower priority:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Minutes
+   * - Synthesis, the partition's layout to GDS and views
+     - 4
+   * - The partition's whole sign-off run (mutants 37 of it)
+     - 37
+   * - The chip's layout, GDS, seal ring and fill
+     - 6
+   * - The chip's whole sign-off run (DRC 30, mutants 31, side by side)
+     - 31
+   * - Scan shift, four-state, latency, flat timing, pad timing, layout
+       metrics and the hand-off views
+     - 8
+
+The verdicts::
+
+    SIGNOFF PASS tcr_core: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL tcr_chip (not signed off): 27 passed; failed: mutants, gatesim; not applicable: lock, frozen, rebuilt, faults, record
+            fail pending/*: nothing fails under the pending row tcr_chip:gatesim: remove the row
+            fail pending/*: nothing fails under the pending row tcr_chip:mutants: remove the row
+
+The chip failed only on its two pending rows, whose checks passed: the
+gate-level simulation from every start on both netlists, and the mutant draw
+with 29 of 30 and 18 of 20 caught. With the list emptied (commit ebd8fed,
+which changes no design, layout, constraint or script), the chip's whole
+run was repeated on the same build with ``make signoff-chip``. ``lock`` is
+not applicable in a checkout outside the workspace, where no copy of the
+locked limits sits beside the project, and ``record`` wrote the figures
+into ``runs/signoff.csv`` (``--record``). The project's scripts all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``make scan-shift``
+     - PASS: chains of 2,811, 2,812, 2,810 and 2,811 cycles, every flip-flop
+       at its listed position; four self-tests fail as they must
+   * - ``make four-state``
+     - PASS on the RTL and the routed netlist; ``spi_miso`` low in reset
+       and outside frames
+   * - ``make latency``
+     - PASS on the RTL and the routed netlist: loop 13 cycles, strobe 4 from
+       the decision register and 5 from the decision, every user
+   * - ``make flat-timing``
+     - PASS: ``func`` +1.282 / +0.077 ns, ``shift`` +0.789 / +0.016 ns
+       (setup at slow, hold at fast)
+   * - ``make pad-timing``
+     - PASS: 70 figures, least margin 0.79 ns (``spi_miso`` in scan shift)
+   * - ``make layout-metrics``
+     - PASS
+
+The main figures of both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tcr_core``
+     - ``tcr_chip``
+   * - Worst setup slack, slow corner
+     - +1.623 ns (``func``), +0.289 ns (``shift``)
+     - +5.729 ns (``func``), +18.874 ns (``shift``)
+   * - Worst hold slack
+     - +0.088 ns (``func``, fast), +0.014 ns (``shift``, fast)
+     - +2.405 ns (``shift``, fast)
+   * - Power on the ``workload`` run, typical corner
+     - 31.11 mW
+     - 35.72 mW (pads 4.61 mW)
+   * - Static drop
+     - 0.087% (VSS), 0.068% (VDD)
+     - 0.148% (VDD), 0.147% (VSS)
+   * - Cells
+     - 46,154 after synthesis, 43,260 logic, 56,238 placed
+     - 25 diodes and 64 pads around the partition
+   * - Die
+     - 1,582.08 x 2,052.54 um, 55.2% utilization
+     - 2,443 x 2,913 um
+   * - Coverage, mutants
+     - 100% lines, 99.74% branches; 27 of 30, 17 of 20
+     - 100% lines, 99.74% branches; 29 of 30, 18 of 20
+   * - Bench, all runs
+     - 327 s
+     - 319 s
+
+Survivors of the mutant draws, which need better tests and are not yet
+caught:
+
+* partition: ``acq_accum.v:291`` (``distance`` never reset),
+  ``code_port.v:60`` (``do_write`` stuck at 1 in the memory enable),
+  ``acq_array.v:38`` (``unload`` inverted in the shadow gate's enable),
+  ``spi_slave.v:70`` (the fixed-address flag's load inverted),
+  ``trk_channel.v:141`` (channel 2's chip advance stuck at 1),
+  ``acq_corr.v:33`` (correlator 15's restart inverted);
+* chip: ``trk_channel.v:92`` (channel 2's ``code_request`` stuck at 1),
+  ``acq_accum.v:349`` (``read0 | write0`` stuck at 1 in the sum memory's
+  enable), ``cltu_search.v:41`` (framer 4's upright test stuck at 0).
+
+Not checked in this run: the typical corner in flat timing, the latencies
+under contention, and hold in scan shift inside the layout flow, which times
+the functional mode only.

@@ -1,18 +1,34 @@
 name,figure,value
-tcr_chip,power_mw,35.3834
+tcr_chip,acq_correlator_cycles,4.19536e+06
+tcr_chip,bench_acq_bin_cycles,131105
+tcr_chip,bench_acq_correlators,32
+tcr_chip,cell_area_um2,136.08
+tcr_chip,core_area_um2,3.46455e+06
+tcr_chip,die_area_um2,7.11646e+06
+tcr_chip,excepted_endpoints,50
+tcr_chip,exceptions,16
+tcr_chip,hold_slack_ns,2.40546
+tcr_chip,max_delays_ns,44
+tcr_chip,multicycles,9
+tcr_chip,period_ns,8.695
+tcr_chip,power_mw,35.7249
+tcr_chip,setup_slack_ns,5.72886
+tcr_chip,synth_cells,48
+tcr_chip,timed_endpoints,64
+tcr_chip,wire_length_um,40117.1
 tcr_core,bench_acq_bin_cycles,131105
 tcr_core,bench_acq_correlators,32
-tcr_core,cell_area_um2,1.13918e+06
+tcr_core,cell_area_um2,1.14871e+06
 tcr_core,core_area_um2,3.21569e+06
 tcr_core,die_area_um2,3.24728e+06
-tcr_core,excepted_endpoints,23914
-tcr_core,exceptions,31
-tcr_core,hold_slack_ns,0.077315
-tcr_core,max_delays_ns,69.4
+tcr_core,excepted_endpoints,23904
+tcr_core,exceptions,27
+tcr_core,hold_slack_ns,0.014227
+tcr_core,max_delays_ns,33
 tcr_core,multicycles,9
 tcr_core,period_ns,8.695
-tcr_core,power_mw,30.7534
-tcr_core,setup_slack_ns,0.259488
-tcr_core,synth_cells,45945
-tcr_core,timed_endpoints,68583
-tcr_core,wire_length_um,3.11553e+06
+tcr_core,power_mw,31.1099
+tcr_core,setup_slack_ns,0.289392
+tcr_core,synth_cells,46154
+tcr_core,timed_endpoints,68580
+tcr_core,wire_length_um,3.00955e+06
