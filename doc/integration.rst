@@ -424,7 +424,9 @@ section Rings and straps).
 Sign-off status
 ---------------
 
-Both levels are signed off. Run 9 of the Bardolino-TCR runs rebuilt both
+Both levels are signed off, and their layouts are release 1.0: ``signoff run
+--release``, which allows nothing open, passed at both levels on the build
+of run 9 (Bardolino-TCR release 1.0). Run 9 of the Bardolino-TCR runs rebuilt both
 from a clean checkout of commit 07416db with ``make signoff``. The core
 partition ``tcr_core`` passed its whole sign-off run (``SIGNOFF PASS``, 28
 checks, both modes at every corner, gate-level simulation, mutants,

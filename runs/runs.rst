@@ -696,3 +696,9 @@ caught:
 Not checked in this run: the typical corner in flat timing, the latencies
 under contention, and hold in scan shift inside the layout flow, which times
 the functional mode only.
+
+CI ran ``.ci/run`` in clean clones with an empty ``HOME``, beside these
+runs and at a lower priority: on commit 07416db it ended with exit 0 in
+52 minutes, and on commit af57531, the release commit, with exit 0 in
+32 minutes. Both are over the aim of 20 minutes, because the partition's
+mutant draw and coverage run the bench many times.

@@ -1,0 +1,50 @@
+Release 1.0
+===========
+
+Release 1.0 is the layout of run 9 of the Bardolino-TCR runs: the partition
+and the chip built by ``make signoff THREADS=8`` in a clean checkout of
+commit 07416db, with ``build/`` empty. Commit ebd8fed emptied the pending
+list and changed no design, layout, constraint or script file, and the
+release runs below read that build with the committed files of ebd8fed and
+``runs/signoff.csv`` as run 9 recorded it (committed in af57531).
+
+Each level then ran ``signoff run --release``, which allows nothing open and
+compares the figures with ``runs/signoff.csv``. On a design of over 10,000
+cells it leaves out the kit's extra DRC rules, so the partition's release DRC
+ran the main deck, as its whole runs did. The chip, with 138 cells of its
+own, ran the extra rules too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Time, sign-off jobs
+   * - ``tcr_core``
+     - ``SIGNOFF PASS tcr_core: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults``
+     - 52 minutes, 8 jobs, beside the chip's whole run and CI
+   * - ``tcr_chip``
+     - ``SIGNOFF PASS tcr_chip: 30 passed; not applicable: lock, frozen, rebuilt, faults``
+     - 33 minutes, 8 jobs, beside the partition's release run and CI
+
+``lock`` is not applicable in a checkout outside the workspace, where no
+copy of the locked limits sits beside the project. ``signoff lock`` passes in
+the workspace on the same commit. ``record`` compared 18 figures of the
+partition and 19 of the chip with ``runs/signoff.csv`` and passed.
+
+The main figures are those of run 9 (Bardolino-TCR runs, section Final run):
+setup slack +0.289 ns in scan shift and +1.623 ns in functional mode at the
+slow corner, hold +0.014 ns in scan shift at the fast corner, 31.11 mW in the
+partition and 35.72 mW in the chip, 0.087% and 0.148% of static drop, 46,154
+cells after synthesis, a die of 2,443 x 2,913 um.
+
+``make views`` on that build wrote the hand-off files with their manifest
+(``build/handoff/MANIFEST.tsv``), which names both runs as readers of the
+partition's GDS and the chip's run as the reader of the chip's GDS, LEF,
+Liberty and SDC. The hand-off files are not committed.
+
+Open at the release, each recorded where it applies: the bench's run time
+(about 320 s against the 40 s guidance), CI's time (32 to 52 minutes against
+an aim of 20), the partition's scan shift hold margin of 0.014 ns, nine
+surviving mutants over both draws, and the latencies measured without
+contention.
