@@ -39,6 +39,7 @@ include flow/flow.mk
 include flow/chip.mk
 include scripts/sim.mk
 include scripts/timing.mk
+include tools/eco.mk
 include flow/eco.mk
 
 .PHONY: synth chip-netlist bench place equiv early check check-function FORCE
@@ -158,47 +159,6 @@ SIGNOFF_DIR = build/signoff
 early: $(PLACED_DEF) $(CHIP_NETLIST)
 	signoff run signoff/$(CORE_TOP).toml -j $(THREADS) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/$(CORE_TOP).early
 	signoff run signoff/$(CHIP_TOP).toml -j $(THREADS) --early $(CHIP_NETLIST) --out $(SIGNOFF_DIR)/$(CHIP_TOP).early
-
-# Release 1.1: a copy of the frozen tree with the ECO's patches applied
-# The frozen files stay as they are, so that make rebuilds 1.0 exactly. A patch that does not apply to the letter
-# stops the build.
-ECO_DIR = build/eco
-ECO_TREE = $(ECO_DIR)/tree
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED = rtl tb model tests
-ECO_STALE_CASE = tests/cases/eco_stale.patch
-
-.PHONY: eco-tree eco-tree-self-test eco-design
-
-eco-tree: eco-tree-self-test $(ECO_TREE)/applied
-
-$(ECO_DIR)/tree.sha256: STAMP_INPUTS = $(ECO_PATCHES) $(sort $(shell find $(ECO_COPIED) -type f))
-
-$(ECO_TREE)/applied: $(ECO_DIR)/tree.sha256
-	@test -n "$(ECO_PATCHES)" || (echo "eco: no patches in eco/"; exit 1)
-	@rm -rf $(ECO_TREE)
-	@mkdir -p $(ECO_TREE)
-	@cp -r $(ECO_COPIED) $(ECO_TREE)/
-	@for patch in $(ECO_PATCHES); do \
-		echo "eco: applying $$patch"; \
-		patch -d $(ECO_TREE) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $$patch > $(ECO_DIR)/patch.log 2>&1 \
-			|| { cat $(ECO_DIR)/patch.log; echo "eco: $$patch does not apply to the frozen tree"; exit 1; }; \
-	done
-	@touch $@
-
-# The stale case changes a line that the frozen RTL does not hold, and must not apply
-eco-tree-self-test:
-	@mkdir -p $(ECO_DIR)/self_test
-	@rm -rf $(ECO_DIR)/self_test/tree && mkdir -p $(ECO_DIR)/self_test/tree && cp -r rtl $(ECO_DIR)/self_test/tree/
-	@if patch -d $(ECO_DIR)/self_test/tree -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - \
-		< $(ECO_STALE_CASE) > $(ECO_DIR)/self_test/patch.log 2>&1; then \
-		echo "eco self-test: FAIL, the stale patch applied"; exit 1; \
-	else echo "eco self-test: passed, the stale patch did not apply"; fi
-
-# The patched tree's design and bench files, as sign-off reads them
-eco-design: eco-tree
-	signoff run signoff/$(CORE_TOP)_eco.toml -j $(THREADS) --only lock,design --out $(SIGNOFF_DIR)/$(CORE_TOP)_eco.design
-	signoff run signoff/$(CHIP_TOP)_eco.toml -j $(THREADS) --only lock,design --out $(SIGNOFF_DIR)/$(CHIP_TOP)_eco.design
 
 # Function checks of both levels
 # Mutants and coverage, from RTL freeze on, run on the core partition, which holds every module but the pad
