@@ -6,9 +6,11 @@ through it. Each row below is a fault that a case showed, with its fix and
 the test or run that covers it. Rows R1 to R13 come from that review, and
 R14 to R17 from a later reading of the corrected plan. Rows P1 to P3 were
 found while the specification was written, and rows L1 to L7 in the first
-pass of both levels through layout and sign-off. Test runs are those of the
-testbench plan (Bardolino-TCR testbench); "sign-off" names a check of the
-sign-off command, and "script" one of the project's own scripts.
+pass of both levels through layout and sign-off. Rows E1 to E5 come from
+the review of the first ECO and have a part of their own below. Test runs
+are those of the testbench plan (Bardolino-TCR testbench); "sign-off" names
+a check of the sign-off command, and "script" one of the project's own
+scripts.
 
 .. list-table::
    :header-rows: 1
@@ -249,3 +251,86 @@ sign-off command, and "script" one of the project's own scripts.
        as at power-up, and judges the outputs only once the specification
        says they have reached their reset values.
      - sign-off gate-level simulation at both levels, from four starts
+
+First ECO
+---------
+
+The first ECO is release 1.1 (Bardolino-TCR specification, section Release
+1.1). Its requirements and the plan's section on it were read by working
+cases through them, as in the first review. Where a case did not hold
+against the RTL or the flow, the row gives the check that showed it and the
+reason for no fix. "The 1.1 bench" is the testbench of the patched tree
+(Bardolino-TCR testbench, section Release 1.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The case given was that ``TRUNCATED`` drives nothing in 1.0, so
+       synthesis would have removed its capture flip-flop, and the ECO would
+       need new flip-flops, clock tree sinks and scan cells. The case does
+       not hold against the RTL. The capture register also gives byte 3 of
+       word 0, so bits [7:0] of both rings' capture registers are used in
+       1.0, and bit 2 holds ``TRUNCATED`` when byte 6 is chosen.
+     - high, not a fault
+     - None in the design. Before the ECO starts, its difference step
+       confirms that bit 2 of both capture registers is in the routed
+       netlist of 1.0. A change that needs a new flip-flop would be planned
+       with its clock tree leaf, its scan position and an exception to the
+       ``[frozen]`` table.
+     - script: ``make eco-diff`` (``u_frame.u_port.ring0_word[2]`` and
+       ``ring1_word[2]`` in the routed netlist of 1.0, and
+       ``u_frame.u_port.cmd_start`` the only register that differs);
+       sign-off ``[frozen]`` at both levels of the ECO (clock tree kept);
+       script: scan shift on the ECO layout with every chain's length and
+       order unchanged
+   * - E2
+     - The record of the last codeblock of CLTU A is held, and A's tail is
+       decided, uncorrectable, while the ring is full. The record is kept
+       back as an ordinary ``LAST``, and ``OVERFLOW`` is not set. The
+       framer ignores the user's symbols until the record is written, so
+       CLTU B, which starts meanwhile, never reaches the port, and neither
+       the port nor ``OVERFLOW`` shows it. The case as given, in which the
+       new pair would appear on A or on part of B, cannot occur, because
+       the framer does not search while a record is kept back.
+     - medium
+     - Release 1.1 keeps the behaviour of 1.0. The specification states
+       the limit (section Records and rings), and the integration notes
+       give the longest time that ``cmd_ready`` may stay low before a ring
+       is full (section Command port).
+     - the 1.1 bench: B is lost whole, and the next CLTU after the kept
+       record is written is delivered
+   * - E3
+     - The case given was that 1.0 already has ECO files in its flow,
+       which the lock would hold. The case does not hold. 1.0 has no ECO
+       script, the lock holds only the files that 1.0 has, and the make
+       targets of 1.0 never call the new ones.
+     - low, not taken
+     - None.
+     - sign-off lock at both levels; ``make signoff``, which rebuilds and
+       signs off 1.0 with its own targets before the ECO
+   * - E4
+     - Spare cells in the ECO layout. A spare gate with tied inputs serves
+       no function, and spare flip-flops outside the four scan chains fail
+       the scan check on the ECO layout.
+     - medium
+     - No spare cells in 1.1. A later change is again an ECO on the base
+       layers.
+     - sign-off ``[frozen]`` and structure of the ECO at both levels;
+       script: scan shift on the ECO layout (``make scan-shift``)
+   * - E5
+     - A test for a mutant that survived 1.0's run, written from the
+       specification, exposes a real fault in the RTL of 1.0. The RTL is
+       locked, so 1.0 could never pass again.
+     - medium
+     - The survivors' tests go into the ECO's patch with the change, and
+       the testbench of 1.0 stays as it passed. A fault that such a test
+       exposes is fixed in the patch and gets a row of its own.
+     - the 1.1 bench in the ECO's sign-off; ``make signoff``, which signs
+       off 1.0 on its own testbench

@@ -166,6 +166,42 @@ the return trace and the host's setup. A low phase shorter than 50 ns takes
 from that margin. Keep the load on MISO, trace and host input together,
 within the 10 pF that the board figures assume.
 
+Command port
+------------
+
+The command processor takes bytes on ``cmd_clk`` as the Bardolino-TCR
+interface gives them in section Command port. ``cmd_start`` marks byte 0 of
+a CLTU's first record and ``cmd_end`` byte 6 of its last. In release 1.1 a
+CLTU that a full ring cut short ends with ``cmd_start`` and ``cmd_end``
+high together, which a whole CLTU never shows, so your processor can drop
+or flag it at its last byte. In release 1.0 such a CLTU ends with an
+ordinary ``cmd_end``. The loss is then shown only to the SPI host, per
+user, by ``OVERFLOW`` and ``IRQ_STATUS.RING_OVERFLOW``, which do not say
+which CLTU was cut.
+
+A full ring also costs more than one codeblock. While the framer keeps a
+record back it ignores that user's symbols, so a CLTU that starts before
+the record is written is lost whole, with no sign at the port. If the kept
+record is an ordinary last record, ``OVERFLOW`` stays clear as well
+(Bardolino-TCR specification, section Records and rings). Release 1.1
+keeps this limit, and the only way to avoid it is to take records before a
+ring fills.
+
+Each record holds one codeblock of 64 symbols, and the framer writes it into
+the ring when the codeblock after it is decided. A user's records therefore
+enter its ring at most once every 64 symbols, 21.3 ms at the highest symbol
+rate of 3 ksps, and they come that often during a long CLTU. A ring holds 64
+records. If a ring is empty when ``cmd_ready`` falls, its first record can
+be written at once, so the ring is full 63 x 21.3 ms = 1.344 s later. The
+next codeblock, decided 21.3 ms after that, finds the ring full, and the
+framer keeps its record back. Hold ``cmd_ready`` low for 1.34 s at most at 3
+ksps. A ring that already holds k records (``CH_STATUS`` bits [14:8]) is
+full after (63 - k) x 21.3 ms, so a ring holding 63 records can fill at the
+next write. At lower symbol rates the times grow with the symbol length, up
+to eight times at 375 sps. Once ``cmd_ready`` rises, the port reaches each
+waiting user within eight records, about 2 us, which is small against these
+times.
+
 Board timing
 ------------
 
@@ -229,8 +265,8 @@ strobed. ``spi_miso`` is launched at the falling edge of ``core_clk``, so it
 must reach the strobe within 10 ns of its launch.
 
 Shift each chain for its length in cycles, not for its flip-flop count. The
-chain list ``build/tcr_core/scan_chains.txt`` of the release layout (run 9
-of the Bardolino-TCR runs) gives:
+chain list ``build/tcr_core/scan_chains.txt`` of the release 1.0 layout (run
+9 of the Bardolino-TCR runs) gives:
 
 .. list-table::
    :header-rows: 1
@@ -264,6 +300,8 @@ flip-flops (Bardolino-TCR design review, row L1). The order list
 ``build/tcr_core/scan_order.txt`` gives every flip-flop's chain and position
 from ``scan_in`` on, and ``make scan-shift`` checks that the shift follows
 it. Build your patterns from these two files of the layout you receive.
+The ECO of release 1.1 adds no flip-flop and must keep every chain's length
+and order, and ``make scan-shift`` checks this on its layout.
 
 Only the shift is constrained and checked. No constraint covers a capture
 cycle with ``scan_en`` low, and the project holds no test patterns.
@@ -441,6 +479,15 @@ The partition's worst hold slack is 0.014 ns, in scan shift at the fast
 corner, because its layout flow times the functional mode alone. If your
 chip's clock reaches the partition with more skew in scan shift than this
 one's, time that mode flat.
+
+Release 1.1 is a functional ECO on these layouts (Bardolino-TCR
+specification, section Release 1.1). It changes only the command port's
+``cmd_start`` logic, and no port, pad, clock, constraint or latency. The
+partition's abstract does not change, so a chip built around the 1.0
+partition takes the 1.1 partition in the same place. The ECO writes the
+partition's layout and views into ``build/tcr_core_eco`` and the chip's GDS
+into ``build/tcr_chip_eco``. Release 1.1 has not been signed off yet, and
+every figure on this page is that of release 1.0.
 
 Nothing on this page has been measured on a board or on silicon, and no chip
 other than ``tcr_chip`` has been built around the partition.

@@ -4,7 +4,8 @@ Bardolino-TCR interface
 This page gives everything that can be seen at the chip's pads and through its
 registers. You can verify the chip from it alone. The function behind the
 registers (acquisition, tracking, framing) is defined in the Bardolino-TCR
-specification, and this page refers to its sections by name.
+specification, and this page refers to its sections by name. The page
+describes release 1.1, and says where release 1.0 differs.
 
 Pads
 ----
@@ -70,7 +71,8 @@ The chip has 48 signal pads and 16 supply pads. The core partition
    * - ``cmd_start``
      - out
      - ``cmd_clk``
-     - High with the first byte of a CLTU.
+     - High with the first byte of a CLTU. In release 1.1 also high, with
+       ``cmd_end``, on the last byte of a CLTU that a full ring cut short.
    * - ``cmd_end``
      - out
      - ``cmd_clk``
@@ -502,6 +504,37 @@ sent in the order received. When several users have records waiting, the
 port takes them one record at a time in turn, starting after the user it
 served last.
 
+A CLTU can be cut short when its user's ring is full (section Requests
+that meet). In release 1.1 the port then raises ``cmd_start`` together with
+``cmd_end`` on byte 6 of the CLTU's last record:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Byte
+     - ``cmd_start``
+     - ``cmd_end``
+   * - byte 0 of a CLTU's first record
+     - 1
+     - 0
+   * - byte 6 of the last record of a whole CLTU
+     - 0
+     - 1
+   * - byte 6 of the last record of a CLTU cut short
+     - 1
+     - 1
+   * - any other byte
+     - 0
+     - 0
+
+A CLTU of one record shows ``cmd_start`` on byte 0 and ``cmd_end`` on byte 6.
+A whole CLTU never shows the pair on one byte, so the command processor can
+tell a CLTU cut short from a whole one at its last byte. In release 1.0 a
+CLTU cut short ends with ``cmd_end`` alone, like a whole one, and only
+``OVERFLOW`` and ``IRQ_STATUS.RING_OVERFLOW`` show the host, per user, that
+a codeblock was lost.
+
 A record is passed to the port only once the next codeblock shows whether
 it is the CLTU's last. A CLTU's last record therefore reaches the port when
 the codeblock after it (normally the tail sequence) has been received.
@@ -547,14 +580,25 @@ Requests that meet
      - Both users' framers proceed. ``sync_strobe`` gives one pulse. Start
        sequences in consecutive periods keep it high for each of them.
    * - A full ring
-     - A record that does not fit is not lost at once. It is kept, marked as
-       the CLTU's last, and written when a record leaves the ring. The
-       CLTU is cut there: ``OVERFLOW`` and ``IRQ_STATUS.RING_OVERFLOW`` are
-       set, and codeblocks decoded meanwhile are dropped. The framer looks
-       for a new start sequence once the kept record is written.
+     - If a codeblock passes while its user's ring is full, that codeblock
+       is lost and the CLTU is cut short. The record before it is kept back,
+       marked as the CLTU's last, and written when the port takes a record
+       from the ring. ``OVERFLOW`` and ``IRQ_STATUS.RING_OVERFLOW`` are
+       set, and in release 1.1 the port shows ``cmd_start`` with ``cmd_end``
+       on the kept record's last byte (section Command port). If the
+       codeblock after the record is uncorrectable instead, nothing is lost
+       and the kept record is an ordinary last record.
+
+       While a record is kept back the user's symbols are ignored, and the
+       framer looks for a new start sequence once the record is written. A
+       CLTU that starts in that time is lost whole, and nothing at the port
+       shows it. If the kept record is an ordinary last record,
+       ``OVERFLOW`` is not set either. Keep every ring from filling
+       (Bardolino-TCR integration notes, section Command port).
    * - ``cmd_ready`` held low
      - The port keeps the same byte, user and flags on its outputs with
-       ``cmd_valid`` high. Records build up in the rings (64 per user).
+       ``cmd_valid`` high. Records build up in the rings (64 per user),
+       and a full ring is handled as above.
    * - A search started while one runs
      - The new start is ignored and sets ``ACQ_STATUS.REJECTED``. The running
        search goes on. ``REJECTED`` is cleared by the next accepted start.

@@ -220,7 +220,7 @@ phase p is split there into two coherent segments::
 
 Each segment holds one symbol, so a symbol change inside the snapshot
 cannot cancel the peak. B is empty for p = 0. The magnitude estimate varies
-by 12% with the carrier phase (|I| + |Q| would vary by 41% and blur the
+by 12% with the carrier phase (``|I| + |Q|`` would vary by 41% and blur the
 choice between neighbouring bins).
 
 Sums
@@ -385,6 +385,18 @@ symbols, and it searches again, with an empty window, once the record is
 written. A codeblock is decided at its 64th symbol. The filler bit is sent
 as 0.
 
+Release 1.0 writes ``TRUNCATED`` into the ring, but no port shows it. The
+command processor sees an ordinary ``cmd_end``, and only ``OVERFLOW`` tells
+the SPI host, per user, that a codeblock was lost. Release 1.1 shows the
+flag at the command port (section Command port and strobe).
+
+Ignoring the symbols while a record is kept back is a limit of the design,
+and release 1.1 keeps it. A CLTU whose start sequence arrives in that time
+is lost whole. None of it reaches the ring or the port, and if the kept
+record is an ordinary ``LAST``, ``OVERFLOW`` is not set either, so nothing
+shows the loss. The command processor avoids it by taking records before a
+ring fills (Bardolino-TCR integration notes, section Command port).
+
 Each user's ring holds 64 records (512 bytes). Users 0 to 3 are in
 ``u_ring0`` and users 4 to 7 in ``u_ring1``, at word
 ``(user mod 4) x 128 + 2 x record + half``; word 0 of a record holds bytes
@@ -403,6 +415,22 @@ synchronously by the core reset, so ``core_clk`` must run while ``rst_n`` is
 low for them to reach their reset values. The port reads the rings in the
 cycles with ``cmd_phase`` 0 and 1 and the framers write them in the cycles
 with ``cmd_phase`` 2 and 3, so neither waits for the other.
+
+Each ring has one capture register, so the port reads a record into it
+three times: word 1 for the ``FIRST`` flag, word 0 for bytes 0 to 3, and
+word 1 again, once byte 3 is out, for bytes 4 to 6 and the flags. The last
+read frees the record's place in the ring. ``cmd_start`` is raised with
+byte 0 of a ``FIRST`` record and ``cmd_end`` with byte 6 of a ``LAST``
+record. In release 1.1 ``cmd_start`` is also raised with byte 6 of a
+``TRUNCATED`` record, together with ``cmd_end``, which a whole CLTU never
+shows (Bardolino-TCR interface, section Command port). Release 1.0 raises
+``cmd_start`` only with byte 0.
+
+When byte 6 is chosen the capture register holds word 1, so ``LAST`` and
+``TRUNCATED`` are its bits 1 and 2. Bit 2 is already used in release 1.0,
+because the same register bits give byte 3 of word 0. The change of
+release 1.1 is therefore a few gates in the next-state logic of the
+``cmd_start`` register, with no new flip-flop.
 
 Strobe
 ~~~~~~
@@ -499,7 +527,9 @@ layout and sign-off of both levels, the coverage run and the project's
 scripts asked for no change to it: every fault that they found was in the
 layout flow, the constraints, the chain list or the testbench. From freeze
 on, an RTL change needs a reason from a report, a review or a failing test,
-and is listed below with it.
+and is listed below with it. After release 1.0 the frozen files are not
+edited. A change is made as an ECO, whose patches are applied to a copy of
+the frozen tree (section Release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -513,3 +543,81 @@ and is listed below with it.
      - the chip's electrical check: every tristate pad of the kit has delay
        tables only to 10 pF, and the MISO pad sees 10.44 pF (Bardolino-TCR
        design review, row L4)
+   * - ad21ddf
+     - ECO of release 1.1, a patch on a copy of the frozen RTL (section
+       Release 1.1): ``cmd_start`` is raised with ``cmd_end`` on byte 6 of
+       a ``TRUNCATED`` record
+     - requirement of release 1.1: the command processor must tell a CLTU
+       cut short by a full ring from a whole one
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the layouts of release 1.0. It changes
+the next-state logic of the command port's ``cmd_start`` register (section
+Command port and strobe) and nothing else. No port, pad, clock, constraint
+or latency changes, no flip-flop is added, and no spare cells are added
+(Bardolino-TCR design review, row E4).
+
+Every change to the RTL, the reference model and the testbench is kept as a
+patch in ``eco/``, so that the frozen files stay as they are and 1.0 can
+still be rebuilt exactly. The ECO is built in these steps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Step
+     - Target
+     - What it does
+   * - Patched tree
+     - ``make eco-tree``
+     - Copies the frozen tree into ``build/eco/tree`` and applies every
+       patch. It fails if a patch does not apply to the letter, and its
+       self-test must see a stale patch fail.
+   * - Synthesis
+     - ``make eco-synth``
+     - Synthesizes the patched RTL with the synthesis script of 1.0 into
+       ``build/tcr_core_eco/synth``.
+   * - Difference
+     - ``make eco-diff``
+     - Compares the next-state function of every register in the
+       synthesized netlists of 1.0 and 1.1 with the equivalence checker and
+       lists those that differ. Only ``u_frame.u_port.cmd_start`` is
+       expected. It also confirms that ``u_frame.u_port.ring0_word[2]`` and
+       ``u_frame.u_port.ring1_word[2]`` are in the routed netlist of 1.0.
+   * - Partition layout
+     - ``make eco-layout``
+     - Runs ``flow/tcr_core/eco.tcl`` on the routed and filled database of
+       1.0 and writes the GDS, the scan-inserted netlist, LEF, and the
+       Liberty and SPEF of each corner into ``build/tcr_core_eco``.
+   * - Chip layout
+     - ``make eco-chip``
+     - Runs ``flow/tcr_chip/eco.tcl`` on the chip database of 1.0 with the
+       new partition's GDS and views, and writes the chip GDS with seal
+       ring and fill into ``build/tcr_chip_eco``.
+
+The partition's ECO copies the fan-in cones of the changed registers from
+the new netlist. Register names match between the two netlists, but gate
+and net names do not, so each cone is found from its register. Gates left
+without a load are swept. The new cells are placed in free sites with every
+cell of 1.0 fixed, and filler cells are taken out only where a new cell
+goes. The touched nets are routed incrementally, timing is repaired with
+the constraints of both modes at the slow and fast corners, and antennas
+are repaired before the partition is filled again. The partition's LEF does
+not change, so no pad, ring, route or fill of the chip moves.
+
+Each level is signed off with a configuration of its own for the ECO
+(``signoff/tcr_core_eco.toml``, ``signoff/tcr_chip_eco.toml``). Each
+includes the same locked limits as 1.0 and has a ``[frozen]`` table whose
+start is the final database of 1.0 at that level. The table keeps the
+ports, pins, pin order, outline, placement and clock tree, and the ECO has
+goals of its own on the cells added and moved. Equivalence is proved
+against the synthesis of the patched RTL.
+
+``make signoff`` rebuilds 1.0 at both levels and signs it off. It then
+builds the ECO of both levels from those databases, signs it off, and runs
+every project script on both layouts: scan shift with the length and order
+of every chain unchanged, four-state simulation, both latencies, flat
+timing, pad timing and the layout metrics. The make targets of 1.0 never
+call the ECO's scripts.
