@@ -46,10 +46,11 @@ include flow/eco.mk
 
 # Content stamps
 # A stamp is rewritten only when the sums of its inputs change, so a stage reruns on content and not on dates.
+# Each make writes its own draft, because both releases' steps look at 1.0's stamps at once.
 %.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(STAMP_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+	@sha256sum $(STAMP_INPUTS) > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "stamp: $@ changed"; fi
 
 FORCE:
 
@@ -173,15 +174,25 @@ check-function:
 # Everything CI runs: the flow through global placement and scan stitching, then its checks
 check: check-function eco-design layout-global equiv early floorplan-check
 
-# Sign-off of both levels, rebuilt to GDS from the checkout, then the project's own scripts
-# Every step runs, and the target fails at the end if any of them failed.
+# Sign-off of release 1.0 and of its ECO, release 1.1, each level rebuilt to GDS from the checkout, then the
+# project's own scripts on both layouts
+# 1.0's layouts are built first, since the ECO starts from them. The two releases then go side by side, each in
+# its own order, and every step runs; the target fails at the end if any of them failed.
 SIGNOFF_SCRIPTS = scan-shift four-state latency flat-timing pad-timing layout-metrics
+RELEASE_LAYOUTS = layout-final layout-gds layout-views chip-layout chip-gds
+RELEASE_STEPS = signoff-core signoff-chip $(SIGNOFF_SCRIPTS) views
+ECO_STEPS = eco-layout signoff-core-eco eco-chip signoff-chip-eco eco-checks eco-views
 
-.PHONY: signoff signoff-core signoff-chip views
+.PHONY: signoff signoff-core signoff-chip signoff-core-eco signoff-chip-eco views
 
-# Sign-off's own jobs, and its options (--record to renew runs/signoff.csv after a change that moves the figures)
+# Sign-off's own jobs for each release, and its options (--record to renew runs/signoff.csv after a change that
+# moves the figures). 1.0's figures are held to its release record, so its options are apart.
 SIGNOFF_JOBS = $(THREADS)
 SIGNOFF_ARGS =
+ECO_SIGNOFF_ARGS = $(SIGNOFF_ARGS)
+
+# 1.0's pad timing table goes beside its run, since the documents hold 1.1's
+RELEASE_PAD_TABLE = build/timing/pad_timing.rst
 
 # The partition is signed off first, since the chip's run takes its passing report on the same GDS
 signoff-core: layout-final layout-gds layout-views
@@ -190,15 +201,36 @@ signoff-core: layout-final layout-gds layout-views
 signoff-chip: layout-views chip-layout chip-gds
 	signoff run signoff/$(CHIP_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
+signoff-core-eco: eco-tree eco-layout
+	signoff run signoff/$(CORE_TOP)_eco.toml -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS)
+
+signoff-chip-eco: eco-tree eco-chip
+	signoff run signoff/$(CHIP_TOP)_eco.toml -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS)
+
+# Run each step of a release in order and list the ones that failed: $(call release_steps,NAME,STEPS,ARGS)
+define release_steps
+failed=""; \
+for target in $(2); do \
+	echo "signoff $(1): make $$target"; \
+	$(MAKE) --no-print-directory $$target THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) $(3) \
+		|| failed="$$failed $$target"; \
+done; \
+if [ -n "$$failed" ]; then echo "signoff $(1): failed:$$failed"; exit 1; fi; \
+echo "signoff $(1): every step passed"
+endef
+
 signoff:
-	@failed=""; \
-	for target in signoff-core signoff-chip $(SIGNOFF_SCRIPTS) views; do \
-		echo "signoff: make $$target"; \
-		$(MAKE) --no-print-directory $$target THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
-			SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || failed="$$failed $$target"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and script passed"
+	@mkdir -p build/logs
+	@$(MAKE) --no-print-directory $(RELEASE_LAYOUTS) THREADS=$(THREADS) || { echo "signoff: 1.0's layouts failed"; exit 1; }
+	@echo "signoff: release 1.0 and its ECO side by side, logs in build/logs/signoff_1.0.log and signoff_1.1.log"
+	@( $(call release_steps,1.0,$(RELEASE_STEPS),SIGNOFF_ARGS="$(SIGNOFF_ARGS)" PAD_TABLE=$(RELEASE_PAD_TABLE)) ) \
+		> build/logs/signoff_1.0.log 2>&1 & release=$$!; \
+	( $(call release_steps,1.1,$(ECO_STEPS),ECO_SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)") ) \
+		> build/logs/signoff_1.1.log 2>&1 & eco=$$!; \
+	status=0; wait $$release || status=1; wait $$eco || status=1; \
+	grep -h -E '^(signoff |SIGNOFF )' build/logs/signoff_1.0.log build/logs/signoff_1.1.log; \
+	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see the logs"; exit 1; fi; \
+	echo "signoff: every level and script of both releases passed"
 
 # Hand-off views of both levels, each as COPY=SOURCE=RUN
 HANDOFF_DIR = build/handoff

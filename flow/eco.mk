@@ -144,3 +144,19 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(LAYOUT_DIR)/lib/merge_gds.py
 	    $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(LAYOUT_GDS)) --out $@ \
 	    > $(ECO_BUILD)/logs/merge_gds.log 2>&1 || (tail -n 20 $(ECO_BUILD)/logs/merge_gds.log; exit 1)
 	@grep '^merge' $(ECO_BUILD)/logs/merge_gds.log
+
+# Picture of the cells that the ECO added, drawn by a session with a viewer because the router draws none
+ECO_PICTURE = doc/img/tcr_core_eco.png
+ECO_PICTURE_REGISTER = u_frame.u_port.cmd_start$$_SDFFE_PP0P_
+
+.PHONY: eco-picture
+
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_BUILD)/final.def flow/tcr_core/eco_picture.tcl
+	@echo "eco: picture $@"
+	@$(if $(DRAW),,echo "DRAW is not set: include the tools' make file first" && exit 1)
+	@LAYOUT_DEF=$< ECO_CELLS=$(ECO_BUILD)/reports/eco_cells.txt ECO_REGISTER='$(ECO_PICTURE_REGISTER)' PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    PICTURE=$@ QT_QPA_PLATFORM=offscreen $(DRAW) flow/tcr_core/eco_picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1 || \
+	    (tail -n 20 $(ECO_BUILD)/logs/picture.log; exit 1)
+	@grep '^eco picture' $(ECO_BUILD)/logs/picture.log

@@ -12,6 +12,17 @@ gds = "build/tcr_core_eco/final.gds"
 [frozen]
 start = "build/tcr_core/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_frame._5467_", "u_frame._5468_", "u_frame._5469_"]
+reason = "the three gates that fed only the old next state of u_frame.u_port.cmd_start are swept by the ECO, since nothing reads them once the new cone drives the register"
+
+# The ECO's own goals (Bardolino-TCR release 1.1 ECO, section Goals)
+[[goal]]
+figure = "cells_added"
+max = 25
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[mode]]
 name = "func"

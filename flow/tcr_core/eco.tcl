@@ -251,6 +251,43 @@ proc place_new_cells {cells} {
 
 place_new_cells $new_cells
 
+# Buffer the released registers that the new cone loads past the fanout limit
+# Every other cell and net is held, since 1.0 met every limit and the repair would otherwise rework nets that
+# the ECO never touched. The buffers that it adds are placed and routed like the cone's cells.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+unset_dont_touch [get_cells [lmap cell $new_cells {$cell getName}]]
+unset_dont_touch [get_nets [dict keys $touched_nets]]
+estimate_parasitics -placement
+repair_design
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+set buffers {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend buffers $inst
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+        utl::error FLW 107 "eco: repair_design resized the released cell $name"
+    }
+}
+puts "eco: [llength $buffers] buffers added for fanout, slew and capacitance"
+if {[llength $buffers]} {
+    place_new_cells $buffers
+    set new_cells [concat $new_cells $buffers]
+    foreach inst $buffers {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                dict set touched_nets [[$iterm getNet] getName] 1
+            }
+        }
+    }
+}
+
 # Route the changed nets again, with the metal fill out of the way
 foreach fill [$block getFills] {
     odb::dbFill_destroy $fill
@@ -400,6 +437,13 @@ foreach inst [$block getInsts] {
         incr moved
     }
 }
+set cells [open $build_dir/reports/eco_cells.txt w]
+foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]] && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+        puts $cells [$inst getName]
+    }
+}
+close $cells
 set removed 0
 dict for {name -} $start_cells {
     if {![dict exists $present $name]} {
@@ -417,17 +461,10 @@ puts $summary "logic_removed [llength $removed_cells]"
 close $summary
 puts "eco: added $added cells, removed $removed, resized $resized, moved $moved, rerouted [llength $rerouted] nets"
 
-# Save, then time the final layout in both modes
+# Save, then extract the filled layout for the views
+# The filled layout is timed in a session of its own, since this one holds the parasitics from before the fill.
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 puts "stage final: saved in $build_dir"
-time_scenes $build_dir/views/$block_name
-foreach scene {func_slow func_fast shift_slow shift_fast} {
-    report_checks -scene $scene -path_delay max -group_path_count $report_paths -digits 3 \
-        > $build_dir/reports/eco_${scene}_setup.rpt
-    report_checks -scene $scene -path_delay min -group_path_count $report_paths -digits 3 \
-        > $build_dir/reports/eco_${scene}_hold.rpt
-}
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+write_corner_spefs $build_dir/views/$block_name
