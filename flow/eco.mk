@@ -110,12 +110,12 @@ $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(ECO_BUIL
 	exit $$status
 
 # Slack of the start and of the ECO in the flow's constraints and in both modes
-$(ECO_BUILD)/reports/slack_start.txt: $(BUILD)/final.odb flow/tcr_core/eco_slack.tcl | $(ECO_BUILD)/final.odb
-	@SLACK_LAYOUT=$(BUILD) SLACK_SPEF=$(LAYOUT_VIEWS)/$(CORE_TOP) SLACK_REPORT=$@ $(ECO_LAYOUT_ENV) \
+$(ECO_BUILD)/reports/slack_start.txt: $(BUILD)/final.odb $(ECO_REGISTERS) flow/tcr_core/eco_slack.tcl | $(ECO_BUILD)/final.odb
+	@SLACK_LAYOUT=$(BUILD) SLACK_SPEF=$(LAYOUT_VIEWS)/$(CORE_TOP) SLACK_REPORT=$@ SLACK_REGISTERS=$(ECO_REGISTERS) $(ECO_LAYOUT_ENV) \
 		$(PNR) flow/tcr_core/eco_slack.tcl > $(ECO_BUILD)/logs/slack_start.log 2>&1 || (tail -n 20 $(ECO_BUILD)/logs/slack_start.log; exit 1)
 	@grep '^slack:' $(ECO_BUILD)/logs/slack_start.log
-$(ECO_BUILD)/reports/slack_final.txt: $(ECO_BUILD)/final.odb flow/tcr_core/eco_slack.tcl
-	@SLACK_LAYOUT=$(ECO_BUILD) SLACK_SPEF=$(ECO_BUILD)/views/$(CORE_TOP) SLACK_REPORT=$@ $(ECO_LAYOUT_ENV) \
+$(ECO_BUILD)/reports/slack_final.txt: $(ECO_BUILD)/final.odb $(ECO_REGISTERS) flow/tcr_core/eco_slack.tcl
+	@SLACK_LAYOUT=$(ECO_BUILD) SLACK_SPEF=$(ECO_BUILD)/views/$(CORE_TOP) SLACK_REPORT=$@ SLACK_REGISTERS=$(ECO_REGISTERS) $(ECO_LAYOUT_ENV) \
 		$(PNR) flow/tcr_core/eco_slack.tcl > $(ECO_BUILD)/logs/slack_final.log 2>&1 || (tail -n 20 $(ECO_BUILD)/logs/slack_final.log; exit 1)
 	@grep '^slack:' $(ECO_BUILD)/logs/slack_final.log
 

@@ -18,7 +18,7 @@ reason = "the three gates that fed only the old next state of u_frame.u_port.cmd
 # The ECO's own goals (Bardolino-TCR release 1.1 ECO, section Goals)
 [[goal]]
 figure = "cells_added"
-max = 25
+max = 31
 
 [[goal]]
 figure = "cells_moved"

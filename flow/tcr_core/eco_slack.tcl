@@ -52,4 +52,13 @@ foreach scene $scenes {
 foreach scene {flow_slow shift_slow} {
     report_checks -scene $scene -path_delay max -to [get_ports spi_miso] -digits 3 >> $report
 }
+
+# Write the paths into the registers that the ECO changed
+foreach line [split [string trim [read [open $::env(SLACK_REGISTERS)]]] "\n"] {
+    if {[string index $line 0] eq "#"} continue
+    lassign $line register pin
+    foreach scene {func_slow func_fast shift_slow shift_fast} {
+        report_checks -scene $scene -path_delay min_max -to [get_pins "$register/$pin"] -format end -digits 3 >> $report
+    }
+}
 puts "slack: wrote $report"
