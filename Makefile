@@ -242,7 +242,7 @@ HANDOFF = \
 	$(foreach corner,slow typ fast,$(CHIP_TOP)/$(CHIP_TOP)_$(corner).spef=build/$(CHIP_TOP)/final_$(corner).spef=$(CHIP_LAYOUT)) \
 	$(foreach mode,func shift,$(CHIP_TOP)/$(CHIP_TOP).$(mode).sdc=constraints/$(CHIP_TOP).$(mode).sdc=committed) \
 	$(CHIP_TOP)/pads.csv=doc/pads.csv=committed \
-	$(CHIP_TOP)/pad_timing.rst=doc/pad_timing.rst=make:pad-timing \
+	$(CHIP_TOP)/pad_timing.rst=$(PAD_TABLE)=make:pad-timing \
 	$(CORE_TOP)/$(CORE_TOP).gds=$(BUILD)/final.gds=make:layout-gds \
 	$(CORE_TOP)/$(CORE_TOP).v=$(LAYOUT_VIEWS)/$(CORE_TOP).v=$(CORE_LAYOUT) \
 	$(CORE_TOP)/$(CORE_TOP).lef=$(LAYOUT_VIEWS)/$(CORE_TOP).lef=$(CORE_LAYOUT) \

@@ -16,8 +16,8 @@ CHIP_ENV = BUILD=$(CHIP_BUILD) THREADS=$(THREADS) SYNTH_NETLIST=$(CHIP_INPUT) CO
 # Cell views of the chip's GDS
 # The SRAMs come inside the partition's GDS, which holds the layouts it was checked with.
 CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds
-CHIP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
-    $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(CORE_LEF)
+CHIP_CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+    $(PLATFORM_DIR)/lef/bondpad_70x70.lef
 
 CHIP_STAGES = floorplan pads pdn antenna global_route detail_route fill final
 
@@ -74,33 +74,49 @@ $(CHIP_BUILD)/final.odb $(CHIP_BUILD)/final.def $(CHIP_BUILD)/final.v &: $(CHIP_
 	$(call chip_stage,final)
 
 # GDS: the cells' and the partition's views merged on the DEF, then the kit's seal ring, then fill
-# The seal ring script hands its width to the ring's Y size and its height to X, so the die's height goes in
-# as the width.
+# The recipes take the chip's build folder, so that an ECO of the chip builds its GDS the same way.
 $(CHIP_BUILD)/merge.sum: $(CHIP_BUILD)/final.def flow/lib/merge_gds.py FORCE
 	$(call partition_sum,$(CORE_GDS) $(CORE_LEF))
 
 $(CHIP_BUILD)/merged.gds: $(CHIP_BUILD)/merge.sum
-	@echo "chip: merge GDS"
-	@$(PYTHON_EXE) flow/lib/merge_gds.py --def $(CHIP_BUILD)/final.def --map $(PLATFORM_DIR)/sg13g2.map \
-	    $(addprefix --lef ,$(CHIP_LEFS)) $(addprefix --gds ,$(CELL_GDS) $(CORE_GDS)) --out $@ \
-	    > $(CHIP_BUILD)/logs/merge_gds.log 2>&1 || (tail -n 20 $(CHIP_BUILD)/logs/merge_gds.log; exit 1)
-	@grep '^merge' $(CHIP_BUILD)/logs/merge_gds.log
+	$(call chip_merge_gds,$(CHIP_BUILD),$(CORE_LEF),$(CORE_GDS))
 
 $(CHIP_BUILD)/sealed.gds: $(CHIP_BUILD)/merged.gds
+	$(call chip_seal_ring,$(CHIP_BUILD))
+
+$(CHIP_BUILD)/final.gds: $(CHIP_BUILD)/sealed.gds $(CHIP_SCRIPTS)/fill_gds.py
+	$(call chip_fill_gds,$(CHIP_BUILD))
+
+# Merge the final DEF of BUILD with the cells' and the partition's GDS: $(call chip_merge_gds,BUILD,CORE_LEF,CORE_GDS)
+define chip_merge_gds
+	@echo "chip: merge GDS"
+	@$(PYTHON_EXE) flow/lib/merge_gds.py --def $(1)/final.def --map $(PLATFORM_DIR)/sg13g2.map \
+	    $(addprefix --lef ,$(CHIP_CELL_LEFS) $(2)) $(addprefix --gds ,$(CELL_GDS) $(3)) --out $@ \
+	    > $(1)/logs/merge_gds.log 2>&1 || (tail -n 20 $(1)/logs/merge_gds.log; exit 1)
+	@grep '^merge' $(1)/logs/merge_gds.log
+endef
+
+# Add the kit's seal ring: $(call chip_seal_ring,BUILD)
+# The seal ring script hands its width to the ring's Y size and its height to X, so the die's height goes in
+# as the width.
+define chip_seal_ring
 	@echo "chip: seal ring"
 	@size=$$($(PYTHON_EXE) -c 'import klayout.db as d, sys; l = d.Layout(); l.read(sys.argv[1]); b = l.top_cell().dbbox(); print(b.width(), b.height())' $<); \
 	set -- $$size; \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
-	    -rd width=$$2 -rd height=$$1 -rd input=$< -rd output=$@ > $(CHIP_BUILD)/logs/sealring.log 2>&1 \
-	    || (tail -n 20 $(CHIP_BUILD)/logs/sealring.log; exit 1)
+	    -rd width=$$2 -rd height=$$1 -rd input=$< -rd output=$@ > $(1)/logs/sealring.log 2>&1 \
+	    || (tail -n 20 $(1)/logs/sealring.log; exit 1)
 	@test -s $@ || (echo "chip: the seal ring script wrote no $@"; exit 1)
 	@echo "chip: seal ring of the die's $$($(PYTHON_EXE) -c 'import klayout.db as d, sys; l = d.Layout(); l.read(sys.argv[1]); b = l.top_cell().dbbox(); print(b.width(), "x", b.height())' $<) um"
+endef
 
-$(CHIP_BUILD)/final.gds: $(CHIP_BUILD)/sealed.gds $(CHIP_SCRIPTS)/fill_gds.py
+# Fill every layer: $(call chip_fill_gds,BUILD)
+define chip_fill_gds
 	@echo "chip: fill"
-	@$(PYTHON_EXE) $(CHIP_SCRIPTS)/fill_gds.py --gds $< --out $@ --report $(CHIP_BUILD)/reports/fill.txt --jobs $(THREADS) \
-	    > $(CHIP_BUILD)/logs/fill_gds.log 2>&1 || (tail -n 20 $(CHIP_BUILD)/logs/fill_gds.log; exit 1)
-	@grep '^fill' $(CHIP_BUILD)/logs/fill_gds.log
+	@$(PYTHON_EXE) $(CHIP_SCRIPTS)/fill_gds.py --gds $< --out $@ --report $(1)/reports/fill.txt --jobs $(THREADS) \
+	    > $(1)/logs/fill_gds.log 2>&1 || (tail -n 20 $(1)/logs/fill_gds.log; exit 1)
+	@grep '^fill' $(1)/logs/fill_gds.log
+endef
 
 # Routed picture, drawn by a session with a viewer because the router draws none
 $(ROUTED_PICTURE): $(CHIP_BUILD)/final.def $(CHIP_SCRIPTS)/picture.tcl

@@ -160,3 +160,5 @@ $(ECO_PICTURE): $(ECO_BUILD)/final.def flow/tcr_core/eco_picture.tcl
 	    PICTURE=$@ QT_QPA_PLATFORM=offscreen $(DRAW) flow/tcr_core/eco_picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1 || \
 	    (tail -n 20 $(ECO_BUILD)/logs/picture.log; exit 1)
 	@grep '^eco picture' $(ECO_BUILD)/logs/picture.log
+
+include flow/eco_chip.mk

@@ -61,7 +61,7 @@ scan-shift-self-test:
 
 # Four-state run from reset, on the RTL and then on the netlist
 FOUR_STATE_FILES = tb/tcr_source.sv tb/four_state_tb.sv
-FOUR_STATE_BAD = rtl/strobe_out.v rtl/spi_slave.v
+FOUR_STATE_BAD = %/strobe_out.v %/spi_slave.v
 FOUR_STATE_CASES = tests/cases/four_state_strobe_unreset.v tests/cases/four_state_miso_idle_high.v
 
 four-state: four-state-self-test four-state-rtl four-state-netlist
@@ -106,6 +106,6 @@ latency-self-test:
 	@$(VERDICT) --check latency --log tests/cases/latency_loop_slow.log --status 0 \
 		--expect-fail 'user 3: loop update takes 18'
 	$(call check_run,$(SIM_DIR)/latency_self_test,latency_tb,$(BENCH_MODELS) \
-		$(filter-out rtl/strobe_out.v,$(RTL)) tests/cases/latency_strobe_late.v $(LATENCY_FILES))
+		$(filter-out %/strobe_out.v,$(RTL)) tests/cases/latency_strobe_late.v $(LATENCY_FILES))
 	@$(VERDICT) --check latency --log $(SIM_DIR)/latency_self_test/run.log \
 		--status $(call run_status,$(SIM_DIR)/latency_self_test) --expect-fail 'from the decision register, not 4'

@@ -82,8 +82,8 @@ flat-timing-self-test:
 		echo "self-test: FAIL, flat timing did not stop on the partial SPEF (exit $$status)"; exit 1; \
 	fi
 
-# Pad timing table from the flat run, written into the documents
-PAD_TABLE = doc/pad_timing.rst
+# Pad timing table from the flat run, written into the documents unless PAD_TABLE names another file
+PAD_TABLE ?= doc/pad_timing.rst
 
 .PHONY: pad-timing pad-timing-dev pad-timing-self-test
 

@@ -5,15 +5,32 @@ design = "designs/tcr_chip_eco.json"
 # The kit's extra DRC rules run on one core over the whole die and take hours
 patience = 4
 
+# Build of the partition's ECO, which -D core_build=build/tcr_core replaces by the 1.0 partition for a trial run
+[vars]
+core_build = "build/tcr_core_eco"
+
 [files]
 synth = "build/tcr_chip/synth/tcr_chip.v"
 def = "build/tcr_chip_eco/final.def"
 gds = "build/tcr_chip_eco/final.gds"
 
 # The 1.0 chip that the ECO starts from
+# The ECO changes only the inside of the partition, whose abstract must equal 1.0's, so the chip keeps all of
+# its cells, wires and ports, and its DEF equals 1.0's byte for byte. The check refuses a start equal to the
+# final DEF and reads an older database schema than the router writes (0.129 against 0.139), so the start is
+# 1.0's final DEF loaded into a database of sign-off's schema by make eco-chip.
 [frozen]
-start = "build/tcr_chip/final.def"
-keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_tree"]
+start = "build/tcr_chip_eco/start.odb"
+keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+
+# No cell is added or moved at the chip
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[mode]]
 name = "func"
@@ -40,10 +57,10 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # Its own passing run on the same GDS signs off the layout inside it.
 [[macro]]
 name = "tcr_core"
-lef = "build/tcr_core_eco/views/tcr_core.lef"
-gds = "build/tcr_core_eco/final.gds"
+lef = "$core_build/views/tcr_core.lef"
+gds = "$core_build/final.gds"
 report = "build/signoff/tcr_core_eco/report.json"
-lib = { slow = "build/tcr_core_eco/views/tcr_core_slow.lib", typical = "build/tcr_core_eco/views/tcr_core_typ.lib", fast = "build/tcr_core_eco/views/tcr_core_fast.lib" }
+lib = { slow = "$core_build/views/tcr_core_slow.lib", typical = "$core_build/views/tcr_core_typ.lib", fast = "$core_build/views/tcr_core_fast.lib" }
 
 # Kit SRAMs inside the core partition. Their only fast view is fast_1p32V_m55C, which stands in at fast_1p32V_m40C.
 [[macro]]
