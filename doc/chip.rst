@@ -370,3 +370,19 @@ default). The whole layout takes about 15 s and the GDS about 7 minutes, most
 of it in the fill of Metal1 and Metal2. The merge's self-test runs it on
 ``tests/cases/merge_no_layout.def``, which places a bond pad whose GDS is not
 given, and passes only if the merge stops on that cell.
+
+The chip of release 1.1
+-----------------------
+
+Release 1.1 changes only the inside of the partition (Bardolino-TCR
+specification, section Release 1.1), so the chip's ECO moves nothing.
+``make eco-chip`` runs ``flow/tcr_chip/eco.tcl`` on 1.0's
+``build/tcr_chip/final.odb`` with the abstract of the partition's ECO. The
+script stops if that abstract differs from 1.0's in size, origin, pins or
+obstructions, since the chip's pads, ring, routes and fill would then have
+to move. It then repeats the placement, grid, antenna and routing checks of
+the final stage and writes the database, DEF, netlist and parasitics of
+each corner into ``build/tcr_chip_eco``. The GDS is merged, sealed and
+filled by the same recipes as 1.0's, with the partition's new GDS. The
+frozen check of the chip's ECO sign-off starts from 1.0's final DEF, which
+``make eco-chip`` also loads into ``build/tcr_chip_eco/start.odb`` for it.

@@ -80,6 +80,15 @@ exists, for example::
 
     make scan-shift CORE_NETLIST=build/tcr_core/scan_stitch.v
 
+On the layout of release 1.1, ``make eco-checks`` runs every check with
+these variables pointed at the ECO: the RTL and benches of the patched tree
+in ``build/eco/tree``, the ECO's netlist ``build/tcr_core_eco/final.v`` and
+the runs' folder ``build/eco/sim``. It holds the scan shift to 1.0's chain
+and order lists, after checking that the ECO's copies of them equal 1.0's,
+and it requires the latencies of 1.0 (13 cycles for the loop update, 4 and
+5 for the strobe) for every user in both latency runs. The self-tests
+leave out the bad cases' files by name, so they run on either tree.
+
 Every netlist run puts the chip's pad RTL (``rtl/tcr_chip.v`` and the pad
 wrappers) around the netlist, with the kit's cell, pad and SRAM models, as
 the chip is built. ``scripts/scan_prepare.tcl`` reads the netlist and writes
