@@ -123,7 +123,9 @@ Checks in every run
    * - Command outputs and ``sync_strobe``
      - They change only at the instant ``cmd_clk`` falls. A byte refused by
        ``cmd_ready`` is held unchanged. ``cmd_start`` only on byte 0 and
-       ``cmd_end`` only on byte 6 of a record, one user per record.
+       ``cmd_end`` only on byte 6 of a record, one user per record. In
+       release 1.1 ``cmd_start`` may also come on byte 6, but only with
+       ``cmd_end`` (section Release 1.1 bench).
    * - ``sync_strobe`` pulses
      - Each lasts a whole number of ``cmd_clk`` periods. The runs count them.
    * - ``spi_miso``
@@ -377,8 +379,8 @@ Limits of the checks
   point of a core cycle, never on a rising edge.
 * Only ``regs``, ``loops`` and ``test_mode`` change the loop settings, so
   tracking runs on their reset values elsewhere.
-* The ``TRUNCATED`` flag of a record is not visible at the pads and is not
-  checked.
+* In release 1.0 the ``TRUNCATED`` flag of a record is not visible at the
+  pads and is not checked. The release 1.1 bench checks it.
 * Neighbouring acquisition bins differ by only a few percent in the peak
   metric, so a hand-off can be one bin off. The searched users' Doppler
   words are multiples of 8, with the other bins 16 words away, so the bench
@@ -483,3 +485,211 @@ gives the measurements before and after the bench was reworked for speed.
 The bench builds in about two minutes on four cores in sign-off, because
 the SPI frame runs in one process that the register tasks post to. When
 every task copied the frame, the build took about 20 minutes of one core.
+
+Release 1.1 bench
+-----------------
+
+Release 1.1 raises ``cmd_start`` together with ``cmd_end`` on byte 6 of a
+record whose ``TRUNCATED`` flag is set. Its bench is the bench above with the
+ECO's bench patch applied. It is built from the patched copy of the tree
+(``make eco-tree``) and runs from the top of the repository, with the same
+ten runs. The case files are read from the patched tree, which holds the
+model's two new cases (``cltu_truncated`` and ``cltu_near``), unless you name
+another folder with ``+cases=DIR``. The files in ``tb/`` stay as release 1.0
+passed.
+
+Checks added to every run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The command processor model takes ``cmd_start`` on byte 6 only together
+  with ``cmd_end``, and records the pair as the record's ``TRUNCATED`` flag.
+* Every expected record carries its ``TRUNCATED`` flag, so a whole CLTU
+  that shows the pair fails every run that compares records (``workload``,
+  ``cltu``, ``frame`` and ``resets``).
+* At the end of every run the number of records that ended with the pair
+  must equal the number of ``TRUNCATED`` records expected. Only ``frame``
+  expects any.
+
+Tests of the pair
+~~~~~~~~~~~~~~~~~
+
+The tests are steps of the ``frame`` run, on user 4, in place of its full
+ring test of release 1.0. The run fails on the release 1.0 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Step
+     - What it checks
+   * - A CLTU cut by the ring
+     - The model's ``cltu_truncated`` is injected with ``cmd_ready`` low.
+       The ring must hold 64 records, ``OVERFLOW`` and ``RING_OVERFLOW`` must
+       be set (with their write-1-to-clear checks), and the record kept back
+       must arrive with ``cmd_start`` and ``cmd_end`` on byte 6. The CLTU
+       sent while that record is kept must be lost whole.
+   * - A record kept before an uncorrectable codeblock
+     - One record is taken, so the kept record fills the free place. A CLTU
+       of one codeblock then finds the ring full at its tail. Its record
+       must show ``cmd_start`` on byte 0 and ``cmd_end`` alone on byte 6,
+       and ``OVERFLOW`` and ``RING_OVERFLOW`` must stay clear, also for the
+       CLTU lost while the record is kept.
+   * - A first record cut by the ring
+     - The same with a CLTU of two codeblocks. Its first record is kept with
+       ``FIRST``, ``LAST`` and ``TRUNCATED``, so it shows ``cmd_start`` on
+       byte 0 and the pair on byte 6.
+   * - CLTUs lost while a record is kept
+     - The first three steps send a CLTU while their record is kept back.
+       None of them may give a record or a ``sync_strobe`` pulse, while each
+       CLTU sent after a kept record has been written must give one (four
+       pulses in all).
+   * - The pair held
+     - While the ring is emptied, the command processor refuses byte 6 of
+       every record for three ``cmd_clk`` periods. The outputs must hold,
+       and the pair must have been refused at least six times.
+   * - ``rst_n`` in a ``TRUNCATED`` record
+     - A third kept record (``FIRST``, ``LAST``, ``TRUNCATED``) is held back
+       to the end. ``rst_n`` is asserted in a random core cycle while its
+       byte 3 is presented, with ``cmd_ready`` high, so that a byte
+       presented from the first ``cmd_clk`` edge after the reset would be
+       taken at once.
+       The record must be void, no byte may come in the next 2,000 core
+       cycles, ``OVERFLOW`` and the ring count must read 0, and a new CLTU
+       must arrive whole.
+
+Tests for the surviving mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nine mutants survived the release 1.0 draws. Each test below was run on
+sign-off's mutant netlist of its level, built with the patched bench, with
+the mutant chosen by ``+signoff_mutant=N``. The same runs pass on that
+netlist with no mutant chosen. Those netlists hold the release 1.0 command
+port, so ``frame`` is not run on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 30 26
+
+   * - Mutant
+     - Change
+     - Test
+     - Failing check
+   * - core 101
+     - channel 2's ``advance`` stuck at 1 for ``prompt_chip``
+     - ``loops``: channel 2 runs on user 2 for one dump, whose prompts must
+       equal the specification's sums
+     - first dump of channel 2 is -137 2, the specification gives -3384 -205
+   * - chip 3
+     - channel 2's ``code_request`` stuck at 1
+     - ``loops``, the same check
+     - first dump of channel 2 is -3371 -204, the specification gives -3384
+       -205
+   * - core 103
+     - correlator 15's ``restart`` inverted in the segment A test
+     - ``regs``: user 7 moves from phase 1,618 to 1,615, which correlator 15
+       computes, and ``ACQ_PEAK`` of the last trial must equal the
+       specification's metric
+     - peak 791 for the snapshot of code period 14, the specification gives
+       1251
+   * - chip 109
+     - framer 4's ``bits[2] & bits[3]`` stuck at 0 in the upright test
+     - ``workload``: the model's ``cltu_near`` is injected for user 4 during
+       the search, and only its last CLTU may give a record
+     - unexpected record 1 for user 4 (four false records in all)
+
+Correlator 18 keeps its exact peak through user 0 of ``regs`` at phase
+1,234, and correlator 8 through user 0 of ``workload`` at phase 40. Five
+mutants change nothing that reaches an output, so no test can catch them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Mutant
+     - Change
+     - Reason
+   * - core 6
+     - ``distance`` in the peak scan is never reset
+     - The scan loads ``distance`` when it starts, and the results that
+       depend on it are used only while the scan runs.
+   * - core 16
+     - ``do_write`` stuck at 1 in the enable of the tracking code memory
+     - The memory also reads in idle cycles. Its data register takes every
+       read, but a channel takes its chip exactly two cycles after its
+       grant, from the read of that grant.
+   * - core 25
+     - ``unload`` inverted in the enable of the shadow chain's clock gate
+     - The drain takes a result every second cycle. The chain then shifts
+       in the cycles between the takes instead of in the takes, and each
+       take still reads the next result. Outside the drain it shifts values
+       that no one reads, and the next load overwrites them.
+   * - core 92
+     - the next value of the SPI fixed-address flag inverted
+     - The flag then toggles on every ``spi_sclk`` edge but the command's
+       last. Each word's end comes 16 edges after the previous one, so the
+       flag holds the right value at every word end, the only place where it
+       is read.
+   * - chip 105
+     - ``read0 | write0`` stuck at 1 in the enable of ``u_sum0``
+     - The memory also reads in idle cycles. The sums logic registers the
+       read data in the cycle after each of its own reads, before an idle
+       read can change it, and the scan enables the memory anyway.
+
+Sign-off's mutant draws on the patched RTL and bench catch 27 of the 30
+mutants drawn over all modules and 19 of the 20 in control logic for the core
+partition, and 29 of 30 and 19 of 20 for the chip, against bars of 26 and
+14. The core's survivors are 6, 16, 25 and 92, and the chip's are 105 and 20
+(correlator 8's segment A clock stuck at 0). Mutant 20 was caught in release
+1.0 by the exact peak of ``workload`` at phase 40. Those draws ran while that
+user stood at phase 47 for mutant 103, and the phase was then set back, with
+the test for mutant 103 moved to ``regs``. On sign-off's chip netlist the
+final bench catches mutant 20 in ``workload``, whose search then finds the
+user at phase 39, not 40.
+
+Run times of the release 1.1 bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One run of each on the patched RTL, one thread each, in sign-off's bench
+simulator with its runs side by side, so single runs vary with the load.
+``frame`` grew by about 20,000 core cycles for the ring steps, and the other
+runs changed by a few thousand at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles
+     - Sign-off (s)
+   * - ``regs``
+     - 948,580
+     - 14.8
+   * - ``workload``
+     - 675,546
+     - 12.3
+   * - ``acq``
+     - 2,794,650
+     - 42.5
+   * - ``acq_limits``
+     - 2,851,641
+     - 47.2
+   * - ``cltu``
+     - 5,796,491
+     - 99.2
+   * - ``fullscale_track``
+     - 903,538
+     - 16.3
+   * - ``frame``
+     - 124,522
+     - 2.0
+   * - ``resets``
+     - 363,700
+     - 5.6
+   * - ``loops``
+     - 993,726
+     - 14.6
+   * - ``test_mode``
+     - 276,839
+     - 4.0
+   * - All
+     - 15,729,233
+     - 258.5
