@@ -78,7 +78,9 @@ eco-diff: $(ECO_EDITS)
 $(ECO_LAYOUT_DIR)/diff.sha256: STAMP_INPUTS = $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(BUILD)/final.v tools/eco.mk tools/eco_diff.yaml \
 	tools/eco_registers.py
 
-$(ECO_REGISTERS): $(ECO_LAYOUT_DIR)/diff.sha256 | $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(BUILD)/final.v
+$(ECO_LAYOUT_DIR)/diff.sha256: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(BUILD)/final.v
+
+$(ECO_REGISTERS): $(ECO_LAYOUT_DIR)/diff.sha256
 	$(compare_registers)
 
 $(ECO_EDITS): $(ECO_REGISTERS) scripts/eco_cone.py
