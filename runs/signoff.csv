@@ -16,6 +16,23 @@ tcr_chip,setup_slack_ns,5.72886
 tcr_chip,synth_cells,48
 tcr_chip,timed_endpoints,64
 tcr_chip,wire_length_um,40117.1
+tcr_chip_eco,acq_correlator_cycles,4.19536e+06
+tcr_chip_eco,bench_acq_bin_cycles,131105
+tcr_chip_eco,bench_acq_correlators,32
+tcr_chip_eco,cell_area_um2,136.08
+tcr_chip_eco,core_area_um2,3.46455e+06
+tcr_chip_eco,die_area_um2,7.11646e+06
+tcr_chip_eco,excepted_endpoints,50
+tcr_chip_eco,exceptions,16
+tcr_chip_eco,hold_slack_ns,2.40544
+tcr_chip_eco,max_delays_ns,44
+tcr_chip_eco,multicycles,9
+tcr_chip_eco,period_ns,8.695
+tcr_chip_eco,power_mw,35.6858
+tcr_chip_eco,setup_slack_ns,5.71767
+tcr_chip_eco,synth_cells,48
+tcr_chip_eco,timed_endpoints,64
+tcr_chip_eco,wire_length_um,40117.1
 tcr_core,bench_acq_bin_cycles,131105
 tcr_core,bench_acq_correlators,32
 tcr_core,cell_area_um2,1.14871e+06
@@ -32,3 +49,19 @@ tcr_core,setup_slack_ns,0.289392
 tcr_core,synth_cells,46154
 tcr_core,timed_endpoints,68580
 tcr_core,wire_length_um,3.00955e+06
+tcr_core_eco,bench_acq_bin_cycles,131105
+tcr_core_eco,bench_acq_correlators,32
+tcr_core_eco,cell_area_um2,1.14887e+06
+tcr_core_eco,core_area_um2,3.21569e+06
+tcr_core_eco,die_area_um2,3.24728e+06
+tcr_core_eco,excepted_endpoints,23904
+tcr_core_eco,exceptions,27
+tcr_core_eco,hold_slack_ns,0.01423
+tcr_core_eco,max_delays_ns,33
+tcr_core_eco,multicycles,9
+tcr_core_eco,period_ns,8.695
+tcr_core_eco,power_mw,31.0683
+tcr_core_eco,setup_slack_ns,0.289523
+tcr_core_eco,synth_cells,46000
+tcr_core_eco,timed_endpoints,68580
+tcr_core_eco,wire_length_um,3.01444e+06
