@@ -333,4 +333,7 @@ reason for no fix. "The 1.1 bench" is the testbench of the patched tree
        the testbench of 1.0 stays as it passed. A fault that such a test
        exposes is fixed in the patch and gets a row of its own.
      - the 1.1 bench in the ECO's sign-off; ``make signoff``, which signs
-       off 1.0 on its own testbench
+       off 1.0 on its own testbench. None of the survivors' tests exposed a
+       fault of 1.0: the 1.1 bench passes on the patched RTL, whose only
+       change from 1.0 is the ``cmd_start`` register, so the patch holds no
+       fix and no further row.

@@ -604,8 +604,11 @@ without a load are swept. The new cells are placed in free sites with every
 cell of 1.0 fixed, and filler cells are taken out only where a new cell
 goes. The touched nets are routed incrementally, timing is repaired with
 the constraints of both modes at the slow and fast corners, and antennas
-are repaired before the partition is filled again. The partition's LEF does
-not change, so no pad, ring, route or fill of the chip moves.
+are repaired before the partition is filled again. The partition's LEF
+keeps 1.0's size, pins and obstructions, so no pad, ring, route or fill of
+the chip moves. Only the antenna figures of the ``scan_en`` pin differ,
+because the router moved that net's wire as a neighbour of a touched net;
+the chip's antenna checks read the new figures.
 
 Each level is signed off with a configuration of its own for the ECO
 (``signoff/tcr_core_eco.toml``, ``signoff/tcr_chip_eco.toml``). Each
