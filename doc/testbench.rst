@@ -635,16 +635,18 @@ mutants change nothing that reaches an output, so no test can catch them:
        read data in the cycle after each of its own reads, before an idle
        read can change it, and the scan enables the memory anyway.
 
-Sign-off's mutant draws on the patched RTL and bench catch 27 of the 30
-mutants drawn over all modules and 19 of the 20 in control logic for the core
-partition, and 29 of 30 and 19 of 20 for the chip, against bars of 26 and
-14. The core's survivors are 6, 16, 25 and 92, and the chip's are 105 and 20
-(correlator 8's segment A clock stuck at 0). Mutant 20 was caught in release
-1.0 by the exact peak of ``workload`` at phase 40. Those draws ran while that
-user stood at phase 47 for mutant 103, and the phase was then set back, with
-the test for mutant 103 moved to ``regs``. On sign-off's chip netlist the
-final bench catches mutant 20 in ``workload``, whose search then finds the
-user at phase 39, not 40.
+Sign-off's mutant draws on the patched RTL and bench, in run 10 of the
+Bardolino-TCR runs (commit f80e2db), catch 27 of the 30 mutants drawn over
+all modules and 19 of the 20 in control logic for the core partition (90%
+and 95%, against bars of 85% and 70%). The core's survivors are 6, 16, 25 and
+92, for which no test can be written (the reasons above). For the chip the
+draws give 100% of the 30 (28 caught, mutants 9 and 24 proved equivalent)
+and 19 of the 20 in control logic; the survivor is 105. In the same run 1.0's
+bench on 1.0's RTL left mutants 101 and 103 of the core and 3 and 109 of the
+chip alive, which the 1.1 bench catches in ``loops``, ``regs`` and
+``workload``. An earlier draw on the patched tree, while ``workload`` stood
+at another phase for mutant 103, lost mutant 20 of the chip; the final bench
+catches it.
 
 Run times of the release 1.1 bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

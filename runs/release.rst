@@ -1,5 +1,8 @@
+Bardolino-TCR release record
+============================
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the layout of run 9 of the Bardolino-TCR runs: the partition
 and the chip built by ``make signoff THREADS=8`` in a clean checkout of

@@ -150,6 +150,47 @@ abstract, are kept in the chip assembly runs.
      - 56,238 placed, 43,260 logic
      - 1,148,708, 55.2% utilization
      - `Final run`_
+   * - E1
+     - both, ECO
+     - d91672f (1.1 patches on RTL 119edcf)
+     - development run of the ECO on run 9's build: partition and chip
+       ECO, partial sign-off runs of ``tcr_core_eco`` and the chip's ECO
+       checks, all passing
+     - core +1.621 (shift +0.290)
+     - 0.000
+     - core +0.014 (shift, fast)
+     - 0
+     - 0
+     - 21 added, 3 removed, 0 moved
+     - 1,148,873, 55.2% utilization
+     - Bardolino-TCR release 1.1 ECO
+   * - 10
+     - both, 1.0 and ECO
+     - f80e2db (1.0 RTL 119edcf; 1.1 patches in ``eco/``)
+     - ``make signoff`` in a clean checkout: 1.0 rebuilt and signed off,
+       the ECO of both levels built and signed off, every project script
+       on both layouts; ``SIGNOFF PASS`` at all four configurations
+     - 1.0 core +1.623, chip +5.729; 1.1 core +1.621 (shift +0.290),
+       chip +5.718
+     - 0.000
+     - core +0.014 (shift, fast) in both; chip +2.405
+     - 0
+     - 0
+     - 1.1: 56,256 placed, 21 added, 3 removed, 0 moved
+     - 1.1: 1,148,873, 55.2% utilization
+     - `Release 1.1 run`_
+   * - R1.1
+     - both, ECO
+     - the build of run 10, read at the release commit
+     - ``signoff run --release`` on ``tcr_core_eco`` and ``tcr_chip_eco``
+     - as run 10
+     - 0.000
+     - as run 10
+     - 0
+     - 0
+     - as run 10
+     - as run 10
+     - Bardolino-TCR release record, section Release 1.1
 
 First synthesis and sizing
 --------------------------
@@ -702,3 +743,42 @@ runs and at a lower priority: on commit 07416db it ended with exit 0 in
 52 minutes, and on commit af57531, the release commit, with exit 0 in
 32 minutes. Both are over the aim of 20 minutes, because the partition's
 mutant draw and coverage run the bench many times.
+
+Release 1.1 run
+---------------
+
+Run 10 was ``make signoff THREADS=8 SIGNOFF_JOBS=7
+ECO_SIGNOFF_ARGS=--record`` in a clean checkout of commit f80e2db, with
+``build/`` a link to an empty folder. It took 143 minutes (08:28 to 10:51
+UTC): 1.0's layouts at both levels first, then 1.0's and 1.1's sign-off and
+scripts side by side, each sign-off run on 7 jobs. The verdicts::
+
+    SIGNOFF PASS tcr_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tcr_chip: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS tcr_core_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS tcr_chip_eco: 31 passed; not applicable: rebuilt, faults, record
+    signoff 1.0: every step passed
+    signoff 1.1: every step passed
+    signoff: every level and script of both releases passed
+
+``lock`` passed at all four, and 1.0's ``record`` check compared its figures
+with release 1.0's and passed; the ECO's ``record`` wrote its figures into
+``runs/signoff.csv`` (``--record``, committed in 555f298). 1.0's figures
+equal run 9's: setup +1.623 ns (``func``) and +0.289 ns (``shift``), hold
++0.014 ns, chip +5.729 ns and +2.405 ns.
+
+On the ECO layout, the project's scripts gave: the chain and order lists
+equal to 1.0's, scan shift of the four chains intact in 2,811, 2,812, 2,810
+and 2,811 cycles with every flip-flop at its listed position; no control
+output unknown after reset on the RTL or the routed netlist; the loop
+latency 13 cycles and the strobe 4 and 5 cycles for every user on both;
+flat timing with no negative slack (``func`` +1.280 ns setup and +0.077 ns
+hold, ``shift`` +0.789 ns and +0.016 ns); the pad table with every board and
+tester figure met, least margin 0.79 ns at ``spi_miso`` in scan shift; and
+the layout metrics. The figures of the ECO itself are in the Bardolino-TCR
+release 1.1 ECO record.
+
+The mutant draws of the 1.1 bench caught 27 of 30 and 19 of 20 in the
+partition and 30 of 30 (two proved equivalent) and 19 of 20 in the chip;
+1.0's draws in the same run caught 27 of 30 and 17 of 20, and 29 of 30 and
+18 of 20 (Bardolino-TCR testbench, section Release 1.1 bench).
