@@ -51,3 +51,53 @@ Open at the release, each recorded where it applies: the bench's run time
 an aim of 20), the partition's scan shift hold margin of 0.014 ns, nine
 surviving mutants over both draws, and the latencies measured without
 contention.
+
+Release 1.1
+-----------
+
+Release 1.1 is the ECO layout of run 10 of the Bardolino-TCR runs: 1.0 at
+both levels rebuilt and the ECO of both levels built by ``make signoff
+THREADS=8 SIGNOFF_JOBS=7 ECO_SIGNOFF_ARGS=--record`` in a clean checkout of
+commit f80e2db, with ``build/`` empty. Commits 555f298, c23684f and 3612977
+added run 10's figures to ``runs/signoff.csv``, 1.1's pad table and picture,
+and documents, and changed no design, layout, constraint or script file. The
+release runs below read run 10's build with the committed files of 3612977,
+each into a folder of its own (``--out build/signoff/release/NAME``), side
+by side on 7 jobs each from 14:12 UTC. ``signoff run --release`` allows
+nothing open and compares the figures with ``runs/signoff.csv``. The chip's
+``tcr_core`` macro entry read run 10's passing report of the partition's
+ECO, on the same GDS file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Time, sign-off jobs
+   * - ``tcr_core_eco``
+     - ``SIGNOFF PASS tcr_core_eco: 31 passed; not applicable: rebuilt, levels, faults``
+     - 84 minutes, 7 jobs, beside the chip's release run
+   * - ``tcr_chip_eco``
+     - ``SIGNOFF PASS tcr_chip_eco: 32 passed; not applicable: rebuilt, faults``
+     - 58 minutes, 7 jobs, beside the partition's release run
+
+``lock`` and ``frozen`` passed at both levels: in this workspace a copy of
+the locked limits sits beside the project, which 1.0's release runs did not
+have. ``record`` compared 18 figures of the partition and 19 of the chip
+with run 10's rows in ``runs/signoff.csv`` and passed. The figures
+are run 10's (Bardolino-TCR runs, section Release 1.1 run): partition setup
++1.621 ns (``func``) and +0.290 ns (``shift``), hold +0.014 ns (``shift``,
+fast corner), 31.07 mW, 0.087% static drop; chip setup +5.718 ns, hold
++2.405 ns, 35.69 mW; 21 cells added, 3 removed, none moved.
+
+``make eco-views`` in run 10 wrote 1.1's hand-off files with their manifest
+(``build/handoff_1.1/MANIFEST.tsv``). The hand-off files are not committed.
+
+Open at release 1.1, each recorded where it applies: the bench's run time
+(368 s and 402 s against the 40 s guidance), CI's time (not measured again
+since 1.0's 32 to 52 minutes), the partition's scan shift hold margin of
+0.014 ns, four surviving mutants of the partition's draws and one of the
+chip's, for which no test can be written (Bardolino-TCR testbench, section
+Release 1.1 bench), the latencies measured without contention, and the CLTU
+lost whole while a record is kept back (Bardolino-TCR specification,
+section Records and rings).
