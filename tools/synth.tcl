@@ -21,7 +21,16 @@ read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
 # Pads, clock gates, latches, tristates, scan and physical cells come only from the RTL or the layout
-set_dont_use -quiet {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sdfrbp* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
+# A build that infers clock gates names its gate in SYNTH_CLOCK_GATE, which is then freed.
+set barred {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sdfrbp* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
+set clock_gate ""
+if {[info exists ::env(SYNTH_CLOCK_GATE)]} {
+    set clock_gate $::env(SYNTH_CLOCK_GATE)
+}
+if {$clock_gate ne ""} {
+    set barred [lsearch -all -inline -not -exact $barred $clock_gate]
+}
+set_dont_use -quiet $barred
 
 # Keep every register of the RTL under its own name and polarity
 set_design_rules -same_polarity
@@ -43,12 +52,23 @@ set_false_path -from [get_clocks spi_cs_n] -to [get_clocks spi_sclk]
 # Keep clock gates and clock muxes as instantiated, an always open gate included
 set_dont_touch [get_cells -hierarchical -filter {ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_mux2_2}]
 
+# Gate the clocks of register groups that share an enable, at least SYNTH_GATE_MIN_BITS registers a group
+if {$clock_gate ne ""} {
+    set_clock_gating -cells $clock_gate -min_bits $::env(SYNTH_GATE_MIN_BITS)
+    puts "synth: clock gates $clock_gate for groups of $::env(SYNTH_GATE_MIN_BITS) registers or more"
+}
+
 puts "synth: mapping"
 synthesize -stages $out/stages
 report_results
 report_cell_usage > $out/cells.txt
 report_checks -path_count 20 > $out/paths.txt
 write_netlist -flat -paths $out/$top.v
+
+# Hints on the gated registers for the equivalence proof
+if {$clock_gate ne ""} {
+    write_hints $out/hints
+}
 
 # Count cells by unit
 set netlist [open $out/$top.v]

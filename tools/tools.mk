@@ -1,5 +1,9 @@
 # Tool commands and recipes
 
+# Equivalence job and the synthesis folder that guides it
+EQUIV_JOB = tools/equiv.yaml
+EQUIV_HINTS = $(SYNTH_DIR)/stages
+
 SLOW_LIBERTY = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach cell,$(SRAM_CELLS),$(KIT_REF)/sg13g2_sram/lib/$(cell)_slow_1p08V_125C.lib)
 
@@ -17,7 +21,9 @@ ELABORATE = yosys -c
 # Synthesis of the core partition into $@, beside its stages and reports
 define synthesize
 @rm -rf $(@D)/stages
-@THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(CORE_TOP) $(@D) $(FUNC_SDC) $(CORE_RTL) 2>&1 | tee $(@D)/synth.log
+@rm -rf $(@D)/hints
+@THREADS=$(THREADS) SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_GATE_MIN_BITS=$(SYNTH_GATE_MIN_BITS) \
+	$(SYNTH) tools/synth.tcl $(CORE_TOP) $(@D) $(SYNTH_SDC) $(CORE_RTL) 2>&1 | tee $(@D)/synth.log
 endef
 
 # Pad netlist of the chip into $@, with the core partition as a box
@@ -37,9 +43,9 @@ define check_equivalence
 @$(SYNTH) ref --top $(CORE_TOP) $(addprefix --lib ,$(SLOW_LIBERTY)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
 	--findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(CORE_RTL) > $(@D)/ref.log 2>&1 \
 	|| (tail -n 20 $(@D)/ref.log; exit 1)
-@cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
+@cp -r $(EQUIV_HINTS) $(@D)/in/$(notdir $(EQUIV_HINTS))
 @sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBERTY)))|' -e 's|@TOP@|$(CORE_TOP)|' -e 's|@THREADS@|$(THREADS)|' \
-	tools/equiv.yaml > $(@D)/job.yaml
+	$(EQUIV_JOB) > $(@D)/job.yaml
 @echo "equiv: proving, log in $(@D)/equiv.log"
 @cd $$(readlink -f $(@D)) && $(EQCHECK) --config job.yaml > equiv.log 2>&1 || (tail -n 20 equiv.log; exit 1)
 @grep -i "verdict" $(@D)/equiv.log
