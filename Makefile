@@ -41,6 +41,7 @@ include scripts/sim.mk
 include scripts/timing.mk
 include tools/eco.mk
 include flow/eco.mk
+include flow/lp.mk
 
 .PHONY: synth chip-netlist bench place equiv early check check-function FORCE
 
@@ -57,7 +58,13 @@ FORCE:
 # Synthesis of the core partition
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_DIR)/inputs.sha256: STAMP_INPUTS = $(CORE_RTL) $(FUNC_SDC) /opt/signoff/sdc.tcl tools/tools.mk tools/synth.tcl
+# A build that infers clock gates gives its own constraints and settings; 1.0's leave both out
+SYNTH_SDC = $(FUNC_SDC)
+SYNTH_CLOCK_GATE =
+SYNTH_GATE_MIN_BITS = 0
+SYNTH_STAMP_EXTRA =
+
+$(SYNTH_DIR)/inputs.sha256: STAMP_INPUTS = $(CORE_RTL) $(SYNTH_SDC) /opt/signoff/sdc.tcl tools/tools.mk tools/synth.tcl $(SYNTH_STAMP_EXTRA)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(synthesize)
@@ -148,7 +155,7 @@ EQUIV_DIR = $(BUILD)/equiv
 equiv: $(EQUIV_DIR)/passed
 
 $(EQUIV_DIR)/inputs.sha256: $(EQUIV_DB) $(SYNTH_NETLIST)
-$(EQUIV_DIR)/inputs.sha256: STAMP_INPUTS = $(EQUIV_DB) $(SYNTH_NETLIST) $(CORE_RTL) tools/tools.mk tools/equiv_netlist.tcl tools/equiv.yaml
+$(EQUIV_DIR)/inputs.sha256: STAMP_INPUTS = $(EQUIV_DB) $(SYNTH_NETLIST) $(CORE_RTL) tools/tools.mk tools/equiv_netlist.tcl $(EQUIV_JOB)
 
 $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
 	$(check_equivalence)

@@ -18,9 +18,10 @@ $(error PLATFORM_DIR ($(PLATFORM_DIR)) holds no lef/sg13g2_tech.lef; set FLOW_HO
 endif
 
 LAYOUT_SCRIPTS := $(LAYOUT_DIR)/$(LAYOUT_BLOCK)
-LAYOUT_COMMON := $(wildcard $(LAYOUT_DIR)/lib/*.tcl) $(LAYOUT_SCRIPTS)/setup.tcl $(wildcard $(LAYOUT_SCRIPTS)/*.sdc)
+LAYOUT_COMMON := $(wildcard $(LAYOUT_DIR)/lib/*.tcl) $(LAYOUT_SCRIPTS)/setup.tcl $(wildcard $(LAYOUT_SCRIPTS)/*.sdc) \
+    $(LAYOUT_SETTINGS)
 LAYOUT_ENV = BUILD=$(BUILD) THREADS=$(THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) \
-    PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR)
+    PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
 
 # Outputs that other parts of the build use
 LAYOUT_STITCHED := $(BUILD)/scan_stitch.odb
@@ -56,7 +57,7 @@ define run_stage
 	@$(if $(PNR),,echo "PNR is not set: include the tools' make file first" && exit 1)
 	@status=0; \
 	$(LAYOUT_ENV) $(PNR) $(LAYOUT_SCRIPTS)/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || status=$$?; \
-	grep -E '^(floorplan|check|stage|scan|macro|clock|global placement|route|antenna|fill|worst|tns|electrical|utilization|Percentage)' \
+	grep -E '^(floorplan|check|stage|scan|macro|clock|reset tree|gated clocks|timing scenes|global placement|route|antenna|fill|worst|tns|electrical|utilization|Percentage)' \
 	    $(BUILD)/logs/$(1).log || true; \
 	if [ $$status -ne 0 ]; then tail -n 20 $(BUILD)/logs/$(1).log; echo "layout: $(1) failed, see $(BUILD)/logs/$(1).log"; fi; \
 	exit $$status

@@ -18,11 +18,50 @@ proc read_constraints {sdc} {
 
 # Read the functional constraints, then the layout's own margins where the block has them
 proc read_flow_constraints {} {
-    global flow_sdc
+    global flow_sdc repair_modes
+    if {[info exists ::clock_tree_built] && [info exists repair_modes] && [llength $repair_modes] > 1} {
+        read_mode_constraints
+        return
+    }
     read_constraints $::env(FUNC_SDC)
     if {[info exists flow_sdc]} {
         read_constraints $flow_sdc
     }
+}
+
+# Time every mode of repair_modes at every corner, each a scene with its clocks propagated
+# A scene takes the corner's SPEF when read_spef -name has loaded one under the corner's name.
+proc read_mode_constraints {{spef_names {}}} {
+    global repair_modes corners liberty
+    set files [dict create func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)]
+    foreach mode $repair_modes {
+        utl::redirectStringBegin
+        set failed [catch {read_sdc -mode $mode [dict get $files $mode]} message]
+        set log [utl::redirectStringEnd]
+        puts -nonewline $log
+        if {$failed} {
+            utl::error FLW 22 "[dict get $files $mode]: $message"
+        }
+        if {[regexp -all -line {not found|does nothing|matches nothing} $log]} {
+            utl::error FLW 23 "[dict get $files $mode]: a constraint matches nothing"
+        }
+        puts "check constraints: every name in [dict get $files $mode] matches, mode $mode"
+    }
+    foreach mode $repair_modes {
+        foreach corner $corners {
+            set options [list -mode $mode -liberty $liberty($corner)]
+            if {$corner in $spef_names} {
+                lappend options -spef $corner
+            }
+            define_scene ${mode}_$corner {*}$options
+        }
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode [lindex $repair_modes 0]
+    set ::main_scene_prefix [lindex $repair_modes 0]_
+    set ::timing_scenes [concat {*}[lmap mode $repair_modes {lmap corner $corners {string cat ${mode}_ $corner}}]]
+    puts "timing scenes: [join $repair_modes { and }] at [join $corners { and }]"
 }
 
 # Fail on any endpoint that no constraint times, and on any register without a clock

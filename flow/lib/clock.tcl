@@ -2,7 +2,11 @@
 
 # Rising-edge clock arrival at a pin, midway between early and late, at one corner
 proc clock_arrival {pin corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $pin]]
+    set scene $corner
+    if {[info exists ::main_scene_prefix]} {
+        set scene $::main_scene_prefix$corner
+    }
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 [get_pins $pin]]
     if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
         utl::error FLW 30 "no rising clock arrival at $pin: $text"
     }

@@ -5,6 +5,7 @@ source $block_dir/setup.tcl
 source $block_dir/../lib/stage.tcl
 source $block_dir/../lib/checks.tcl
 source $block_dir/../lib/clock.tcl
+source $block_dir/../lib/gating.tcl
 
 open_stage detail_place
 estimate_parasitics -placement
@@ -17,6 +18,11 @@ place_clock_root core_clk $cts_root_buffer
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
     -root_buf $cts_root_buffer -buf_list $cts_buffers -apply_ndr none
 report_clock_roots
+
+# Buffer the gated nets that the tree builder left without a tree
+if {$gated_clock_buffer ne ""} {
+    buffer_gated_clocks $gated_clock_buffer
+}
 
 # Read the constraints again with the tree built
 # Port budgets then count from the tree's mean arrival at each corner.
@@ -42,6 +48,9 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+if {$gated_clock_buffer ne ""} {
+    report_gated_clocks $::timing_scenes
+}
 
 # Checks
 check_constrained

@@ -4,6 +4,7 @@ set block_dir [file dirname [info script]]
 source $block_dir/setup.tcl
 source $block_dir/../lib/stage.tcl
 source $block_dir/../lib/checks.tcl
+source $block_dir/../lib/gating.tcl
 
 open_stage scan_stitch
 
@@ -15,6 +16,9 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports [concat $test_ports $scan_in_ports]]
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell $output_buffer
+if {$reset_tree_from ne ""} {
+    build_reset_tree $reset_tree_from $reset_tree_buffer $reset_tree_fanout
+}
 repair_design
 set_case_analysis 0 [get_ports [concat $test_ports $scan_in_ports]]
 

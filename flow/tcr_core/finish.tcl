@@ -27,12 +27,15 @@ density_fill -rules $block_dir/fill.json
 save_stage final
 
 # Time the extracted layout at each corner
+# With several modes the layout is timed in a session of its own, which loads each corner's SPEF by name.
 write_corner_spefs $build_dir/views/$design
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/views/${design}_$corner.spef
+if {[llength $repair_modes] == 1} {
+    foreach corner $corners {
+        read_spef -corner $corner $build_dir/views/${design}_$corner.spef
+    }
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    report_checks -path_delay max -group_path_count $report_paths -digits 3 > $build_dir/reports/final_setup.rpt
+    report_checks -path_delay min -group_path_count $report_paths -digits 3 > $build_dir/reports/final_hold.rpt
 }
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-report_checks -path_delay max -group_path_count $report_paths -digits 3 > $build_dir/reports/final_setup.rpt
-report_checks -path_delay min -group_path_count $report_paths -digits 3 > $build_dir/reports/final_hold.rpt

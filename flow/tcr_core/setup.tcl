@@ -164,3 +164,20 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Reports
 set report_paths 20
+
+# Steps of later releases, each left out by its value here
+# Clock gates inferred by synthesis take this port as their test enable.
+set gate_test_enable ""
+# Modes whose timing the flow repairs and reports from the clock tree on, at every corner.
+set repair_modes {func}
+# The core reset is spread by a buffer tree from the net after this register: buffer, fanout.
+set reset_tree_from ""
+set reset_tree_buffer sg13g2_buf_4
+set reset_tree_fanout 8
+# Each gated clock net without a tree gets a buffer of this cell after the tree is built.
+set gated_clock_buffer ""
+
+# Settings of another release, read last
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    source $::env(LAYOUT_SETTINGS)
+}
