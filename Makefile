@@ -178,17 +178,37 @@ check-function:
 	signoff run signoff/$(CORE_TOP).toml -j $(THREADS) --only $(CORE_CHECK_ONLY) --out $(SIGNOFF_DIR)/$(CORE_TOP).function
 	signoff run signoff/$(CHIP_TOP).toml -j $(THREADS) --only $(CHECK_ONLY) --out $(SIGNOFF_DIR)/$(CHIP_TOP).function
 
-# Everything CI runs: the flow through global placement and scan stitching, then its checks
-check: check-function eco-design layout-global equiv early floorplan-check
+# The same checks on release 2.0's RTL, 1.1's tree with 2.0's own patch
+check-function-lp: lp-tree
+	signoff run signoff/$(CORE_TOP)_lp.toml -j $(THREADS) --only $(CORE_CHECK_ONLY) --out $(SIGNOFF_DIR)/$(CORE_TOP)_lp.function
+	signoff run signoff/$(CHIP_TOP)_lp.toml -j $(THREADS) --only $(CHECK_ONLY) --out $(SIGNOFF_DIR)/$(CHIP_TOP)_lp.function
 
-# Sign-off of release 1.0 and of its ECO, release 1.1, each level rebuilt to GDS from the checkout, then the
-# project's own scripts on both layouts
-# 1.0's layouts are built first, since the ECO starts from them. The two releases then go side by side, each in
-# its own order, and every step runs; the target fails at the end if any of them failed.
+# Everything CI runs, on the newest release: its function checks, the design check of 1.1's patched tree, the
+# flow of 2.0's partition through global placement and scan stitching, and that netlist's checks
+# make signoff holds 1.0 and 1.1 to their recorded digests, so CI runs the flow on 2.0 alone.
+check: digests-self-test check-function-lp eco-design lp-check
+
+# Digests of releases 1.0 and 1.1 against their record, and the comparison failing on a changed file
+DIGESTS = runs/digests.tsv
+
+.PHONY: digests-1.0 digests-1.1 digests-self-test
+
+digests-1.0 digests-1.1: digests-%:
+	python3 scripts/digests.py check --record $(DIGESTS) --release $*
+
+digests-self-test:
+	python3 scripts/digests.py self-test --folder build/digests_self_test
+
+# Sign-off of releases 1.0, 1.1 (the ECO on 1.0) and 2.0, each level rebuilt to GDS from the checkout, then the
+# project's own scripts on each layout
+# 1.0's layouts are built first, beside 2.0's, since the ECO starts from them, and 1.0's and 1.1's are held to
+# their recorded digests. The three releases then go side by side, each in its own order, and every step runs;
+# the target fails at the end if any of them failed.
 SIGNOFF_SCRIPTS = scan-shift four-state latency flat-timing pad-timing layout-metrics
 RELEASE_LAYOUTS = layout-final layout-gds layout-views chip-layout chip-gds
-RELEASE_STEPS = signoff-core signoff-chip $(SIGNOFF_SCRIPTS) views
-ECO_STEPS = eco-layout signoff-core-eco eco-chip signoff-chip-eco eco-checks eco-views
+RELEASE_STEPS = digests-1.0 signoff-core signoff-chip $(SIGNOFF_SCRIPTS) views
+ECO_STEPS = eco-layout eco-chip digests-1.1 signoff-core-eco signoff-chip-eco eco-checks eco-views
+LP_STEPS = lp-chip lp-timing lp-equiv signoff-core-lp signoff-chip-lp lp-checks lp-views
 
 .PHONY: signoff signoff-core signoff-chip signoff-core-eco signoff-chip-eco views
 
@@ -197,6 +217,7 @@ ECO_STEPS = eco-layout signoff-core-eco eco-chip signoff-chip-eco eco-checks eco
 SIGNOFF_JOBS = $(THREADS)
 SIGNOFF_ARGS =
 ECO_SIGNOFF_ARGS = $(SIGNOFF_ARGS)
+LP_SIGNOFF_ARGS = $(SIGNOFF_ARGS)
 
 # 1.0's pad timing table goes beside its run, since the documents hold 1.1's
 RELEASE_PAD_TABLE = build/timing/pad_timing.rst
@@ -228,16 +249,23 @@ endef
 
 signoff:
 	@mkdir -p build/logs
-	@$(MAKE) --no-print-directory $(RELEASE_LAYOUTS) THREADS=$(THREADS) || { echo "signoff: 1.0's layouts failed"; exit 1; }
-	@echo "signoff: release 1.0 and its ECO side by side, logs in build/logs/signoff_1.0.log and signoff_1.1.log"
+	@echo "signoff: layouts of 1.0 and 2.0 side by side, logs in build/logs/layout_1.0.log and layout_2.0.log"
+	@$(MAKE) --no-print-directory $(RELEASE_LAYOUTS) THREADS=$(THREADS) > build/logs/layout_1.0.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory lp-layout THREADS=$(THREADS) > build/logs/layout_2.0.log 2>&1 & low=$$!; \
+	status=0; wait $$base || { status=1; echo "signoff: 1.0's layouts failed"; }; \
+	wait $$low || { status=1; echo "signoff: 2.0's layout failed"; }; \
+	exit $$status
+	@echo "signoff: releases 1.0, 1.1 and 2.0 side by side, logs in build/logs/signoff_1.0.log, _1.1.log and _2.0.log"
 	@( $(call release_steps,1.0,$(RELEASE_STEPS),SIGNOFF_ARGS="$(SIGNOFF_ARGS)" PAD_TABLE=$(RELEASE_PAD_TABLE)) ) \
 		> build/logs/signoff_1.0.log 2>&1 & release=$$!; \
 	( $(call release_steps,1.1,$(ECO_STEPS),ECO_SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)") ) \
 		> build/logs/signoff_1.1.log 2>&1 & eco=$$!; \
-	status=0; wait $$release || status=1; wait $$eco || status=1; \
-	grep -h -E '^(signoff |SIGNOFF )' build/logs/signoff_1.0.log build/logs/signoff_1.1.log; \
+	( $(call release_steps,2.0,$(LP_STEPS),LP_SIGNOFF_ARGS="$(LP_SIGNOFF_ARGS)") ) \
+		> build/logs/signoff_2.0.log 2>&1 & low=$$!; \
+	status=0; wait $$release || status=1; wait $$eco || status=1; wait $$low || status=1; \
+	grep -h -E '^(signoff |SIGNOFF |digests: [0-9])' build/logs/signoff_1.0.log build/logs/signoff_1.1.log build/logs/signoff_2.0.log; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see the logs"; exit 1; fi; \
-	echo "signoff: every level and script of both releases passed"
+	echo "signoff: every level and script of the three releases passed"
 
 # Hand-off views of both levels, each as COPY=SOURCE=RUN
 HANDOFF_DIR = build/handoff

@@ -85,7 +85,7 @@ proc connect_gate_test_enables {port} {
 # Spread the net after a register's output through a tree of buffers, grouped by place
 # The net is the one with the most loads within four multiplexers, buffers or inverters of the register,
 # which for the core reset is the net after the test mode's bypass multiplexer and its inverters.
-proc build_reset_tree {from buffer fanout} {
+proc build_reset_tree {from buffers fanout} {
     set block [ord::get_db_block]
     set found {}
     foreach inst [$block getInsts] {
@@ -132,10 +132,14 @@ proc build_reset_tree {from buffer fanout} {
     puts "reset tree: $name drives [llength $sinks] pins"
 
     # Buffer groups of sinks level by level until the root drives no more than the fanout
+    # The leaves take the first buffer and the levels above the second. Later repairs may add buffers on the
+    # tree's nets but leave its own buffers as built, so that it stays a tree.
     set level 0
+    set created {}
     set micron [[ord::get_db_tech] getDbUnitsPerMicron]
     while {[llength $sinks] > $fanout} {
         incr level
+        set buffer [lindex $buffers [expr {$level == 1 ? 0 : 1}]]
         set groups [split_by_place $sinks $fanout]
         set next {}
         set index 0
@@ -154,13 +158,15 @@ proc build_reset_tree {from buffer fanout} {
             set cell [insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
                 -buffer_name reset_tree_${level}_$index -net_name reset_tree_${level}_$index]
             set inst [$block findInst [get_full_name $cell]]
+            lappend created [get_full_name $cell]
             lappend next [list [expr {$x * $micron}] [expr {$y * $micron}] $inst A]
             incr index
         }
         puts "reset tree: level $level, [llength $groups] buffers"
         set sinks $next
     }
-    puts "reset tree: $level levels of $buffer below $name"
+    set_dont_touch [get_cells $created]
+    puts "reset tree: $level levels of [join $buffers { and }] below $name, [llength $created] buffers held"
 }
 
 # Split sinks into groups of at most size by halving along the longer side

@@ -17,7 +17,7 @@ unset_case_analysis [get_ports [concat $test_ports $scan_in_ports]]
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell $output_buffer
 if {$reset_tree_from ne ""} {
-    build_reset_tree $reset_tree_from $reset_tree_buffer $reset_tree_fanout
+    build_reset_tree $reset_tree_from $reset_tree_buffers $reset_tree_fanout
 }
 repair_design
 set_case_analysis 0 [get_ports [concat $test_ports $scan_in_ports]]

@@ -23,10 +23,15 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 foreach mode $repair_modes {
-    set_mode $mode
-    report_checks -path_delay max -group_path_count $report_paths -digits 3 > $build_dir/reports/final_setup_$mode.rpt
-    report_checks -path_delay min -group_path_count $report_paths -digits 3 > $build_dir/reports/final_hold_$mode.rpt
+    set scenes [lmap corner $corners {string cat ${mode}_ $corner}]
+    report_checks -scenes $scenes -path_delay max -group_path_count $report_paths -digits 3 \
+        > $build_dir/reports/final_setup_$mode.rpt
+    report_checks -scenes $scenes -path_delay min -group_path_count $report_paths -digits 3 \
+        > $build_dir/reports/final_hold_$mode.rpt
+    foreach scene $scenes {
+        puts [format "worst slack %s: setup %.3f, hold %.3f" $scene \
+            [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+    }
 }
-set_mode [lindex $repair_modes 0]
 report_gated_clocks $::timing_scenes
 check_constrained

@@ -170,9 +170,9 @@ set report_paths 20
 set gate_test_enable ""
 # Modes whose timing the flow repairs and reports from the clock tree on, at every corner.
 set repair_modes {func}
-# The core reset is spread by a buffer tree from the net after this register: buffer, fanout.
+# The core reset is spread by a buffer tree from the net after this register: leaf and trunk buffers, fanout.
 set reset_tree_from ""
-set reset_tree_buffer sg13g2_buf_4
+set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set reset_tree_fanout 8
 # Each gated clock net without a tree gets a buffer of this cell after the tree is built.
 set gated_clock_buffer ""
