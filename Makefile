@@ -218,6 +218,7 @@ SIGNOFF_JOBS = $(THREADS)
 SIGNOFF_ARGS =
 ECO_SIGNOFF_ARGS = $(SIGNOFF_ARGS)
 LP_SIGNOFF_ARGS = $(SIGNOFF_ARGS)
+LP_CHIP_SIGNOFF_ARGS = $(LP_SIGNOFF_ARGS)
 
 # 1.0's pad timing table goes beside its run, since the documents hold 1.1's
 RELEASE_PAD_TABLE = build/timing/pad_timing.rst
@@ -260,7 +261,7 @@ signoff:
 		> build/logs/signoff_1.0.log 2>&1 & release=$$!; \
 	( $(call release_steps,1.1,$(ECO_STEPS),ECO_SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)") ) \
 		> build/logs/signoff_1.1.log 2>&1 & eco=$$!; \
-	( $(call release_steps,2.0,$(LP_STEPS),LP_SIGNOFF_ARGS="$(LP_SIGNOFF_ARGS)") ) \
+	( $(call release_steps,2.0,$(LP_STEPS),LP_SIGNOFF_ARGS="$(LP_SIGNOFF_ARGS)" LP_CHIP_SIGNOFF_ARGS="$(LP_CHIP_SIGNOFF_ARGS)") ) \
 		> build/logs/signoff_2.0.log 2>&1 & low=$$!; \
 	status=0; wait $$release || status=1; wait $$eco || status=1; wait $$low || status=1; \
 	grep -h -E '^(signoff |SIGNOFF |digests: [0-9])' build/logs/signoff_1.0.log build/logs/signoff_1.1.log build/logs/signoff_2.0.log; \

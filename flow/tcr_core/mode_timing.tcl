@@ -34,4 +34,47 @@ foreach mode $repair_modes {
     }
 }
 report_gated_clocks $::timing_scenes
+
+# Mean clock arrival of registers behind inferred gates, behind the RTL's gates and without a gate, and of the SRAMs
+proc clock_source_kind {pin} {
+    set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ungated
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_slgcp_* $master]} {
+            return [expr {[string match *clockgate* [$driver getName]] ? "inferred" : "instantiated"}]
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            return ungated
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+foreach corner $corners {
+    set scene [lindex $repair_modes 0]_$corner
+    set totals [dict create]
+    foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+        set kind [clock_source_kind $pin]
+        with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+        if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} continue
+        dict lappend totals $kind [expr {($early + $late) / 2.0}]
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $sram_cells} continue
+        with_output_to_variable text [list report_arrival -scene $scene -digits 6 [get_pins "[$inst getName]/A_CLK"]]
+        if {[regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+            dict lappend totals sram [expr {($early + $late) / 2.0}]
+        }
+    }
+    foreach kind {ungated instantiated inferred sram} {
+        if {![dict exists $totals $kind]} continue
+        set values [dict get $totals $kind]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts [format "clock arrival %s: %s %d pins, mean %.3f ns, %.3f to %.3f ns" $scene $kind [llength $values] \
+            $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+}
 check_constrained
