@@ -73,7 +73,7 @@ $(ECO_CHIP_BUILD)/final.gds: $(ECO_CHIP_BUILD)/sealed.gds $(CHIP_SCRIPTS)/fill_g
 # The scan chains are held to 1.0's chain and order lists, which the ECO keeps.
 ECO_SIM_DIR = $(ECO_DIR)/sim
 ECO_TIMING_DIR = $(ECO_DIR)/timing
-ECO_PAD_TABLE = doc/pad_timing.rst
+ECO_PAD_TABLE = $(ECO_DIR)/pad_timing.rst
 ECO_CORE_NETLIST = $(ECO_CORE_BUILD)/final.v
 ECO_CORE_SPEF = $(ECO_CORE_BUILD)/views/$(CORE_TOP)_CORNER.spef
 ECO_CHIP_SPEF = $(ECO_CHIP_BUILD)/final_CORNER.spef
