@@ -65,3 +65,19 @@ tcr_core_eco,setup_slack_ns,0.289523
 tcr_core_eco,synth_cells,46000
 tcr_core_eco,timed_endpoints,68580
 tcr_core_eco,wire_length_um,3.01444e+06
+tcr_core_lp,bench_acq_bin_cycles,131105
+tcr_core_lp,bench_acq_correlators,32
+tcr_core_lp,cell_area_um2,1.14601e+06
+tcr_core_lp,core_area_um2,3.21569e+06
+tcr_core_lp,die_area_um2,3.24728e+06
+tcr_core_lp,excepted_endpoints,22984
+tcr_core_lp,exceptions,27
+tcr_core_lp,hold_slack_ns,0.078185
+tcr_core_lp,max_delays_ns,33
+tcr_core_lp,multicycles,9
+tcr_core_lp,period_ns,8.695
+tcr_core_lp,power_mw,22.6825
+tcr_core_lp,setup_slack_ns,0.077495
+tcr_core_lp,synth_cells,42987
+tcr_core_lp,timed_endpoints,69430
+tcr_core_lp,wire_length_um,2.99427e+06
