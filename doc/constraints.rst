@@ -27,7 +27,14 @@ its pins and the board. Each level has one SDC file per mode in
      - scan shift
 
 Synthesis and the layout flow read ``tcr_core.func.sdc``. Sign-off reads all
-four.
+four. Release 2.0's layout flow reads the functional and the shift
+constraints of the partition from the clock tree on, and its synthesis reads
+the functional ones with the two lines that bound ``rst_n`` replaced by
+``tcr_core_lp.synth.sdc``. That file gives ``rst_n`` its 7.0 ns bound as an
+input delay of 1.695 ns against ``core_clk`` and ``test_mode`` an input
+delay of 0, because synthesis gates no register whose clear comes through a
+delay limit or from an untimed port (Bardolino-TCR specification, section
+Release 2.0). Neither the layout nor sign-off reads it.
 
 Clocks and modes
 ----------------

@@ -337,3 +337,85 @@ reason for no fix. "The 1.1 bench" is the testbench of the patched tree
        fault of 1.0: the 1.1 bench passes on the patched RTL, whose only
        change from 1.0 is the ``cmd_start`` register, so the patch holds no
        fix and no further row.
+
+Low-power release
+-----------------
+
+Release 2.0 is a new layout of 1.1's design with clock gates inferred by
+synthesis (Bardolino-TCR specification, section Release 2.0). Its plan was
+read in the same way. Rows G1 to G4 come from that reading. Row G5 is a
+fault of the plan that the power analysis of 1.1 showed (Bardolino-TCR power
+record, section Register bank), and was read against the requirements like
+the others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Synthesis infers gates for groups as small as one register, and the
+       tree builder may leave a gated clock of ten registers or fewer with
+       no tree. An ``sg13g2_slgcp_1`` driving nine clock pins breaks the
+       fanout limit of 8 and comes near 157 ps of slew at the typical
+       corner, against 150 ps.
+     - medium
+     - Synthesis splits every group at eight registers a gate. After the
+       tree is built, each gated net that the tree builder left bare gets
+       an ``sg13g2_buf_4`` (28 of 499 in 2.0's layout). The flow reports
+       clock-pin slew in both modes at both corners, the largest load on a
+       gate's own net, and the worst enable slack. The smallest group, two
+       registers, follows from the tree (power record, section Smallest
+       gated group).
+     - layout report of 2.0, run L3 (worst clock-pin slew 110 ps at the
+       slow corner and 45 ps at the fast one, at most 2 loads on a gate's
+       own net, worst enable slack +1.980 ns); sign-off clocks (slew at the
+       typical corner) and electrical (fanout) on ``tcr_core_lp``
+   * - G2
+     - 2.0 changes the synthesis script and the flow's scripts, and no
+       committed file held the digests of 1.0's and 1.1's outputs, so a
+       change that reordered 1.0's scan chains would pass unseen.
+     - medium
+     - Before any script changed, a rebuild of 1.1's commit from empty
+       gave the SHA-256 digests of both releases' netlists, DEF, GDS
+       (time stamps left out), parasitics, Liberty and LEF views and scan
+       lists, committed in ``runs/digests.tsv``. ``make signoff`` compares
+       each rebuild with them and fails on a difference.
+     - ``make digests-1.0`` and ``digests-1.1`` in ``make signoff`` (40 of
+       40 equal after the 2.0 scripts rebuilt both releases);
+       ``make digests-self-test`` fails on a changed byte
+   * - G3
+     - A 2.0 patch placed in ``eco/`` would be applied to 1.1's tree and
+       change 1.1's netlist, its register comparison and its frozen goals.
+     - low
+     - 2.0's patch sits in ``lp/`` and is applied after 1.1's patches to a
+       copy of its own (``build/lp/tree``). ``eco/`` is locked.
+     - sign-off lock; the 1.1 digests in ``make signoff``
+   * - G4
+     - With the pads' 4.62 mW of 1.1, a partition at 24.99 mW puts the
+       chip at 29.61 mW, over a limit of 29.6 mW.
+     - low
+     - The chip's limit is 29.7 mW, the partition's 25.0 mW and the pads'
+       4.62 mW rounded up.
+     - sign-off goals on ``tcr_chip_lp``
+   * - G5
+     - The plan counts the register bank's 606 enable registers among
+       those that synthesis gates. Their write enables mix the SPI holding
+       registers (``req_addr``, ``req_write``) with the synchronized
+       request, and synthesis gates no enable that reads another clock's
+       registers, so none of them got a gate and the first layout drew
+       25.357 mW.
+     - high
+     - A patch in ``lp/`` decodes each write one core cycle after its
+       request, from copies of the address and data taken behind the
+       synchronized request. Every write enable then comes from
+       ``core_clk`` registers. Writes take effect one core cycle later, and
+       no port shows it.
+     - every testbench run on the patched RTL (sign-off bench on
+       ``tcr_core_lp`` and ``tcr_chip_lp``); the equivalence proofs of 2.0's
+       placed and final netlists with the patched RTL; sign-off crossings
+       on ``tcr_core_lp``

@@ -624,3 +624,57 @@ in its whole run (run record, second routed partition):
      - 0, 0, 0
    * - Static IR drop at the workload's power
      - 0.07%
+
+Release 2.0
+-----------
+
+Release 2.0 keeps this floorplan, outline, macro strips, pins, grid and
+tree settings, with these additions switched on by its own settings file
+(Bardolino-TCR specification, section Release 2.0):
+
+* The tree is built through the clock gates. The placer puts each gate
+  among its registers, since the gate's output net joins them, and the tree
+  builder gives each gated net a tree. Where it leaves a gated net bare, the
+  flow adds one ``sg13g2_buf_4`` behind the gate (28 of 499 nets in run L3
+  of the Bardolino-TCR runs). The SRAM clocks are moved up their branches
+  as in 1.0.
+* The core reset leaves the bypass multiplexer through a tree of its own.
+  Its sinks are split by place into groups of eight, each driven by an
+  ``sg13g2_buf_4`` at the group's centre, and the groups' buffers are
+  grouped again on ``sg13g2_buf_8`` until the root drives eight or fewer
+  (four levels, 1,388 buffers). The tree's buffers are held, so that later
+  repairs may add buffers on its longer nets but cannot rebuild it.
+* Timing is repaired in both modes at the slow and fast corners from the
+  tree on, so 1.0's stand-in bound on ``spi_miso`` is left out.
+
+The mean clock arrival in run L3, from the flow's own timing of the final
+layout (``make lp-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins
+     - Count
+     - Slow corner (ns)
+     - Fast corner (ns)
+   * - Registers without a gate
+     - 937
+     - 1.824 (0.923 to 2.177)
+     - 0.740
+   * - Registers behind the RTL's gates
+     - 8,541
+     - 2.033 (1.929 to 2.169)
+     - 0.826
+   * - Registers behind inferred gates
+     - 1,795
+     - 2.048 (1.901 to 2.316)
+     - 0.835
+   * - SRAM clocks
+     - 9
+     - 1.398 (1.329 to 1.452)
+     - 0.566
+
+The SRAMs are clocked about 0.6 ns before the registers' mean, as planned.
+Registers behind a gate arrive some 0.2 ns after those without one, since
+the gate and the buffer behind it stand in their path, and sign-off's clock
+check holds the registers at the ports within its band.

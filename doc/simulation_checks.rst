@@ -89,6 +89,14 @@ and it requires the latencies of 1.0 (13 cycles for the loop update, 4 and
 5 for the strobe) for every user in both latency runs. The self-tests
 leave out the bad cases' files by name, so they run on either tree.
 
+On the layout of release 2.0, ``make lp-checks`` does the same with 2.0's
+tree (``build/lp/tree``), its netlist ``build/tcr_core_lp/final.v`` and the
+runs' folder ``build/lp/sim``. 2.0 has chains of its own, so the scan shift
+is held to 2.0's chain and order lists, and the latencies of 1.0 are
+required again. The scan shift runs through the clock gates that synthesis
+inferred, whose test enable is ``scan_en``, so a gate left on its tie would
+show as chains that lose bits.
+
 Every netlist run puts the chip's pad RTL (``rtl/tcr_chip.v`` and the pad
 wrappers) around the netlist, with the kit's cell, pad and SRAM models, as
 the chip is built. ``scripts/scan_prepare.tcl`` reads the netlist and writes

@@ -615,8 +615,21 @@ Each level is signed off with a configuration of its own for the ECO
 includes the same locked limits as 1.0 and has a ``[frozen]`` table whose
 start is the final database of 1.0 at that level. The table keeps the
 ports, pins, pin order, outline, placement and clock tree, and the ECO has
-goals of its own on the cells added and moved. Equivalence is proved
-against the synthesis of the patched RTL.
+goals of its own on the cells added and moved.
+
+Sign-off's ``equiv`` check proves the partition's final netlist equal to
+the synthesis of the patched RTL, with each register's clock, edge, reset
+and set. That is a proof between two netlists. Sign-off's ``rtl`` check
+compares the final netlist with the patched RTL itself, and it is not a
+full proof. In run 10 (Bardolino-TCR runs, section Release 1.1 run) and in
+the release runs (Bardolino-TCR release record), 1.1's check, like 1.0's,
+proved 35,241 of the partition's 35,267 compare points. The other 26, among
+them bits of the loop multiplier's product register such as
+``u_track.u_loop.u_multiplier.product[10]``, rest on 20,000 random cycles.
+The project's own proof against the RTL runs on 1.0's frozen tree (``make
+equiv``) and on release 2.0's tree (``make lp-equiv``), but not on 1.1's
+patched tree, so no full proof ties the netlist of 1.1 to its RTL
+(Bardolino-TCR README, section Equivalence with the RTL).
 
 ``make signoff`` rebuilds 1.0 at both levels and signs it off. It then
 builds the ECO of both levels from those databases, signs it off, and runs
@@ -624,3 +637,74 @@ every project script on both layouts: scan shift with the length and order
 of every chain unchanged, four-state simulation, both latencies, flat
 timing, pad timing and the layout metrics. The make targets of 1.0 never
 call the ECO's scripts.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of 1.1's design that gates the clocks of its
+enable registers, to bring the partition to at most 25.0 mW and the chip to
+29.7 mW at the typical corner on the ``workload`` run. Clocks, modes,
+corners, pads, package, outline, macro strips, correlator count and every
+other target are those of 1.1. The power analysis and the figures are in
+the Bardolino-TCR power record.
+
+Synthesis infers a clock gate, the kit's ``sg13g2_slgcp_1``, for each group
+of two or more registers that share an enable, at most eight registers a
+gate. The 146 gates of the RTL stay as they are. Synthesis ties the test
+enable of the gates that it infers, and the layout flow moves every one of
+them to ``scan_en``, so that in scan shift every register is clocked and
+the chains keep their order through the gated clocks. A gate's enable is
+timed as a gating check against the gate's own clock at both corners.
+
+One RTL change comes with 2.0, as a patch in ``lp/`` applied after 1.1's
+patches to a copy of its own (``make lp-tree``). The register bank decodes
+a host write one core cycle after its request, from copies of the SPI
+holding registers' address and data that are loaded when the synchronized
+request is seen. Every write enable then comes from ``core_clk``
+registers, which synthesis needs before it gates them (Bardolino-TCR design
+review, row G5). A write still takes effect within 0.3 us of its last bit
+(Bardolino-TCR interface, section SPI host interface), and reads are
+unchanged.
+
+The layout flow of 1.0 builds 2.0 with the settings in
+``flow/tcr_core/lp.tcl``. Each new step is switched on there and left out
+by its 1.0 value in ``flow/tcr_core/setup.tcl``, so 1.0 and 1.1 rebuild to
+their recorded digests:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Setting
+     - Step
+   * - ``gate_test_enable``
+     - Moves the inferred gates' test enables from their tie cells to
+       ``scan_en`` after the scan flops are swapped in.
+   * - ``reset_tree_from``
+     - Spreads the core reset from the net after the reset bypass
+       multiplexer through a buffer tree, grouped by place, eight loads a
+       buffer, before the first repair. The tree's buffers are held, so
+       later repairs can add buffers on its nets but not rebuild it.
+   * - ``gated_clock_buffer``
+     - Puts an ``sg13g2_buf_4`` behind every gate that the tree builder
+       leaves without a tree, and reports clock-pin slew, the gates' loads
+       and their enable slack at every corner.
+   * - ``repair_modes``
+     - Repairs and reports timing in ``func`` and ``shift`` at the slow and
+       fast corners from the clock tree on. The last report is made in a
+       session of its own with the sign-off modes and no stand-in bound on
+       ``spi_miso``.
+
+Synthesis reads the functional constraints with two changes that only it
+sees (``constraints/tcr_core_lp.synth.sdc``): ``rst_n`` keeps its 7.0 ns
+bound as an input delay against ``core_clk`` instead of a delay limit, and
+``test_mode`` gets an input delay. Synthesis gates no register whose
+asynchronous clear comes through an exception or from an untimed input, and
+every core register's clear passes the ``test_mode`` bypass from ``rst_n``.
+
+The placed and the final netlists of 2.0 are proved equal to 2.0's RTL by
+the equivalence checker, guided by synthesis's hints on the gated
+registers, with every inferred gate taken as the enable of its registers
+(``make lp-equiv``). Both levels are signed off with configurations of
+their own (``signoff/tcr_core_lp.toml``, ``signoff/tcr_chip_lp.toml``),
+each including the level's limits of 1.0 and the locked power limit of 2.0.

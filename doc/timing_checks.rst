@@ -45,10 +45,12 @@ The inputs are make variables, and ``CORNER`` in a file name stands for
 
 The pad timing table goes to ``PAD_TABLE``, ``doc/pad_timing.rst`` by
 default. ``make signoff`` writes release 1.0's table to
-``build/timing/pad_timing.rst`` and release 1.1's to ``doc/pad_timing.rst``,
-since the documents describe 1.1. ``make eco-checks`` runs all three checks
+``build/timing/pad_timing.rst``, release 1.1's to
+``build/eco/pad_timing.rst`` and release 2.0's to ``doc/pad_timing.rst``,
+since the documents describe 2.0. ``make eco-checks`` runs all three checks
 on the layouts of the ECO (``build/tcr_core_eco`` and ``build/tcr_chip_eco``)
-into ``build/eco/timing``.
+into ``build/eco/timing``, and ``make lp-checks`` on those of 2.0
+(``build/tcr_core_lp`` and ``build/tcr_chip_lp``) into ``build/lp/timing``.
 
 Before routing you can try the scripts on the placed partition with
 ``make flat-timing-dev``, ``make pad-timing-dev`` and

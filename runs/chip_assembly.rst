@@ -314,9 +314,13 @@ partition):
 Run ``tcr_chip.full3`` (commit 228bdc7's partition, the chip built around
 it) passed placement, macros, grid, routing, antenna, structure, equiv, rtl,
 crossings, every timing check but electrical, bench and coverage, each with
-every item. ``power`` and ``ir`` passed too, but with the partition's power
-missing: the partition's own whole run, whose power the chip takes, was
-being run again at the time, so the chip's drop read 0.00%. Once that run
+every item. At this level ``rtl`` compares the chip's own netlist with the
+RTL and takes the partition as a macro, whose inputs alone it compares. The
+partition's netlist is compared with the RTL at its own level
+(Bardolino-TCR README, section Equivalence with the RTL). ``power`` and
+``ir`` passed too, but with the partition's power missing: the partition's
+own whole run, whose power the chip takes, was being run again at the time,
+so the chip's drop read 0.00%. Once that run
 had passed, run ``tcr_chip.full4`` took power, drop, LVS, the level check
 and the record again: the chip draws 35.4 mW with the partition's 30.75 mW,
 its supply drops 0.15% on VDD and on VSS from the pads to the partition's
