@@ -633,8 +633,10 @@ tree settings, with these additions switched on by its own settings file
 (Bardolino-TCR specification, section Release 2.0):
 
 * The tree is built through the clock gates. The placer puts each gate
-  among its registers, since the gate's output net joins them, and the tree
-  builder gives each gated net a tree. Where it leaves a gated net bare, the
+  among its registers, since the gate's output net joins them: in run L3 an
+  inferred gate stands a median 11.3 um from the centre of the registers
+  that it clocks, nine in ten within 19.6 um and none farther than 70.5 um
+  (``make lp-timing``). The tree builder gives each gated net a tree. Where it leaves a gated net bare, the
   flow adds one ``sg13g2_buf_4`` behind the gate (28 of 499 nets in run L3
   of the Bardolino-TCR runs). The SRAM clocks are moved up their branches
   as in 1.0.

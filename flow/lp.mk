@@ -76,7 +76,7 @@ $(LP_BUILD)/reports/mode_timing.txt: $(LP_BUILD)/final.odb flow/tcr_core/mode_ti
 	@echo "layout: timing of both modes"
 	@BUILD=$(LP_BUILD) LAYOUT_SETTINGS=$(LP_SETTINGS) $(PNR) flow/tcr_core/mode_timing.tcl > $(LP_BUILD)/logs/mode_timing.log 2>&1 \
 		|| (tail -n 20 $(LP_BUILD)/logs/mode_timing.log; exit 1)
-	@grep -E '^(worst|tns|gated|timing|clock arrival|check)' $(LP_BUILD)/logs/mode_timing.log | tee $@
+	@grep -E '^(worst|tns|gated|gate placement|timing|clock arrival|check)' $(LP_BUILD)/logs/mode_timing.log | tee $@
 
 # Equivalence of the placed and of the final netlist with 2.0's RTL
 lp-equiv: lp-synth

@@ -35,6 +35,47 @@ foreach mode $repair_modes {
 }
 report_gated_clocks $::timing_scenes
 
+# Distance from each inferred gate to the centre of the registers that it clocks, through buffers
+proc gated_registers {net} {
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend registers {*}[gated_registers [$out getNet]]
+                }
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend registers $inst
+        }
+    }
+    return $registers
+}
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+set distances {}
+foreach gate [clock_gate_insts] {
+    if {![string match *clockgate* [$gate getName]]} continue
+    set registers [gated_registers [[$gate findITerm GCLK] getNet]]
+    if {![llength $registers]} continue
+    set x 0.0
+    set y 0.0
+    foreach register $registers {
+        lassign [$register getLocation] rx ry
+        set x [expr {$x + $rx}]
+        set y [expr {$y + $ry}]
+    }
+    lassign [$gate getLocation] gx gy
+    set x [expr {$x / [llength $registers]}]
+    set y [expr {$y / [llength $registers]}]
+    lappend distances [expr {(abs($gx - $x) + abs($gy - $y)) / $micron}]
+}
+set distances [lsort -real $distances]
+puts [format "gate placement: %d inferred gates, distance to their registers' centre median %.1f um, 90%% within %.1f um, largest %.1f um" \
+    [llength $distances] [lindex $distances [expr {[llength $distances] / 2}]] \
+    [lindex $distances [expr {int(0.9 * [llength $distances])}]] [lindex $distances end]]
+
 # Mean clock arrival of registers behind inferred gates, behind the RTL's gates and without a gate, and of the SRAMs
 proc clock_source_kind {pin} {
     set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
