@@ -33,6 +33,23 @@ tcr_chip_eco,setup_slack_ns,5.71767
 tcr_chip_eco,synth_cells,48
 tcr_chip_eco,timed_endpoints,64
 tcr_chip_eco,wire_length_um,40117.1
+tcr_chip_lp,acq_correlator_cycles,4.19536e+06
+tcr_chip_lp,bench_acq_bin_cycles,131105
+tcr_chip_lp,bench_acq_correlators,32
+tcr_chip_lp,cell_area_um2,136.08
+tcr_chip_lp,core_area_um2,3.46455e+06
+tcr_chip_lp,die_area_um2,7.11646e+06
+tcr_chip_lp,excepted_endpoints,50
+tcr_chip_lp,exceptions,16
+tcr_chip_lp,hold_slack_ns,2.41906
+tcr_chip_lp,max_delays_ns,44
+tcr_chip_lp,multicycles,9
+tcr_chip_lp,period_ns,8.695
+tcr_chip_lp,power_mw,27.3076
+tcr_chip_lp,setup_slack_ns,5.65062
+tcr_chip_lp,synth_cells,48
+tcr_chip_lp,timed_endpoints,64
+tcr_chip_lp,wire_length_um,40343.9
 tcr_core,bench_acq_bin_cycles,131105
 tcr_core,bench_acq_correlators,32
 tcr_core,cell_area_um2,1.14871e+06
