@@ -303,6 +303,40 @@ it. Build your patterns from these two files of the layout you receive.
 The ECO of release 1.1 adds no flip-flop and must keep every chain's length
 and order, and ``make scan-shift`` checks this on its layout.
 
+Release 2.0 is a new layout, so its chains differ from 1.0's. It has 24
+more flip-flops (the register bank's copies of the SPI address and data),
+and every register behind a clock gate that synthesis inferred is shifted
+through that gate, whose test enable is ``scan_en``. Its chain list
+``build/tcr_core_lp/scan_chains.txt`` (run L3 of the Bardolino-TCR runs)
+gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flip-flops
+     - Lockup latches
+     - Shift length (cycles)
+   * - 0
+     - 2,817
+     - 2
+     - 2,817
+   * - 1
+     - 2,817
+     - 6
+     - 2,819
+   * - 2
+     - 2,816
+     - 0
+     - 2,816
+   * - 3
+     - 2,816
+     - 0
+     - 2,816
+
+Take 2.0's patterns from 2.0's chain and order lists, which ``make
+lp-checks`` holds the shift to.
+
 Only the shift is constrained and checked. No constraint covers a capture
 cycle with ``scan_en`` low, and the project holds no test patterns.
 
@@ -483,11 +517,30 @@ one's, time that mode flat.
 Release 1.1 is a functional ECO on these layouts (Bardolino-TCR
 specification, section Release 1.1). It changes only the command port's
 ``cmd_start`` logic, and no port, pad, clock, constraint or latency. The
-partition's abstract does not change, so a chip built around the 1.0
-partition takes the 1.1 partition in the same place. The ECO writes the
-partition's layout and views into ``build/tcr_core_eco`` and the chip's GDS
-into ``build/tcr_chip_eco``. Release 1.1 has not been signed off yet, and
-every figure on this page is that of release 1.0.
+partition's abstract keeps 1.0's size, pins and obstructions, so a chip
+built around the 1.0 partition takes the 1.1 partition in the same place.
+Both of its levels passed ``signoff run --release`` (Bardolino-TCR release
+record, section Release 1.1).
+
+Release 2.0 is a new layout of 1.1's design with the enable registers'
+clocks gated (Bardolino-TCR specification, section Release 2.0). Its
+partition keeps the outline, pins, pin layers and supply stripes of 1.0, so
+it takes the same place in a chip, but its netlist, timing views, scan
+chains and parasitics are its own: take all of them from ``make lp-views``
+(``build/handoff_2.0``, with its manifest). The partition draws 22.68 mW on
+the sign-off workload at the typical corner (run L3 of the Bardolino-TCR
+runs), 0.067% of static drop inside it. Its hold slack is +0.078 ns in both
+modes at the fast corner, so 1.0's warning on scan shift hold no longer
+applies, and its setup slack in scan shift is +0.077 ns, at ``spi_miso``.
+The chip around it draws 27.31 mW, 4.63 mW of it in the pads, and its
+slack with the partition's timing views is +5.651 ns for setup and
++2.419 ns for hold; flat, pad to pad, the chip has +1.123 ns of setup and
++0.059 ns of hold in functional mode and +0.380 ns and +0.059 ns in scan
+shift. Both levels passed their whole sign-off runs on this layout.
+
+A host write to a register takes effect one core cycle later in 2.0 than in
+1.1, still within 0.3 us of the word's last bit. No read, port or latency
+of this page changes.
 
 Nothing on this page has been measured on a board or on silicon, and no chip
 other than ``tcr_chip`` has been built around the partition.

@@ -101,3 +101,12 @@ chip's, for which no test can be written (Bardolino-TCR testbench, section
 Release 1.1 bench), the latencies measured without contention, and the CLTU
 lost whole while a record is kept back (Bardolino-TCR specification,
 section Records and rings).
+
+Release 2.0
+-----------
+
+Release 2.0 is the layout of run L3 of the Bardolino-TCR runs, signed off at
+both levels (Bardolino-TCR runs, section Release 2.0 runs). Its release runs
+are those of run 11, ``make signoff`` in a clean checkout with
+``LP_SIGNOFF_ARGS=--release``; their verdicts are added here when that run
+ends.

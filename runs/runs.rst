@@ -191,6 +191,57 @@ abstract, are kept in the chip assembly runs.
      - as run 10
      - as run 10
      - Bardolino-TCR release record, section Release 1.1
+   * - D1
+     - both, 1.0 and ECO
+     - bb6570a
+     - rebuild of release 1.1's commit from empty for the digests of both
+       releases (``runs/digests.tsv``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as run 10
+     - as run 10
+     - `Release 2.0 runs`_
+   * - L1
+     - core, 2.0
+     - 2d9c62c, groups of four or more, no patch in ``lp/``
+     - routed; partial sign-off (power, slack, clocks, electrical):
+       25.357 mW, over the 25.0 mW goal
+     - +0.092 (shift)
+     - 0.000
+     - +0.067
+     - 0
+     - 0
+     - 244 inferred gates
+     - n/a
+     - `Release 2.0 runs`_
+   * - L2
+     - core, 2.0
+     - 2d9c62c (RTL 1.1 with ``lp/01_register_writes.patch``)
+     - routed; partial sign-off: 22.200 mW
+     - +0.088 (shift)
+     - 0.000
+     - +0.073
+     - 0
+     - 0
+     - 353 inferred gates
+     - n/a
+     - `Release 2.0 runs`_
+   * - L3
+     - both, 2.0
+     - 66a321c (RTL 1.1 with ``lp/01_register_writes.patch``)
+     - routed; whole sign-off of ``tcr_core_lp`` (``SIGNOFF PASS``,
+       recorded) and of ``tcr_chip_lp`` (recorded), every project script
+     - core +1.588 (shift +0.077)
+     - 0.000
+     - core +0.078
+     - 0
+     - 0
+     - 53,071 placed, 42,987 after synthesis
+     - 1,146,010, 55.2% utilization
+     - `Release 2.0 runs`_
 
 First synthesis and sizing
 --------------------------
@@ -782,3 +833,108 @@ The mutant draws of the 1.1 bench caught 27 of 30 and 19 of 20 in the
 partition and 30 of 30 (two proved equivalent) and 19 of 20 in the chip;
 1.0's draws in the same run caught 27 of 30 and 17 of 20, and 29 of 30 and
 18 of 20 (Bardolino-TCR testbench, section Release 1.1 bench).
+
+Release 2.0 runs
+----------------
+
+Run D1 rebuilt release 1.1's commit bb6570a from empty with ``make
+THREADS=8`` (layouts of 1.0, the ECO of both levels) before any script of
+2.0 was written. Every digest that the release plan quotes came out equal,
+and ``runs/digests.tsv`` records them all. Each later change of a flow or
+synthesis script was followed by a rebuild of 1.0 and 1.1 in the working
+build and ``scripts/digests.py check``: 40 of 40 equal after the first 2.0
+scripts (commit 2d9c62c) and again after the reset tree's change (commit
+66a321c).
+
+Run L1 was the first layout of 2.0: inferred gates for groups of four or
+more, 1.1's RTL unpatched, the flow of commit 2d9c62c otherwise. Sign-off's
+power check read 25.357 mW, over the goal, with the register bank's 625
+enable registers still clocked in every cycle (Bardolino-TCR power record,
+section Register bank). Its timing, clock and electrical checks passed
+(setup +0.092 ns, ``spi_miso`` in scan shift; hold +0.067 ns).
+
+Run L2 added the register bank patch and groups of two or more: 22.200 mW,
+with setup +0.088 ns and hold +0.073 ns at sign-off. Its reset tree was
+rebuilt by later repairs into a chain of 14 buffers (5.517 ns to the
+correlator register), so the tree's buffers are now held and its trunk
+uses ``sg13g2_buf_8``.
+
+Run L3 is the layout of release 2.0: commit 66a321c, with the reset tree's
+buffers held and its trunk on ``sg13g2_buf_8``, built with ``make
+lp-chip THREADS=8`` and signed off at the partition with ``signoff run
+signoff/tcr_core_lp.toml -j 8 --record`` (50 minutes, beside CI)::
+
+    SIGNOFF PASS tcr_core_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures that it wrote were committed in 6bb8a89: 22.682 mW, setup
++1.588 ns (``func``) and +0.077 ns (``shift``, ``spi_miso``) at the slow
+corner, hold +0.078 ns at the fast corner, 0.067% of static drop, 42,987
+cells after synthesis and 53,071 placed. The ``rtl`` check noted, as at 1.0
+and 1.1::
+
+    not a full proof: 26 of 35339 compare points rest on 20000 random cycles (u_track.u_loop.u_multiplier.product[10], u_track.u_loop.u_multiplier.product[11], u_track.u_loop.u_multiplier.product[12] and 23 more)
+
+The mutant draw of the patched RTL caught 28 of 30 and 19 of 20. The
+survivors are mutants 6 and 25 of the whole draw and 92 of the control
+draw, three of the four that survive 1.1's draw, for the reasons given in
+the Bardolino-TCR testbench (section Release 1.1 bench).
+
+On the same build, ``make lp-equiv`` proved the placed and the final
+netlist equal to 2.0's RTL::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0, test_mode=0; [...] clock_gates: as_enables (a library clock gate may stand for the enable of its flip-flops); boxes, compared at their pins alone: 9
+
+and ``make lp-checks`` passed every project script: the four chains intact
+in 2,817, 2,819, 2,816 and 2,816 shift cycles with every flip-flop at its
+listed position, through the gated clocks; no control output unknown after
+reset on the RTL or the routed netlist; the loop latency 13 cycles and the
+strobe 4 and 5 cycles for every user on both; flat timing with no negative
+slack (``func`` +1.123 ns setup and +0.059 ns hold, ``shift`` +0.380 ns and
++0.059 ns); the pad table with every figure met, least margin 0.38 ns at
+``spi_miso`` in scan shift; and the layout metrics. ``make lp-reset-path``
+gave the recovery path from ``u_core_reset.stage2`` to
+``u_acq.u_array.corr[20].u_corr.shadow[7]`` at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Arrival (ns)
+     - Slack (ns)
+     - Buffers after the synchronizer
+   * - 1.0 (the same path in 1.1)
+     - 7.088
+     - +2.735
+     - 17, 8 of them ``sg13g2_buf_1``
+   * - Run L2, tree rebuilt by repairs
+     - 5.517
+     - +4.431
+     - 14, 4 of them ``sg13g2_buf_1``
+   * - Run L3, tree held
+     - 4.519
+     - +5.658
+     - 10 (4 of the tree, 6 added on its longer nets), 1 ``sg13g2_buf_1``
+
+The flow's own last report on L3, in both modes at both corners, has one
+negative slack, at ``spi_miso`` in scan shift::
+
+    worst slack func_slow: setup 1.123, hold 0.208
+    worst slack func_fast: setup 3.838, hold 0.059
+    worst slack shift_slow: setup -0.196, hold 0.208
+    worst slack shift_fast: setup 0.366, hold 0.059
+
+Sign-off times the same path at +0.077 ns and the chip's flat timing at
++0.380 ns. The flow's session reads every SDC and both corners in one
+session, and its clock arrival at the MISO flip-flop is 0.12 ns past the
+mean that the budget counts from. The gap to sign-off was not traced
+further; 1.1 showed the same one (+0.164 against +0.289 ns).
+
+CI (``.ci/run`` in a clean clone of commit a8d0191 with an empty ``HOME``
+and a copy of the lock beside it) passed in 1,096 s, 18.3 minutes, beside
+the partition's sign-off run of L3 on 8 jobs. CI's content is unchanged
+since then; later commits change sign-off targets, reports and documents.
+
+Run 11 is ``make signoff THREADS=8 SIGNOFF_JOBS=5
+LP_SIGNOFF_ARGS=--release`` in a clean checkout of commit 8eb4d13 with
+``build/`` a link to an empty folder, started at 23:19 UTC. Its verdicts are
+added here when it ends.
