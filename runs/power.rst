@@ -527,7 +527,10 @@ Power of release 2.0
 
 Each figure is sign-off's power check on the routed partition, at
 ``typ_1p20V_25C`` on the ``workload`` run, as for 1.1 (Bardolino-TCR runs,
-section Release 2.0 runs).
+section Release 2.0 runs). The check simulates the final netlist with its
+extracted parasitics, so no figure of a placed layout was made; each idea
+was judged on a routed layout instead, which the flow reaches in about
+seven minutes on 8 threads, before any whole sign-off run.
 
 .. list-table::
    :header-rows: 1

@@ -206,7 +206,8 @@ abstract, are kept in the chip assembly runs.
      - `Release 2.0 runs`_
    * - L1
      - core, 2.0
-     - 2d9c62c, groups of four or more, no patch in ``lp/``
+     - the scripts of 2d9c62c before it was committed, with groups of
+       four or more and no patch in ``lp/``
      - routed; partial sign-off (power, slack, clocks, electrical):
        25.357 mW, over the 25.0 mW goal
      - +0.092 (shift)
@@ -847,7 +848,8 @@ scripts (commit 2d9c62c) and again after the reset tree's change (commit
 66a321c).
 
 Run L1 was the first layout of 2.0: inferred gates for groups of four or
-more, 1.1's RTL unpatched, the flow of commit 2d9c62c otherwise. Sign-off's
+more, 1.1's RTL unpatched, and otherwise the scripts that commit 2d9c62c
+holds. Sign-off's
 power check read 25.357 mW, over the goal, with the register bank's 625
 enable registers still clocked in every cycle (Bardolino-TCR power record,
 section Register bank). Its timing, clock and electrical checks passed
