@@ -695,3 +695,14 @@ runs changed by a few thousand at most.
    * - All
      - 15,729,233
      - 258.5
+
+Release 2.0 bench
+~~~~~~~~~~~~~~~~~
+
+Release 2.0 runs the release 1.1 bench, unchanged and locked, on 1.1's tree
+with 2.0's register bank patch (``build/lp/tree``). No test was added for
+2.0. Writes now take effect one core cycle later, which the bench's SPI
+transfers do not see. The bench covers 100% of the patched RTL's lines and
+99.74% of its branches, as it did 1.1's. On run L3 of the Bardolino-TCR runs the
+mutant draw of the patched RTL caught 28 of 30 and 19 of 20. Mutants 6, 25
+and 92 survive, as in 1.1, for the reasons given above.
