@@ -708,3 +708,6 @@ registers, with every inferred gate taken as the enable of its registers
 (``make lp-equiv``). Both levels are signed off with configurations of
 their own (``signoff/tcr_core_lp.toml``, ``signoff/tcr_chip_lp.toml``),
 each including the level's limits of 1.0 and the locked power limit of 2.0.
+``make signoff`` builds 2.0 beside 1.0 and 1.1, holds 1.0 and 1.1 to their
+recorded digests, signs off both levels of each release and runs every
+project script on each layout.

@@ -105,8 +105,86 @@ section Records and rings).
 Release 2.0
 -----------
 
-Release 2.0 is the layout of run L3 of the Bardolino-TCR runs, signed off at
-both levels (Bardolino-TCR runs, section Release 2.0 runs). Its release runs
-are those of run 11, ``make signoff`` in a clean checkout with
-``LP_SIGNOFF_ARGS=--release``; their verdicts are added here when that run
-ends.
+Release 2.0 is the layout of run L3 of the Bardolino-TCR runs (commit
+66a321c), rebuilt bit for bit by run 11: ``make signoff THREADS=8
+SIGNOFF_JOBS=5 LP_SIGNOFF_ARGS=--release`` in a clean checkout of commit
+8eb4d13, with ``build/`` empty. Its sign-off runs in run 11 were its
+release runs, beside 1.0's and 1.1's whole runs. The checkout was moved to
+commit 6bb8a89 before the partition's run and to b4fae84 before the chip's,
+which add run L3's recorded figures of each level to ``runs/signoff.csv``,
+so that ``record`` had rows to compare. ``signoff run --release`` allows
+nothing open and compares the figures with ``runs/signoff.csv``. The chip's
+``tcr_core`` macro entry read run 11's passing report of the partition, on
+the same GDS file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Time, sign-off jobs
+   * - ``tcr_core_lp``
+     - ``SIGNOFF PASS tcr_core_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+     - 83 minutes (23:27 to 00:51 UTC), 5 jobs, beside the whole runs of 1.0
+       and 1.1
+   * - ``tcr_chip_lp``
+     - ``SIGNOFF PASS tcr_chip_lp: 31 passed; not applicable: frozen, rebuilt, faults``
+     - 31 minutes (00:51 to 01:22 UTC), 5 jobs, beside 1.0's and 1.1's
+       scripts and CI
+
+``lock`` passed at both levels, ``goals`` held the partition to 25.0 mW and
+the chip to 29.7 mW, and ``record`` compared 18 figures of the partition and
+19 of the chip with run L3's rows and passed. The figures, each equal to run
+L3's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Chip
+   * - Power, typical corner, ``workload`` run
+     - 22.682 mW (goal 25.0)
+     - 27.308 mW (goal 29.7)
+   * - Setup slack, slow corner
+     - +1.588 ns (``func``), +0.077 ns (``shift``)
+     - +5.651 ns
+   * - Hold slack, fast corner
+     - +0.078 ns
+     - +2.419 ns
+   * - Static IR drop
+     - 0.067%
+     - 0.108%, pads to the partition's pins
+   * - Cells after synthesis, placed
+     - 42,987, 53,071
+     - 48 of its own
+   * - Mutants caught (30 all, 20 control)
+     - 28, 19
+     - 30, 18
+
+Lines from the partition's release report::
+
+    PASS  clocks       16 of 16 items passed, 995 s
+    PASS  rtl          7 of 7 items passed, 1978 s
+            note: not a full proof: 26 of 35339 compare points rest on 20000 random cycles (u_track.u_loop.u_multiplier.product[10], u_track.u_loop.u_multiplier.product[11], u_track.u_loop.u_multiplier.product[12] and 23 more)
+    PASS  power        5 of 5 items passed, 2122 s
+    PASS  mutants      2 of 2 items passed, 5016 s
+            note: survivor 6 (all): ../../so-build/lp/tree/rtl/acq_accum.v:291: u_acq.u_accum.distance is never reset
+            note: survivor 25 (all): ../../so-build/lp/tree/rtl/acq_array.v:38: u_acq.u_accum.unload inverted in 'load | unload', in the logic of u_acq.u_array.u_shadow_gate.enable
+            note: survivor 92 (control): ../../so-build/lp/tree/rtl/spi_slave.v:70: the value after 'if (word_end && !command_done) begin' inverted, in the logic of u_spi.fixed_address
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+
+In the same run every project script passed on 2.0's layout, and ``make
+lp-views`` wrote 2.0's hand-off files with their manifest
+(``build/handoff_2.0/MANIFEST.tsv``), which names each level's release run
+as the reader of its GDS. The pad timing table in ``doc/pad_timing.rst`` is
+the one that run 11 wrote. The hand-off files are not committed.
+
+Open at release 2.0, each recorded where it applies: the partition's setup
+margin of 0.077 ns in scan shift, with the flow's own report reading that
+path at -0.196 ns, the bench's run time (180 s against the 40 s guidance),
+three surviving mutants of the partition's draws, sign-off's ``rtl`` check
+leaving 26 compare points to random cycles, 1,203 flip-flops still clocked
+in every cycle, the latencies measured without contention, and the CLTU
+lost whole while a record is kept back.

@@ -243,6 +243,34 @@ abstract, are kept in the chip assembly runs.
      - 53,071 placed, 42,987 after synthesis
      - 1,146,010, 55.2% utilization
      - `Release 2.0 runs`_
+   * - 11
+     - both, 1.0, 1.1 and 2.0
+     - 8eb4d13, moved to 6bb8a89 and b4fae84 for 2.0's recorded figures
+     - ``make signoff`` in a clean checkout: every release rebuilt, 1.0 and
+       1.1 equal to their digests, ``SIGNOFF PASS`` at all six
+       configurations (2.0's under ``--release``), every project script on
+       each layout, each release's views; 123 minutes
+     - 1.0 and 1.1 as run 10; 2.0 as run L3
+     - 0.000
+     - 1.0 and 1.1 as run 10; 2.0 as run L3
+     - 0
+     - 0
+     - as runs 10 and L3
+     - as runs 10 and L3
+     - `Release 2.0 runs`_
+   * - R2.0
+     - both, 2.0
+     - the build of run 11
+     - ``signoff run --release`` on ``tcr_core_lp`` and ``tcr_chip_lp``,
+       inside run 11
+     - as run L3
+     - 0.000
+     - as run L3
+     - 0
+     - 0
+     - as run L3
+     - as run L3
+     - Bardolino-TCR release record, section Release 2.0
 
 First synthesis and sizing
 --------------------------
@@ -933,10 +961,48 @@ further; 1.1 showed the same one (+0.164 against +0.289 ns).
 
 CI (``.ci/run`` in a clean clone of commit a8d0191 with an empty ``HOME``
 and a copy of the lock beside it) passed in 1,096 s, 18.3 minutes, beside
-the partition's sign-off run of L3 on 8 jobs. CI's content is unchanged
-since then; later commits change sign-off targets, reports and documents.
+the partition's sign-off run of L3 on 8 jobs.
 
-Run 11 is ``make signoff THREADS=8 SIGNOFF_JOBS=5
-LP_SIGNOFF_ARGS=--release`` in a clean checkout of commit 8eb4d13 with
-``build/`` a link to an empty folder, started at 23:19 UTC. Its verdicts are
-added here when it ends.
+Run 11 was ``make signoff THREADS=8 SIGNOFF_JOBS=5
+LP_SIGNOFF_ARGS=--release`` in a clean checkout of commit 8eb4d13, with
+``build/`` a link to an empty folder and a copy of the lock beside the
+checkout, from 23:19 to 01:22 UTC (123 minutes). The layouts of 1.0 and
+2.0 were built side by side on 8 threads each, then the three releases went
+side by side, each sign-off run on 5 jobs, so that the three took the
+machine's 15 cores; memory peaked at 27 GB with another sign-off run of 7
+jobs beside it. The checkout was moved forward twice while the run went
+on, to 6bb8a89 before 2.0's partition sign-off started and to b4fae84
+before its chip sign-off started. Those commits add 2.0's recorded figures
+to ``runs/signoff.csv`` and change documents and 2.0's timing report
+script, which had already run, and no file that a later step read.
+
+The rebuilds of 1.0 and 1.1 gave every recorded digest::
+
+    digests: 20 passed, 0 failed   (1.0)
+    digests: 20 passed, 0 failed   (1.1)
+
+The verdicts, with the time of each sign-off run::
+
+    SIGNOFF PASS tcr_core: 30 passed; not applicable: frozen, rebuilt, levels, faults          58 min
+    SIGNOFF PASS tcr_chip: 31 passed; not applicable: frozen, rebuilt, faults                  26 min
+    SIGNOFF PASS tcr_core_eco: 31 passed; not applicable: rebuilt, levels, faults              57 min
+    SIGNOFF PASS tcr_chip_eco: 32 passed; not applicable: rebuilt, faults                      25 min
+    SIGNOFF PASS tcr_core_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults       83 min, --release
+    SIGNOFF PASS tcr_chip_lp: 31 passed; not applicable: frozen, rebuilt, faults               31 min, --release
+    signoff 1.0: every step passed
+    signoff 1.1: every step passed
+    signoff 2.0: every step passed
+    signoff: every level and script of the three releases passed
+
+2.0's two runs are its release runs (``--release``): nothing open, and
+``record`` compared 18 figures of the partition and 19 of the chip with
+the rows of run L3 and passed. Every figure of run 11 equals run L3's, as
+the builds are the same bit for bit: partition 22.682 mW, setup +0.077 ns,
+hold +0.078 ns; chip 27.308 mW, setup +5.651 ns, hold +2.419 ns. 1.0's and
+1.1's figures equal run 10's. Every project script passed on each release's
+layout, and each release's hand-off views were gathered with their manifest
+(``build/handoff``, ``build/handoff_1.1``, ``build/handoff_2.0``).
+
+CI (``.ci/run`` in a clean clone of commit 8b04fc3 with an empty ``HOME``
+and a copy of the lock beside it) passed in 957 s, 16.0 minutes, while run
+11's chip sign-off of 2.0 ran on 5 jobs.
