@@ -321,7 +321,7 @@ The flow sized the core at 1,572.48 x 2,044.98 um (1.30:1) for 52.0%
 utilization before buffering, placed the nine SRAMs in their three strips,
 swapped 11,239 flip-flops for scan flops and stitched four chains of 2,809
 to 2,810 flops with 8 lockup latches. After repair the worst setup slack is
-+1.370 ns, against the issue's bar of -0.43 ns (5% of the period), with no
++1.370 ns, against a bar of -0.43 ns (5% of the period), with no
 slew, load or fanout violation. The ten worst paths all start at an SRAM
 read pin, such as::
 
