@@ -188,12 +188,12 @@ check-function-lp: lp-tree
 # make signoff holds 1.0 and 1.1 to their recorded digests, so CI runs the flow on 2.0 alone.
 check: digests-self-test check-function-lp eco-design lp-check
 
-# Digests of releases 1.0 and 1.1 against their record, and the comparison failing on a changed file
+# Digests of releases 1.0, 1.1 and 2.0 against their record, and the comparison failing on a changed file
 DIGESTS = runs/digests.tsv
 
-.PHONY: digests-1.0 digests-1.1 digests-self-test
+.PHONY: digests-1.0 digests-1.1 digests-2.0 digests-self-test
 
-digests-1.0 digests-1.1: digests-%:
+digests-1.0 digests-1.1 digests-2.0: digests-%:
 	python3 scripts/digests.py check --record $(DIGESTS) --release $*
 
 digests-self-test:

@@ -24,6 +24,11 @@ RELEASES = {
         "core_synth": "build/tcr_core_eco/synth/tcr_core.v",
         "chip": "build/tcr_chip_eco",
     },
+    "2.0": {
+        "core": "build/tcr_core_lp",
+        "core_synth": "build/tcr_core_lp/synth/tcr_core.v",
+        "chip": "build/tcr_chip_lp",
+    },
 }
 
 
@@ -108,16 +113,31 @@ def read_record(path):
 
 
 def write_record(path, releases, root, note):
-    lines = [
+    """Write the digests of the given releases, keeping the rows and notes of the others already recorded"""
+    header = [
         "# SHA-256 digests of the released databases, written by scripts/digests.py record",
-        f"# {note}",
         "# A GDS digest is taken with the time stamps of BGNLIB and BGNSTR set to zero.",
-        "release\tfile\tsha256",
     ]
+    notes = []
+    kept = []
+    if os.path.exists(path):
+        with open(path) as stream:
+            for line in stream:
+                line = line.rstrip("\n")
+                if line.startswith("# ") and line not in header:
+                    if not any(line.startswith(f"# {release}: ") for release in releases):
+                        notes.append(line)
+        kept = [row for row in read_record(path) if row[0] not in releases]
+    rows = list(kept)
     for release in releases:
+        notes.append(f"# {release}: {note}")
         for name in release_files(release):
             print(f"digests: {release} {name}", flush=True)
-            lines.append(f"{release}\t{name}\t{file_digest(os.path.join(root, name))}")
+            rows.append([release, name, file_digest(os.path.join(root, name))])
+    order = sorted(RELEASES)
+    rows.sort(key=lambda row: order.index(row[0]) if row[0] in order else len(order))
+    lines = header[:1] + notes + header[1:] + ["release\tfile\tsha256"]
+    lines += ["\t".join(row) for row in rows]
     with open(path, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     print(f"digests: wrote {path}")
