@@ -361,3 +361,287 @@ This runs the early sign-off on the core's placed layout and on the chip's
 netlist. The chip's netlist is its pad RTL mapped as written, with the core
 partition as a box (``make chip-netlist``). Until the core partition has
 timing views, the early run at the chip can't see paths through the core.
+
+Release 3.0
+-----------
+
+Release 3.0 is 2.0's design with a core clock of 140 MHz (7.142 ns). Its
+constraints stand in new files beside 1.0's, which 1.0, 1.1 and 2.0 keep
+reading unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Level
+     - Mode
+   * - ``tcr_core_140.func.sdc``
+     - core partition
+     - functional
+   * - ``tcr_core_140.shift.sdc``
+     - core partition
+     - scan shift
+   * - ``tcr_core_140.synth.sdc``
+     - core partition
+     - additions for synthesis
+   * - ``tcr_chip_140.func.sdc``, ``tcr_chip_140.shift.sdc``
+     - chip
+     - functional, scan shift
+   * - ``tcr_chip_flat_140.func.sdc``, ``tcr_chip_flat_140.shift.sdc``
+     - chip, timed flat
+     - functional, scan shift
+
+Each file sets the Tcl variable ``core_period`` to 7.142 before its clocks,
+and the core clock and every bound that follows the period are written from
+it. ``cmd_clk`` is the core clock divided by 4, 28.568 ns, which the
+specification rounds to 28.57 ns. Scan shift keeps the tester's 40 ns, so
+nothing in the shift files reads ``core_period``. Synthesis reads the
+functional file less its two lines that bound ``rst_n``, with
+``tcr_core_140.synth.sdc`` appended, as for 2.0. That file takes the period
+and the ``rst_n`` bound from the variables ``core_period`` and
+``reset_bound`` of the functional file, so the functional file must keep
+setting both above those two lines.
+
+Changes from 2.0
+~~~~~~~~~~~~~~~~
+
+Figures that count from ``adc_clk``, ``spi_sclk`` or the 40 ns of scan shift
+don't follow the core period and keep 1.0's values. These are the ADC and SPI
+budgets, the ``spi_cs_n`` latency and every scan shift figure, ``rst_n``'s
+18.0 and 20.0 ns included. The clocks' uncertainty, the derates, the drivers
+and the loads are also unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 20 32
+
+   * - Constraint
+     - 2.0
+     - 3.0
+     - Reason
+   * - ``core_clk`` period
+     - 8.695 ns
+     - 7.142 ns
+     - the speed grade
+   * - ``cmd_clk`` period
+     - 34.78 ns
+     - 28.568 ns
+     - core clock divided by 4
+   * - Command outputs, against ``cmd_clk`` (core at the pin, chip at the
+       pad)
+     - -3.7 to 10.5, -3.0 to 10.0 ns
+     - unchanged
+     - both count from the ``cmd_clk`` edge, whatever its period
+   * - Command outputs, multicycles from ``core_clk``
+     - setup ``-start 2``, hold ``-start 3``
+     - unchanged
+     - still loaded where ``cmd_clk`` falls, two core periods before it
+       rises
+   * - ``cmd_ready``, against ``cmd_clk`` at the pin (core)
+     - 7.0 to 26.7 ns
+     - 6.2 to 26.7 ns
+     - captured at a falling edge (section Command ready)
+   * - ``cmd_ready``, against ``cmd_clk`` at the pad (chip)
+     - 5.0 to 20.0 ns
+     - unchanged
+     - the board's figure
+   * - ``cmd_ready``, multicycles to ``core_clk``
+     - setup ``-end 4``, hold ``-end 3``
+     - setup ``-end 5``, hold ``-end 3``, both ``-fall_to``
+     - captured by ``ready_sample`` on the falling edge
+   * - Crossings between ``core_clk`` and ``adc_clk``, ``spi_sclk`` and
+       ``spi_cs_n``, both ways (core, flat chip)
+     - 8.0 ns
+     - 7.142 ns
+     - at most one core period
+   * - ``irq``, ``lock``, ``scan_out`` in functional mode (core, chip)
+     - 8.0 ns, 15.0 ns
+     - 7.142 ns, 14.042 ns
+     - one core period at the pin
+   * - ``rst_n`` in functional mode (core, chip)
+     - 7.0 ns, 9.0 ns
+     - 5.142 ns, 7.142 ns
+     - one core period from the pad
+   * - ``rst_n`` input delay for synthesis
+     - 1.695 ns
+     - 2.0 ns
+     - the period less the core's bound
+
+Command ready
+~~~~~~~~~~~~~
+
+In 3.0 the command port samples ``cmd_ready`` in every cycle into
+``ready_sample``, a flip-flop on the falling edge of ``core_clk``, and
+``taken`` loads ``cmd_valid & ready_sample`` when ``cmd_phase`` is 2
+(Bardolino-TCR design review, row S2). ``taken`` therefore reads the sample
+of the falling edge 3.571 ns after the core edge on which ``cmd_clk``
+rises. The board's answer to one rise of ``cmd_clk`` is captured half a
+period after the next rise, 32.139 ns after the launching edge. That is
+the fifth falling edge after the launch, so the setup multicycle is
+``-end 5``. The hold check belongs at the falling edge half a period after
+the launch (3.571 ns), which still takes the answer to the previous rise,
+and ``-hold -end 3`` puts it there. Both exceptions name ``-fall_to
+core_clk``, so a path from ``cmd_ready`` into a rising-edge register keeps a
+single-cycle check and fails at once. The half-cycle path from
+``ready_sample`` to ``taken`` is an ordinary path of ``core_clk``.
+
+The multicycles are true because ``taken`` is the only reader of
+``ready_sample`` and loads only when ``cmd_phase`` is 2. The testbench's
+command sink changes ``cmd_ready`` 5 to 20 ns after ``cmd_clk`` rises, and
+it fails the run if the port's outputs move on while ``cmd_ready`` is low.
+
+The margins at the chip follow from 2.0's pad timing table (run L3), taken
+at the board's pads. ``cmd_clk`` reaches its pad 8.05 ns after ``core_clk``
+at the slow corner and 3.40 ns after it at the fast corner. In 2.0's capture
+``cmd_ready`` was needed 9.60 ns before ``cmd_clk`` rose at its pad at the
+slow corner, which is 1.55 ns before the capturing core edge, and could
+change from 2.96 ns before ``cmd_clk`` rose at the fast corner, which is
+0.44 ns after the holding core edge. 3.0 moves both edges as follows (times
+in ns after the core edge on which ``cmd_clk`` rises):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.0
+     - 3.0
+   * - Capturing edge
+     - 34.780 (rising)
+     - 32.139 (falling)
+   * - Ready needed by, slow (capturing edge less 1.55)
+     - 33.23
+     - 30.59
+   * - Ready settled at the latest, slow (8.05 + 20.0)
+     - 28.05
+     - 28.05
+   * - Setup margin, slow
+     - 5.18
+     - 2.54
+   * - Holding edge
+     - 0 (rising)
+     - 3.571 (falling)
+   * - Ready held until, fast (holding edge plus 0.44)
+     - 0.44
+     - 4.01
+   * - Ready changes at the earliest, fast (3.40 + 5.0)
+     - 8.40
+     - 8.40
+   * - Hold margin, fast
+     - 7.96
+     - 4.39
+
+These figures carry 2.0's capture over to the falling edge. The falling edge
+reaches the partition pin 0.87 to 0.97 ns later than the rising one at the
+slow corner and 0.33 to 0.37 ns later at the fast corner (table Clock edges
+at the partition pins). That adds to the setup margin, and it takes up to
+0.43 ns (0.737 less 0.309) from the hold margin, which leaves at least
+3.96 ns. ``ready_sample`` also has a clock latency and a setup and hold time
+of its own. The pad table of 3.0's layout gives the final figures.
+
+The partition budget counts from ``cmd_clk`` at its pin. The maximum is the
+board's 20.0 ns, plus the 30 mA pad's late delay from pin to pad (4.614 ns),
+plus ``cmd_ready``'s latest arrival at its pin (2.060 ns in the flat timing
+of 2.0's layout), which rounds up to 26.7 ns as before. The later falling
+edge would allow at least 0.71 ns more (1.744 less 1.033), which the budget
+leaves aside. The
+minimum is the board's 5.0 ns, plus the pad's early delay (1.390 ns), plus
+``cmd_ready``'s earliest arrival at its pin (0.318 ns), less 0.428 ns,
+which gives 6.280 ns and rounds down to 6.2 ns. The last term is the most by
+which the capturing falling edge can reach the chip's ``core_clk`` pin after
+the rising edge behind ``cmd_clk`` at the fast corner. The partition can't
+see it, because both edges start at its own pin. 2.0's 7.0 ns lay 0.3 ns
+above the sum of the first three terms, which its hold margin of almost
+8 ns hid.
+
+You must check the capture on 3.0's netlist with ``report_checks`` from
+``cmd_ready`` at both corners. The setup check must fall at 32.139 ns and
+the hold check at 3.571 ns after the launch, both on a falling edge of
+``core_clk``. 2.0's netlist can't show it. There ``taken`` takes ``cmd_ready`` at a rising
+edge, so the two exceptions match no path and the path misses its
+single-cycle check by about 22 ns.
+
+Command outputs at 28.57 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outputs still change at the core edge where ``cmd_clk`` falls, two core
+periods after one rising edge and two before the next. Their budgets count
+from ``cmd_clk`` at the pin and don't change. Both their setup and their hold
+time at the pads shrink by two core periods less 2.0's, 3.106 ns. Timed flat
+with 3.0's constraints, 2.0's layout of run 11 gives exactly that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at the pads
+     - 2.0 (pad table, run L3)
+     - 3.0 constraints on 2.0's layout
+   * - Least setup before ``cmd_clk`` rises (``cmd_end``, ``sync_strobe``,
+       fast)
+     - 16.99 ns, margin 6.99 ns
+     - 13.88 ns, margin 3.88 ns
+   * - Least hold after ``cmd_clk`` rises (``cmd_data[2]``, slow)
+     - 15.29 ns, margin 12.29 ns
+     - 12.18 ns, margin 9.18 ns
+
+Bounds at one core period
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1.0's bound of 8.0 ns on every crossing was chosen as one core period, so
+3.0 bounds each at 7.142 ns, one period of its own core clock
+(Bardolino-TCR design review, row S5). Each stays safe for the reason given:
+
+* From ``adc_clk`` to ``core_clk``, the FIFO's write pointer changes once
+  in 81.46 ns and crosses in Gray code through a two-stage synchronizer, so
+  its bits land within one core period of each other, long before the next
+  change. A word is written before the pointer that shows it and read at
+  least two core edges after that pointer, so it has settled.
+* From ``core_clk`` to ``adc_clk``, the read pointer moves at most once in
+  four core cycles (28.57 ns), so only one of its bits is ever in flight.
+  The ``ADC_RESET`` clear passes the ADC domain's reset synchronizer.
+* From ``spi_sclk`` to ``core_clk``, the holding registers and the request
+  toggle are held for a whole word (1.6 us), and the core reads them at
+  least two core edges after the toggle has crossed.
+* From ``core_clk`` to ``spi_sclk``, the read answer is loaded before its
+  toggle and held until the next request.
+* Between ``spi_cs_n`` and ``core_clk`` there are only the scan shift paths
+  around the frame-arming flag, bounded like the others.
+
+``irq``, ``lock`` and ``scan_out`` in functional mode have no board figure.
+Each must reach its core pin within one core period of its register's
+clock edge. At the chip the bound adds the 2.0 ns tree allowance and the
+16 mA pad's 4.87 ns at 10 pF, rounded up to 4.9 ns, which gives 14.042 ns.
+1.0's 15.0 ns is the same sum for 8.0 ns.
+
+``rst_n`` is released through the reset synchronizers of both domains. The
+SPI frame logic takes it straight, because ``spi_sclk`` runs only in frames
+and no frame starts before ``rst_n`` rises. Its release must reach every register it clears within one core
+period of the pad, so the chip bounds it at 7.142 ns. It reaches the
+partition pin up to 2.0 ns after the pad, so the core's bound is 5.142 ns.
+For synthesis, ``tcr_core_140.synth.sdc`` turns that bound into an input
+delay of 2.0 ns against ``core_clk``.
+
+Timed with these bounds, 2.0's routed partition (run 11) gives the slack
+below at the slow corner in functional mode. It leaves every bounded path
+with at least 3.1 ns to spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bounded path
+     - Worst slack (ns)
+   * - ``adc_clk`` to ``core_clk`` (a FIFO word)
+     - +5.273
+   * - ``core_clk`` to ``adc_clk`` (``ADC_RESET``)
+     - +6.346
+   * - ``spi_sclk`` to ``core_clk`` (``req_write``)
+     - +3.154
+   * - ``core_clk`` to ``spi_sclk`` (the read word)
+     - +6.111
+   * - ``spi_cs_n`` to ``core_clk`` and back
+     - +6.029, +6.139
+   * - ``irq``, ``lock``
+     - +3.921
+   * - ``scan_out``
+     - +5.096
+   * - ``rst_n``
+     - +3.518
