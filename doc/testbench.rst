@@ -706,3 +706,260 @@ transfers do not see. The bench covers 100% of the patched RTL's lines and
 99.74% of its branches, as it did 1.1's. On run L3 of the Bardolino-TCR runs the
 mutant draw of the patched RTL caught 28 of 30 and 19 of 20. Mutants 6, 25
 and 92 survive, as in 1.1, for the reasons given above.
+
+Release 3.0 bench
+-----------------
+
+Release 3.0 runs the core at 7.142 ns, and sign-off starts every run of the
+bench with ``+period_ns=7.142``. The bench takes its clock from that
+argument, but release 1.1's bench counts its waits and watchdog budgets in
+core cycles of 8.695 ns. At 7.142 ns a code period is 46,668 core cycles, so
+a wait written as 38,333 cycles covers only 82% of the code period that it
+names, and the ``cltu`` run overruns its budget of 6.4 million cycles
+(Bardolino-TCR bench period runs).
+
+The release 3.0 bench is release 1.1's bench with one patch,
+``speed/01_bench_period.patch``, applied to ``tb/tcr_tb.sv`` in
+``build/speed/tree``. The patch scales every count that is a time at the
+pads from 8.695 ns to ``+period_ns`` with one function,
+``cycles_at_period``, which rounds ``n * 8.695 / period_ns`` to the nearest
+integer. The code period is ``cycles_at_period(38333)``, held in
+``code_period``, and every wait that the bench writes in code periods is a
+multiple of it. Counts of the design's own cycles are not scaled, because
+the design works in core cycles at any clock. Times that the bench already
+gives in nanoseconds (the SPI and ADC timing, the reset pulses) or in core
+periods (the ``cmd_clk`` period of the command processor model, the placed
+clears of ``regs``) need no change. The source, the command processor model
+and the pad checker are unchanged.
+
+At 8.695 ns the function returns its argument exactly, for every count up
+to ten million in double precision, so every value and every line that the
+bench prints equal the locked bench's. At another period the run prints one
+more line after its start line, with the scaled code period::
+
+    [1] cltu: times in core cycles scaled from 8.695 ns, code period 46668 core cycles
+
+A code period counted from 1,023 chips at 3.069 Mcps would give 38,336
+cycles at 8.695 ns, not 38,333, so the patch scales the locked count
+instead. Like the locked count, the scaled one falls about 30 ns short of
+the bench's own code period of 4,092 ADC periods (333,334 ns). Every count
+that uses it is a wait or a time-out with margin, so the difference does
+not matter.
+
+Counts in core cycles
+~~~~~~~~~~~~~~~~~~~~~
+
+The table gives every count of the bench that is a number of core cycles,
+with its value at both periods. "ADC time" and "run time" counts scale.
+"Design" counts are cycles of the design itself and do not scale, and
+"interval" counts only set how often the bench looks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 16 16 16
+
+   * - Count
+     - Run
+     - 8.695 ns
+     - 7.142 ns
+     - Kind
+   * - Code period (``code_period``)
+     - every wait in code periods
+     - 38,333
+     - 46,668
+     - ADC time
+   * - Poll of ``LOCK``, a tenth of a code period
+     - every lock wait
+     - 3,833
+     - 4,666
+     - ADC time
+   * - Budget
+     - ``regs``
+     - 1,500,000
+     - 1,826,169
+     - run time
+   * - Budget
+     - ``workload``
+     - 1,000,000
+     - 1,217,446
+     - run time
+   * - Budget
+     - ``acq``
+     - 3,200,000
+     - 3,895,827
+     - run time
+   * - Budget
+     - ``acq_limits``
+     - 3,400,000
+     - 4,139,317
+     - run time
+   * - Budget
+     - ``cltu``
+     - 6,400,000
+     - 7,791,655
+     - run time
+   * - Budget (with ``+full``)
+     - ``fullscale_track``
+     - 1,200,000 (6,400,000)
+     - 1,460,935 (7,791,655)
+     - run time
+   * - Budget
+     - ``frame``, ``test_mode``
+     - 300,000
+     - 365,234
+     - run time
+   * - Budget
+     - ``resets``
+     - 600,000
+     - 730,468
+     - run time
+   * - Budget
+     - ``loops``
+     - 1,400,000
+     - 1,704,425
+     - run time
+   * - Wait of a search for its first snapshot, two code periods
+     - every search
+     - 76,666
+     - 93,336
+     - ADC time
+   * - Passes of a search, 4,266,000 / ``ACQ_CORRELATORS`` for each bin
+       and dwell (the specification's limit), and the check of
+       ``workload`` against 4,266,000
+     - every search
+     - 133,312 at 32 correlators
+     - 133,312
+     - design
+   * - Margin of a search for its fill, drain and peak test
+     - every search
+     - 20,000
+     - 20,000
+     - design
+   * - Reset, code load and a dropped snapshot before a model case's
+       search, three code periods
+     - ``acq``, ``acq_limits``
+     - 114,999
+     - 140,004
+     - ADC time
+   * - Snapshot after ``ADC_RESET``, one code period
+     - ``resets``
+     - 38,333
+     - 46,668
+     - ADC time
+   * - Code load during the first search, from the start: two code
+       periods to the latest first pass and 13,334 cycles into the passes
+     - ``regs``
+     - 90,000
+     - 106,670
+     - ADC time and design
+   * - Lock waits of 30, 16 and 8 code periods
+     - ``acq_limits``; ``cltu`` and ``fullscale_track``; ``workload``
+     - 1,149,990; 613,328; 306,664
+     - 1,400,040; 746,688; 373,344
+     - ADC time
+   * - Channel 2 after a ``CH_START`` and after ``CHAN_ENABLE`` is
+       cleared, one code period each
+     - ``acq_limits``
+     - 38,333
+     - 46,668
+     - ADC time
+   * - Delivery of ``cltu_short``, 160 code periods (176 symbols less a
+       lead of 20, and 4 more)
+     - ``cltu``
+     - 6,133,280
+     - 7,466,880
+     - ADC time
+   * - End of the wait for the start sequence, two code periods before
+       the budget (with ``+full``)
+     - ``fullscale_track``
+     - 1,123,334 (6,323,334)
+     - 1,367,599 (7,698,319)
+     - run time
+   * - Lock kept into the codeblock, two code periods, and delivery with
+       ``+full``, 132 code periods
+     - ``fullscale_track``
+     - 76,666; 5,059,956
+     - 93,336; 6,160,176
+     - ADC time
+   * - Wait for the channel's first dump, and each collection of prompts,
+       two code periods
+     - ``test_mode``
+     - 76,666
+     - 93,336
+     - ADC time
+   * - Records after the last injected word is taken: 20,000 (model
+       CLTUs, injected CLTUs, release of the full ring), 4,000 (round
+       robin, a CLTU after a cut or a reset), 2,000 (two CLTUs)
+     - ``frame``, ``workload``, ``resets``
+     - as listed
+     - as listed
+     - design
+   * - Ring and port checks after an injection or a reset: 200 and
+       2,000, and ``take_records`` with its limit of 2,000, polls of 16
+       and a pause of 40
+     - ``frame``, ``resets``
+     - as listed
+     - as listed
+     - design
+   * - Time-out of ``finish_search`` after the timed search, which
+       returns at once because ``irq`` is already high
+     - ``workload``
+     - 10,000
+     - 10,000
+     - design
+   * - Start of ``cmd_clk`` in test mode (400), FIFO overrun (200)
+     - ``test_mode``
+     - as listed
+     - as listed
+     - design
+   * - Reset edges (1) and the first rise of ``cmd_clk`` (edge 4, or 2 in
+       test mode) in the pad checker
+     - every run
+     - as listed
+     - as listed
+     - design
+   * - Watchdog (1,000), progress line (500,000), polls of the delivery
+       wait (64) and of the start sequence wait (1,000)
+     - every run
+     - as listed
+     - as listed
+     - interval
+
+A budget is scaled as a whole, although part of each run is the design's
+own cycles. Those take less time at a shorter period, so at 7.142 ns no
+scaled budget is tighter than the locked one was at 8.695 ns.
+
+Command processor and the falling-edge capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 3.0 the command port samples ``cmd_ready`` into ``ready_sample``
+at every falling edge of ``core_clk``, and ``taken`` loads ``cmd_valid &
+ready_sample`` at the core edge after the one on which ``cmd_clk`` rises
+(design review, row S2). The pads have no delay in the bench, so
+``cmd_clk`` rises at the core edge, and the capture that decides a byte
+comes 3.571 ns later. The capture must take the level from before the
+command processor model reacts to that rise, as 2.0's port did when it
+sampled ``cmd_ready`` at the rising edge itself.
+
+The model changes ``cmd_ready`` only when its level changes, 5 ns plus a
+random 0 to 14.985 ns after ``cmd_clk`` rises, and never later than 10 ns
+before the next rise. At 7.142 ns ``cmd_clk`` has a period of 28.568 ns, so
+a change comes 5.000 to 18.568 ns after the rise, and about one change in
+ten is held at 18.568 ns by that limit. The capture therefore comes 1.429 ns
+before the earliest change, and the next capture, 32.139 ns after the rise,
+comes 13.571 ns after the latest. The range stays inside the board's 5 to
+20 ns (Bardolino-TCR interface, section Board timing). At this period the
+bench does not drive a change later than 18.568 ns.
+
+Running it
+~~~~~~~~~~
+
+Sign-off runs the bench from ``build/speed/tree`` with the period of the
+first clock in the release 3.0 design description, 7.142 ns. To compare the
+bench with the locked one, run both with ``+period_ns=8.695``: the logs
+must be equal line for line. The comparison runs, the runs at 7.142 ns on
+release 2.0's RTL and their times are in the Bardolino-TCR bench period
+runs.
+
+The case files are still read from ``build/eco/tree/tests/cases`` unless
+you name another folder with ``+cases=DIR``, as in releases 1.1 and 2.0.
