@@ -263,6 +263,135 @@ cycle with ``cmd_phase`` 1. You set this with the read slot of the input chain.
 With another read slot the service waits up to 3 cycles for ``cmd_phase`` 0
 and the NCO words are written by cycle 16.
 
+Release 3.0 service schedule
+----------------------------
+
+The schedule above is that of releases 1.0 to 2.0. Release 3.0, the 140 MHz
+speed grade, keeps the loop equations, the state words and the decision in
+cycle 3, and serves a dump in 15 cycles. The new schedule follows from
+these changes of the engine:
+
+* ``mul16`` has two register stages. The first holds the partial products
+  of ``a`` with the low byte of ``b`` (taken as unsigned) and with its high
+  byte (signed), and the second holds their sum, added in two halves of 12
+  bits with the upper half formed for both carries of the lower. Each stage
+  has its own clock gate, and the second is enabled one cycle after the
+  first. A product is therefore ready three cycles after its operands are
+  chosen, one cycle later than before.
+* The two state words go from ``u_loop_state`` straight into read registers,
+  word 0 at the end of cycle 2 and word 1 at the end of cycle 3. The clear of
+  a user's first service is applied behind these registers, and r, f and
+  e_last are read from the word 1 register where they are used.
+* e - e_last is formed over two cycles: the low byte with its borrow in
+  cycle 4, and the upper bits with the saturation in cycle 5. 2.0 did both
+  in cycle 4.
+* The early and late halves are sized in cycle 1, added into El and Ll in
+  cycle 2, and d is formed in cycle 3. 2.0 added them in cycle 1 and formed
+  d in cycle 2. d is first used in cycle 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 26 20
+
+   * - Cycle
+     - Engine
+     - ``u_loop_state``
+     - Multiplier operands
+   * - 0
+     - picks the lowest user whose dump waits, only when ``cmd_phase`` is 0
+     -
+     -
+   * - 1
+     - takes IP and QP (through the status mux), and the ones' complement
+       sizes of the four early and late halves
+     - read word 0
+     -
+   * - 2
+     - normalizes, adds the sizes into El and Ll, tests the prompt for lock
+     - read word 1, word 0 into its register
+     -
+   * - 3
+     - symbol vote and sum, decision, lock count and flag, phase error e, d
+     - word 1 into its register
+     - P, IPn
+   * - 4
+     - low byte of e - e_last
+     - write word 0
+     - Q, QPn
+   * - 5
+     - rest of e - e_last, saturated into de
+     -
+     - P, QPn
+   * - 6
+     - D, first half
+     -
+     - Q, IPn
+   * - 7
+     - sign of D
+     -
+     - d, 2^min(s, 14)
+   * - 8
+     - X, first term
+     -
+     - KI, e
+   * - 9
+     - X, second term, giving A
+     -
+     - KP, de
+   * - 10
+     - dn
+     -
+     -
+   * - 11
+     - reads F (through the status mux), adds the KI term
+     -
+     - KD, dn
+   * - 12
+     - adds the KP term
+     -
+     -
+   * - 13
+     - adds A while unlocked
+     -
+     -
+   * - 14
+     - updates r
+     -
+     -
+   * - 15
+     - writes F and C into the channel
+     - write word 1
+     -
+
+The NCO words are written 15 cycles after the dump for every user when no
+other dump waits, within the specification's 17. Cycle 10 chooses no
+operands, because dn is formed from the product that arrives in that cycle.
+The partial products are clocked in cycles 4 to 10 and 12 and the sum in
+cycles 5 to 11 and 13, so the product register holds KD dn through cycles 14
+and 15, where r and C take it. The engine borrows the status mux in cycles
+1 and 11.
+
+Word 0 is written in cycle 4, one cycle later than before, from registers
+that keep the new symbol sum, position, confidence and lock count at the end
+of cycle 3. The clock of ``u_loop_state`` arrives about 1 ns ahead of the
+registers' clock, so the vote and sum logic must not drive its data pins.
+No read of word 0 falls between the decision and this write, because the
+next service starts in cycle 16 at the earliest.
+
+The decision register is still written at the end of cycle 3, on an edge at
+which ``cmd_clk`` falls, and the strobe keeps its latencies of 4 cycles from
+the decision register and 5 from the decision. Services still start at most
+every 16 cycles, because cycle 15 has ``cmd_phase`` 3 and a waiting dump is
+picked in the next cycle. Two dumps in the same cycle give the second user
+its NCO words 31 cycles after its dump. A channel start in cycle 15 holds the
+write for one cycle, and a waiting dump is then picked in that held cycle,
+which has ``cmd_phase`` 0.
+
+Note that the read slot of the input chain must stay where it is. With
+another read slot the service waits up to 3 cycles for ``cmd_phase`` 0 and
+the NCO words are written 18 cycles after the dump, over the
+specification's 17.
+
 Lock detection
 --------------
 

@@ -711,3 +711,141 @@ each including the level's limits of 1.0 and the locked power limit of 2.0.
 ``make signoff`` builds 2.0 beside 1.0 and 1.1, holds 1.0 and 1.1 to their
 recorded digests, signs off both levels of each release and runs every
 project script on each layout.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 140 MHz speed grade of release 2.0's design. The core
+clock has a period of 7.142 ns and ``cmd_clk`` runs at a quarter of it
+(28.57 ns). Every other figure of this specification is kept, among them the
+loop update of at most 17 core cycles, the strobe latency of at most 6, the
+board timing and the corners. The partition's power goal is 30.4 mW and the
+chip's 36.2 mW.
+
+The RTL, testbench and script bench changes are patches in ``speed/``,
+applied in sorted order after 1.1's and 2.0's to a copy of their own (``make
+speed-tree``). The RTL patch changes three modules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Module
+     - Change
+     - Reason
+   * - ``mul16``
+     - Two register stages, each behind its own clock gate: the partial
+       products of ``a`` with the low byte of ``b`` (unsigned) and with its
+       high byte (signed), then their sum, enabled one cycle after the
+       partial products. The sum is added in two halves of 12 bits, the
+       upper one formed for both carries of the lower, so that each carry
+       chain spans 12 bits. A product is ready three cycles after
+       its operands are chosen.
+     - The one-cycle 16x16 product missed 7.142 ns by 0.43 ns in 2.0's
+       released layout (run 11) timed at 140 MHz, with 6.9 ns of gates
+       after a clock arrival of 2.1 ns.
+   * - ``loop_engine``
+     - Rescheduled for the two-stage multiplier. The loop update takes 15
+       cycles for every user, and the decision stays in cycle 3
+       (Bardolino-TCR loop engine, section Release 3.0 service schedule).
+     - The products arrive one cycle later, and dn one cycle later still.
+   * - ``loop_engine``
+     - Both state words go straight into read registers, and the clear of a
+       user's first service is applied behind them. r, f and e_last are
+       read from the word 1 register where they are used, so the registers
+       that held them lose their load multiplexers.
+     - Every SRAM output must reach a flip-flop with no logic in front,
+       because the SRAM clocks are advanced in the tree and a 512x32 read
+       takes up to 7.02 ns with the late derate.
+   * - ``loop_engine``
+     - e - e_last is formed over two cycles: the low byte and its borrow
+       into ``difference_low`` in cycle 4, then the upper bits and the
+       saturation into ``error_step`` in cycle 5. ``phase_error`` and the
+       word 1 register hold for the whole service.
+     - The path from ``phase_error`` through the 17-bit difference,
+       ``saturate16`` and the load multiplexer of ``error_step`` missed by
+       0.12 ns in the same timing of run 11.
+   * - ``loop_engine``
+     - The four early and late halves are sized in cycle 1, added into
+       ``early_size`` and ``late_size`` in cycle 2, and ``code_error`` is
+       formed from them in cycle 3. d is first used in cycle 7.
+     - The path from ``user`` through the dump bus multiplexer and the adder
+       to ``early_size`` had 0.11 ns to spare in that timing. Each cycle now
+       holds one of the three steps.
+   * - ``loop_engine``
+     - Word 0 is written in cycle 4 from ``state0_fields``, which keeps the
+       new symbol sum, position, confidence and lock count at the end of
+       cycle 3.
+     - The path from ``user`` through the vote and sum to the data pins of
+       ``u_loop_state`` had 0.197 ns to spare in that timing, with 2.0's
+       SRAM clock arrival. The 3.0 tree brings the SRAM clocks earlier.
+   * - ``cmd_port``
+     - ``ready_sample``, a flip-flop on the falling edge of ``core_clk``
+       with an asynchronous clear from ``rst_n``, samples ``cmd_ready`` in
+       every cycle. ``taken`` loads ``cmd_valid & ready_sample`` when
+       ``cmd_phase`` is 2 (in 2.0, ``cmd_valid & cmd_ready`` when
+       ``cmd_phase`` is 1).
+     - The board may change ``cmd_ready`` until 20 ns after ``cmd_clk``
+       rises. With the delays of the pads and the board, that change
+       reaches the core too late for the core edge on which ``cmd_clk``
+       next rises, 28.57 ns after the last.
+
+The port's outputs change at the same edges as in 2.0. The sample that
+``taken`` uses is taken 3.571 ns (half a core period) after the core edge on
+which ``cmd_clk`` rises. Because the board holds ``cmd_ready`` for at least
+5 ns after that rise, the sample still gives the level at which the command
+processor took or refused the byte. The path from ``ready_sample`` to
+``taken`` is an ordinary half-cycle path inside ``core_clk``.
+
+The patch adds 200 flip-flops and two clock gates of the RTL (148 in all):
+49 in ``mul16``, 150 in ``loop_engine`` and ``ready_sample``. No other
+module, port, memory or register map changes.
+
+Every SRAM output now goes straight into a register. The survey of the nine
+memories found one offender, ``u_loop_state``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Memory
+     - Read register
+     - In 2.0 and in 3.0
+   * - ``u_snap0``, ``u_snap1``
+     - ``snap0_data``, ``snap1_data`` in ``acq_feed`` (bits 29 to 0)
+     - straight into the register, unchanged
+   * - ``u_sum0``, ``u_sum1``
+     - ``word0``, ``word1`` in ``acq_accum``
+     - straight into the register, unchanged
+   * - ``u_acq_code``
+     - ``code_data`` in ``acq_feed``
+     - straight into the register, unchanged
+   * - ``u_trk_code``
+     - ``code_data`` in ``code_port``
+     - straight into the register, unchanged
+   * - ``u_loop_state``
+     - ``state_word0`` (bits 63 to 5) and ``state_word1`` (bits 63 to 16)
+       in ``loop_engine``, clocked in cycles 2 and 3
+     - 2.0 masked the data with the fresh flag and loaded it through
+       multiplexers into ``state0``, ``error_step``, ``carrier[7:0]`` and
+       ``rate``. 3.0 registers it as it comes.
+   * - ``u_ring0``, ``u_ring1``
+     - ``ring0_word``, ``ring1_word`` in ``cmd_port``
+     - straight into the register, unchanged
+
+Four other paths had little to spare in the same timing of run 11 and are
+left to the layout, which is placed and repaired at 7.142 ns:
+
+* ``partial_a`` and ``partial_b`` in ``acq_accum`` (0.03 ns). A stage more
+  would move the sums memory's write against its read, and moving the
+  comparison into the stage before only moves the path.
+* ``sum_i2`` and ``sum_q2`` in ``trk_channel`` (0.03 and 0.10 ns). The sign
+  of the replica depends on ``acc_stage`` in the same cycle, and forming it a
+  cycle earlier would need ``take`` a cycle earlier.
+* ``carrier_phase`` in ``trk_channel`` (0.06 ns). A carry kept for the next
+  cycle would change the phase register cycle by cycle.
+* ``sum_ib`` of the correlators from ``segment_b`` (0.16 ns). The cut would
+  be a copy of ``segment_b`` for each correlator, which is a buffer tree
+  that the layout builds anyway.
+
+The reference model has no timing in core cycles, so it does not change.
