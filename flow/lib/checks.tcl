@@ -31,9 +31,56 @@ proc read_flow_constraints {} {
 
 # Time every mode of repair_modes at every corner, each a scene with its clocks propagated
 # A scene takes the corner's SPEF when read_spef -name has loaded one under the corner's name.
+# With signoff_timing set, every scene is a mode of its own and reads its file once its corner is loaded, as
+# sign-off reads one corner a session. The budgets' at_mean_arrival ranks registers over every scene that the
+# timer holds, so each file is read with its own scene alone in view, and each corner gets its own reference pins.
 proc read_mode_constraints {{spef_names {}}} {
     global repair_modes corners liberty
     set files [dict create func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)]
+    set ::timing_scenes [concat {*}[lmap mode $repair_modes {lmap corner $corners {string cat ${mode}_ $corner}}]]
+    set ::main_scene_prefix [lindex $repair_modes 0]_
+    if {[info exists ::signoff_timing] && $::signoff_timing} {
+        foreach mode $repair_modes {
+            set file [dict get $files $mode]
+            foreach corner $corners {
+                set scene ${mode}_$corner
+                set options [list -mode $scene -liberty $liberty($corner)]
+                if {$corner in $spef_names} {
+                    lappend options -spef $corner
+                }
+                set_mode $scene
+                define_scene $scene {*}$options
+
+                # Estimate the wires where no SPEF is named, so that the clock tree has its load before the budgets
+                if {$corner ni $spef_names} {
+                    estimate_parasitics -placement
+                }
+
+                # Show the timer's scene list as this scene alone while its file is read
+                rename ::sta::scenes ::sta::every_scene
+                proc ::sta::scenes {} [string map [list SCENE $scene] {
+                    lmap each [::sta::every_scene] {if {[$each name] ne "SCENE"} continue; set each}
+                }]
+                utl::redirectStringBegin
+                set failed [catch {read_sdc -mode $scene $file} message]
+                set log [utl::redirectStringEnd]
+                rename ::sta::scenes {}
+                rename ::sta::every_scene ::sta::scenes
+                puts -nonewline $log
+                if {$failed} {
+                    utl::error FLW 22 "$file: $message"
+                }
+                if {[regexp -all -line {not found|does nothing|matches nothing} $log]} {
+                    utl::error FLW 23 "$file: a constraint matches nothing"
+                }
+                puts "check constraints: every name in $file matches, scene $scene"
+                set_propagated_clock [all_clocks]
+            }
+        }
+        set_mode [lindex $::timing_scenes 0]
+        puts "timing scenes: [join $::timing_scenes {, }], each a mode of its own"
+        return
+    }
     foreach mode $repair_modes {
         utl::redirectStringBegin
         set failed [catch {read_sdc -mode $mode [dict get $files $mode]} message]
@@ -59,8 +106,6 @@ proc read_mode_constraints {{spef_names {}}} {
         set_propagated_clock [all_clocks]
     }
     set_mode [lindex $repair_modes 0]
-    set ::main_scene_prefix [lindex $repair_modes 0]_
-    set ::timing_scenes [concat {*}[lmap mode $repair_modes {lmap corner $corners {string cat ${mode}_ $corner}}]]
     puts "timing scenes: [join $repair_modes { and }] at [join $corners { and }]"
 }
 

@@ -6,6 +6,19 @@ source $block_dir/../lib/stage.tcl
 source $block_dir/../lib/checks.tcl
 source $block_dir/../lib/gating.tcl
 
+# Take each corner's Liberty from the platform where it has the view, as sign-off does
+# The kit's standard cells are a later revision than the platform's, with other tables and pin capacitances.
+if {$signoff_timing} {
+    set platform_lib_dir [file dirname $platform_lef_dir]/lib
+    foreach corner $corners {
+        set liberty($corner) [lmap file $liberty($corner) {
+            set platform_file $platform_lib_dir/[file tail $file]
+            expr {[file exists $platform_file] ? $platform_file : $file}
+        }]
+        puts "timing views $corner: [join $liberty($corner) {, }]"
+    }
+}
+
 # Read the final layout with each corner's views and parasitics
 read_db $build_dir/final.odb
 foreach corner $corners {

@@ -176,6 +176,22 @@ set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set reset_tree_fanout 8
 # Each gated clock net without a tree gets a buffer of this cell after the tree is built.
 set gated_clock_buffer ""
+# The reset tree is sized to its loads and held out of repair, each net driving at most this many times the
+# input pin of its buffer. reset_tree_buffers then lists the cells that it may take, smallest first.
+set reset_tree_gain 0
+# SRAM read registers are placed at their output pins before detailed placement.
+set read_registers_at_pins 0
+# SRAM clocks, reads and inputs are reported after the clock tree.
+set sram_report 0
+# The SRAM clocks take chains of their own from the net after the clock port's buffer, sized to their wires as
+# the reset tree is, with these buffers and gain (0 moves each SRAM's pin up its own branch by sram_early_ns).
+set sram_clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sram_clock_gain 0
+# Registers clocked ahead of their branch after the tree is built, each with its lead in ns.
+set early_clock_registers {}
+# Timing sessions read each scene's constraints in a mode of its own with its corner alone in view, and the last
+# report times with the Liberty views that sign-off reads.
+set signoff_timing 0
 
 # Settings of another release, read last
 if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
