@@ -680,3 +680,256 @@ The SRAMs are clocked about 0.6 ns before the registers' mean, as planned.
 Registers behind a gate arrive some 0.2 ns after those without one, since
 the gate and the buffer behind it stand in their path, and sign-off's clock
 check holds the registers at the ports within its band.
+
+Release 3.0
+-----------
+
+Release 3.0 keeps 2.0's floorplan, outline, macro strips, pins, power grid,
+gated tree and gated-net buffers at a core period of 7.142 ns
+(Bardolino-TCR specification, section Release 3.0). Its settings file,
+``flow/tcr_core/speed.tcl``, is read last. It keeps everything that 2.0
+sets and switches on the steps below, which 1.0's and 2.0's values in
+``flow/tcr_core/setup.tcl`` leave out. You build the partition with ``make
+speed-layout`` and the chip around it with ``make speed-chip``. ``make
+speed-timing`` writes the flow's last report (``reports/mode_timing.txt`` in
+``build/tcr_core_140``) and the report of these steps
+(``reports/speed_timing.txt``). The figures below come from run S10 of the
+Bardolino-TCR release 3.0 layout runs.
+
+SRAM clock advance
+~~~~~~~~~~~~~~~~~~
+
+Every SRAM output goes straight into a register, and the SRAM clocks run
+ahead of the registers' mean arrival by what a 512x32 read leaves short of
+the period, with 0.5 ns kept for the wire to the register (design review,
+row S3). The terms come from the kit's slow views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 40 16
+
+   * - Term
+     - Source
+     - ns
+   * - Read, ``A_CLK`` to ``A_DOUT`` rising, with the late derate of 1.05
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib``, 6.688 ns at
+       0.595 ns clock slew and 0.064 pF
+     - 7.022
+   * - Setup of the read register, ``D`` rising against ``CLK``
+     - ``sg13g2_sdfrbpq_1`` in ``sg13g2_stdcell_slow_1p08V_125C.lib``, at
+       0.234 ns data slew (``A_DOUT`` at 0.064 pF) and 0.019 ns clock slew
+     - 0.392
+   * - Setup uncertainty
+     -
+     - 0.260
+   * - Wire from ``A_DOUT`` to the register
+     -
+     - 0.500
+   * - Less the period
+     -
+     - -7.142
+   * - Advance, set as ``sram_early_ns`` 1.04
+     -
+     - 1.032
+
+The falling read (6.880 ns with derate) and its setup of 0.395 ns need less.
+The 256x32 and 64x64 macros read in at most 5.29 ns before derate and need
+no advance.
+
+A lead of a nanosecond reaches the top two levels of the tree, whose nets lie
+up to 1.6 mm from the SRAMs. Hung there, as 1.0 hangs its SRAMs for 0.5 ns,
+their wires slowed every register below those nets by 0.3 to 0.7 ns. After
+the tree is built, each SRAM clock pin is therefore taken off the tree and
+driven by a chain of its own from the net after the clock port's buffer
+(``clkbuf_0_core_clk``). The chain's buffers (``sg13g2_buf_8`` and
+``sg13g2_buf_16``) are sized to their wires as the reset tree's are, with a
+gain of 13, and the last one stands beside the SRAM. The port buffer's net
+may drive 8 pins, so two pairs of SRAMs share a chain and a buffer between
+them. The pairs are those nearest each other and nearest the port, so that
+the rings, 1.9 mm from the clock pin, keep chains of their own. The tree's
+leaf buffers left without loads are removed, and the chains are held
+against repair. At the slow corner of the final layout, from the report of
+these steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Macro
+     - Lead on the registers' mean (ns)
+     - Reads, worst setup slack (ns)
+     - Enables, worst setup slack (ns)
+     - Inputs, worst hold slack at fast (ns)
+   * - ``u_snap0``
+     - 512x32
+     - 1.241
+     - +0.842
+     - +2.132
+     - +0.288
+   * - ``u_snap1``
+     - 512x32
+     - 1.280
+     - +0.874
+     - +2.248
+     - +0.285
+   * - ``u_acq_code``
+     - 256x32
+     - 1.263
+     - +2.187
+     - +2.227
+     - +0.400
+   * - ``u_sum0``
+     - 512x32
+     - 1.241
+     - +0.863
+     - +3.384
+     - +0.389
+   * - ``u_sum1``
+     - 512x32
+     - 1.280
+     - +0.866
+     - +3.612
+     - +0.355
+   * - ``u_trk_code``
+     - 256x32
+     - 1.224
+     - +2.215
+     - +1.351
+     - +0.222
+   * - ``u_loop_state``
+     - 64x64
+     - 1.103
+     - +2.098
+     - +1.042
+     - +0.182
+   * - ``u_ring0``
+     - 512x32
+     - 0.988
+     - +0.686
+     - +1.171
+     - +0.392
+   * - ``u_ring1``
+     - 512x32
+     - 1.042
+     - +0.722
+     - +0.660
+     - +0.328
+
+``u_ring0`` falls 0.044 ns short of the advance. Its read still keeps
++0.686 ns, because at its own clock slew and load the read takes 6.78 ns
+with derate and not the table's 7.02 ns. The enables' setup of 0.32 to
+0.85 ns is met with at least 0.66 ns to spare, and hold into every SRAM
+input is met at the fast corner with the advance.
+
+Read registers
+~~~~~~~~~~~~~~
+
+Before detailed placement the flow finds every register whose ``D`` pin an
+``A_DOUT`` drives (359 of them, on all nine SRAMs) and puts it on one of the
+two rows beyond the macro's keep-out on its pin edge, under its pin. A
+register (16.8 um) is wider than the output pins' pitch (11.24 um), so
+neighbouring bits take the two rows in turn. The legalizer then settles them,
+and they are held while the other wires are shortened. The wire from pin to
+register is 22 um on average and 43 um at most after placement
+(``u_loop_state`` ``A_DOUT[59]``), and the longest routed ``A_DOUT`` net is
+56.7 um.
+
+Reset tree
+~~~~~~~~~~
+
+The core reset leaves the bypass multiplexer through a tree built to its
+loads. Its sinks are split by place into groups of at most 8, and a group is
+halved again while its load exceeds 15 times the input pin of
+``sg13g2_buf_16``. The load counts the pins and the wire, taken as the
+half-perimeter of the group times the usual ratio of a Steiner tree to it.
+Each group takes the smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and
+``_16`` whose input pin, times 15, carries its load, at the group's centre.
+The top buffer is joined to the multiplexer by a chain that starts beside
+it, and a buffer that synthesis put on the reset net is taken in with its
+loads. In the final layout the tree has 7 levels and a chain of one buffer,
+1,623 buffers in all (1,206 ``sg13g2_buf_4``, 376 ``sg13g2_buf_8`` and 41
+``sg13g2_buf_16``). Its
+buffers and its 1,624 nets are held, so that no repair adds to it. The flow
+stops if a net of the tree drives more than 8 pins or breaks a Liberty limit
+of slew or load. That is checked after detailed placement (worst slew
+0.379 ns) and on the extracted layout (0.200 ns).
+
+The worst recovery path, against 2.0's released layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout, corner
+     - Endpoint
+     - Arrival (ns)
+     - Slack (ns)
+     - Buffers after the synchronizer
+   * - 2.0, slow (8.695 ns)
+     - ``u_track.u_loop.code_error_norm[13]``
+     - 7.309
+     - +2.863
+     - 26
+   * - 2.0, fast
+     - ``u_track.u_loop.code_error_norm[13]``
+     - 2.898
+     - +6.253
+     - 26
+   * - 3.0, slow
+     - ``u_frame.u_port.ready_sample``
+     - 3.984
+     - +0.900
+     - 8
+   * - 3.0, fast
+     - ``u_frame.u_port.ready_sample``
+     - 1.658
+     - +2.312
+     - 8
+
+``ready_sample`` takes the falling edge, so its recovery is checked half a
+period after the launch. Every path of the tree passes the multiplexer and at
+most 8 buffers. The path to 2.0's endpoint arrives at 4.334 ns.
+
+Scan output
+~~~~~~~~~~~
+
+In scan shift ``core_clk`` reaches ``u_spi.miso`` through the SPI clock
+multiplexer and that clock's own tree, some 0.25 ns after the core's
+registers, and ``spi_miso`` must leave 1.1 ns after the falling edge. After
+the tree is built, the inverter that clocks ``u_spi.miso`` is hung on a net
+higher in that tree through a buffer of its own, which takes its clock from
+1.365 to 0.879 ns at the slow corner (``early_clock_registers``).
+
+Clock arrivals
+~~~~~~~~~~~~~~
+
+The mean clock arrival in the flow's last report of the final layout. The
+flow times the slow and fast corners alone. The first row holds the nine
+SRAM pins too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins
+     - Count
+     - Slow corner (ns)
+     - Fast corner (ns)
+   * - Without a gate
+     - 963
+     - 1.728 (0.640 to 1.984)
+     - 0.712
+   * - Behind the RTL's gates
+     - 8,635
+     - 1.936 (1.851 to 2.043)
+     - 0.802
+   * - Behind inferred gates
+     - 1,874
+     - 1.951 (1.867 to 2.095)
+     - 0.806
+   * - SRAM clocks
+     - 9
+     - 0.736 (0.640 to 0.933)
+     - 0.296
+
+The 516 clock gates keep 2.0's buffering of their gated nets (design review,
+row G1). At 7.142 ns their enables have at least 0.792 ns of setup slack in
+the flow's last report.

@@ -11,6 +11,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 PLACED_PICTURE ?= doc/img/$(LAYOUT_BLOCK)_placed.png
 LAYOUT_ROUTED_PICTURE ?= doc/img/$(LAYOUT_BLOCK)_routed.png
 LAYOUT_RTL ?= $(wildcard rtl/*.v)
+LAYOUT_VIEW_SDC ?= constraints/$(LAYOUT_BLOCK).MODE.sdc
 
 # The LEFs come from the platform, so a missing one must stop the flow here
 ifeq ($(wildcard $(PLATFORM_DIR)/lef/sg13g2_tech.lef),)
@@ -57,7 +58,7 @@ define run_stage
 	@$(if $(PNR),,echo "PNR is not set: include the tools' make file first" && exit 1)
 	@status=0; \
 	$(LAYOUT_ENV) $(PNR) $(LAYOUT_SCRIPTS)/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || status=$$?; \
-	grep -E '^(floorplan|check|stage|scan|macro|clock|reset tree|gated clocks|timing scenes|global placement|route|antenna|fill|worst|tns|electrical|utilization|Percentage)' \
+	grep -E '^(floorplan|check|stage|scan|macro|clock|reset tree|reset recovery|reset removal|read registers|sram|early clock|gated clocks|timing scenes|global placement|route|antenna|fill|worst|tns|electrical|utilization|Percentage)' \
 	    $(BUILD)/logs/$(1).log || true; \
 	if [ $$status -ne 0 ]; then tail -n 20 $(BUILD)/logs/$(1).log; echo "layout: $(1) failed, see $(BUILD)/logs/$(1).log"; fi; \
 	exit $$status
@@ -131,7 +132,7 @@ $(LAYOUT_VIEWS)/$(LAYOUT_BLOCK)_%.lib: $(BUILD)/final.odb $(LAYOUT_VIEWS)/model.
 	    (tail -n 20 $(BUILD)/logs/views_$*.log; exit 1)
 	@grep '^views:' $(BUILD)/logs/views_$*.log
 $(LAYOUT_VIEWS)/$(LAYOUT_BLOCK).lef $(LAYOUT_VIEWS)/$(LAYOUT_BLOCK).v: $(LAYOUT_VIEWS)/$(LAYOUT_BLOCK)_slow.lib
-$(LAYOUT_VIEWS)/$(LAYOUT_BLOCK).%.sdc: constraints/$(LAYOUT_BLOCK).%.sdc
+$(LAYOUT_VIEWS)/$(LAYOUT_BLOCK).%.sdc: $(subst MODE,%,$(LAYOUT_VIEW_SDC))
 	@mkdir -p $(@D)
 	@cp $< $@
 

@@ -124,6 +124,171 @@ proc clock_macros_early {lead_ns buffer max_fanout} {
     estimate_parasitics -placement
 }
 
+# First output pin of an instance
+proc output_term {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
+# Drive each SRAM clock pin from the net after the clock port's buffer, through a chain of its own
+# A lead of a nanosecond takes the SRAM pins up to the top levels of the tree, whose nets lie far from most of
+# them, and the long wires would slow every register below those nets. Each chain instead starts beside the
+# port's buffer and is sized to its wire, which adds one small load there. The tree builder's leaf buffers
+# that are left without loads are removed, and the chains are held, so that repair leaves them.
+proc clock_macros_branch {port lead_ns buffers fanout gain} {
+    global sram_cells report_corner
+    set block [ord::get_db_block]
+
+    # The net after the port's own buffer
+    set root ""
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set root [[output_term [$iterm getInst]] getNet]
+        }
+    }
+    if {$root eq ""} {
+        utl::error FLW 33 "macro clocks: $port drives no buffer"
+    }
+
+    # Move the pins to that net
+    set pins {}
+    set left {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $sram_cells} continue
+        set pin [$inst findITerm A_CLK]
+        lappend left [$pin getNet]
+        $pin disconnect
+        $pin connect $root
+        lappend pins $pin
+    }
+    set removed 0
+    while {[llength $left]} {
+        set next {}
+        foreach net [lsort -unique $left] {
+            if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} continue
+            set driver [net_driver $net]
+            if {$driver in {"" NULL} || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+            lappend next [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            incr removed
+        }
+        set left $next
+    }
+
+    # Chain each pin to the net, joining two groups of pins while the net would pass its fanout
+    # The pair joined is the one whose distance apart, plus the farther one's distance from the net's driver, is
+    # least, so that the SRAMs farthest from the clock pin, whose chains are longest, keep chains of their own.
+    set groups {}
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found x y
+        lappend groups [list $x $y [list $pin]]
+    }
+    lassign [[net_driver $root] getLocation] root_x root_y
+    set free [expr {$fanout - ([llength [$root getITerms]] - 1 - [llength $pins])}]
+    while {[llength $groups] > $free} {
+        set best {}
+        for {set first 0} {$first < [llength $groups]} {incr first} {
+            for {set second [expr {$first + 1}]} {$second < [llength $groups]} {incr second} {
+                lassign [lindex $groups $first] x0 y0
+                lassign [lindex $groups $second] x1 y1
+                set distance [expr {abs($x1 - $x0) + abs($y1 - $y0) +
+                    max(abs($x0 - $root_x) + abs($y0 - $root_y), abs($x1 - $root_x) + abs($y1 - $root_y))}]
+                if {$best eq {} || $distance < [lindex $best 0]} {
+                    set best [list $distance $first $second]
+                }
+            }
+        }
+        lassign $best distance first second
+        lassign [lindex $groups $first] x0 y0 members0
+        lassign [lindex $groups $second] x1 y1 members1
+        set count0 [llength $members0]
+        set count1 [llength $members1]
+        set joined [list [expr {($x0 * $count0 + $x1 * $count1) / ($count0 + $count1)}] \
+            [expr {($y0 * $count0 + $y1 * $count1) / ($count0 + $count1)}] [concat $members0 $members1]]
+        set groups [lreplace [lreplace $groups $second $second] $first $first $joined]
+    }
+    set created {}
+    set index 0
+    foreach group $groups {
+        lappend created {*}[grow_sized_tree $root [lindex $group 2] $buffers $fanout $gain sram_clock_$index]
+        incr index
+    }
+    set nets {}
+    foreach buffer $created {
+        lappend nets [[[[$block findInst $buffer] findITerm X] getNet] getName]
+    }
+    set_dont_touch [get_cells $created]
+    set_dont_touch [get_nets $nets]
+    puts "macro clocks: [llength $pins] SRAM clocks on chains of [llength $created] buffers from [$root getName],\
+        $removed leaf buffers of the tree removed"
+    estimate_parasitics -placement
+
+    # Hold the result to the lead
+    set mean [register_clock_mean $port $report_corner]
+    set short {}
+    foreach pin $pins {
+        set name "[[$pin getInst] getName]/A_CLK"
+        if {$mean - [clock_arrival $name $report_corner] < $lead_ns} {
+            lappend short [[$pin getInst] getName]
+        }
+    }
+    puts [format "macro clocks: %d of %d SRAM clocks lead the registers' mean of %.3f ns by %.2f ns or more%s" \
+        [expr {[llength $pins] - [llength $short]}] [llength $pins] $mean $lead_ns \
+        [expr {[llength $short] ? ", short: [join $short {, }]" : ""}]]
+}
+
+# Hang a register's clock on a net higher up its own branch, with a buffer of its own, so that it arrives about
+# lead_ns sooner
+# An inverter that gives the register its clock edge moves with it, with the other registers that it clocks.
+# The climb passes buffers only, and a net that already drives max_fanout loads is passed over.
+proc clock_register_early {pattern lead_ns buffer max_fanout} {
+    global report_corner
+    set block [ord::get_db_block]
+    set cells [get_cells $pattern]
+    if {[llength $cells] != 1} {
+        utl::error FLW 34 "early clock: [llength $cells] registers match $pattern"
+    }
+    set register [$block findInst [get_full_name [lindex $cells 0]]]
+    set pin [$register findITerm CLK]
+    set driver [clock_driver [$pin getNet]]
+    if {[llength $driver] && [lindex $driver 2]} {
+        set pin [lindex $driver 1]
+    }
+    set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    set before [clock_arrival $name $report_corner]
+    set target [expr {$before - $lead_ns}]
+
+    # Climb past buffers while the new place would still come late
+    set leaf [$pin getNet]
+    set chosen $leaf
+    set net $leaf
+    while {1} {
+        set driver [clock_driver $net]
+        if {![llength $driver]} break
+        lassign $driver cell input inverts
+        if {$inverts} break
+        set net [$input getNet]
+        if {[llength [$net getITerms]] - 1 >= $max_fanout} continue
+        set chosen $net
+        if {[clock_arrival "[$cell getName]/[[$input getMTerm] getName]" $report_corner] <= $target} break
+    }
+    if {$chosen eq $leaf} {
+        puts "early clock: $name stays on [$leaf getName], no earlier net"
+        return
+    }
+    $pin disconnect
+    $pin connect $chosen
+    insert_buffer -buffer_cell $buffer -load_pins [list $name] -buffer_name early_clock_buffer -net_name early_clock
+    estimate_parasitics -placement
+    puts [format "early clock: %s of %s moved to %s, its arrival from %.3f to %.3f ns" $name [$register getName] \
+        [$chosen getName] $before [clock_arrival $name $report_corner]]
+}
+
 # Arrival of each SRAM clock against the registers' mean
 proc report_macro_clocks {} {
     global sram_cells report_corner

@@ -6,6 +6,7 @@ source $block_dir/../lib/stage.tcl
 source $block_dir/../lib/checks.tcl
 source $block_dir/../lib/clock.tcl
 source $block_dir/../lib/gating.tcl
+source $block_dir/../lib/sram.tcl
 
 open_stage detail_place
 estimate_parasitics -placement
@@ -32,8 +33,17 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Clock the SRAMs early for their read paths
-clock_macros_early $sram_early_ns $cts_macro_buffer $cts_cluster_size
+if {$sram_clock_gain > 0} {
+    clock_macros_branch core_clk $sram_early_ns $sram_clock_buffers $cts_cluster_size $sram_clock_gain
+} else {
+    clock_macros_early $sram_early_ns $cts_macro_buffer $cts_cluster_size
+}
 report_macro_clocks
+
+# Clock some registers ahead of their branch
+foreach {register lead} $early_clock_registers {
+    clock_register_early $register $lead $cts_macro_buffer $cts_cluster_size
+}
 
 # Repair setup, then hold with the SRAMs' margin
 repair_timing -setup -setup_margin $setup_margin
@@ -50,6 +60,14 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 if {$gated_clock_buffer ne ""} {
     report_gated_clocks $::timing_scenes
+}
+
+# SRAM paths at the clock advance, and the reset's recovery
+if {$sram_report} {
+    report_sram_paths $::main_scene_prefix$report_corner $::main_scene_prefix[lindex $corners end]
+}
+if {$reset_tree_from ne "" && $reset_tree_gain > 0} {
+    report_reset_recovery $reset_tree_from [lmap corner $corners {string cat $::main_scene_prefix $corner}]
 }
 
 # Checks
