@@ -42,6 +42,8 @@ include scripts/timing.mk
 include tools/eco.mk
 include flow/eco.mk
 include flow/lp.mk
+include flow/speed.mk
+include flow/speed_checks.mk
 
 .PHONY: synth chip-netlist bench place equiv early check check-function FORCE
 
@@ -183,10 +185,17 @@ check-function-lp: lp-tree
 	signoff run signoff/$(CORE_TOP)_lp.toml -j $(THREADS) --only $(CORE_CHECK_ONLY) --out $(SIGNOFF_DIR)/$(CORE_TOP)_lp.function
 	signoff run signoff/$(CHIP_TOP)_lp.toml -j $(THREADS) --only $(CHECK_ONLY) --out $(SIGNOFF_DIR)/$(CHIP_TOP)_lp.function
 
+# The same checks on release 3.0's RTL, 2.0's tree with 3.0's patches
+check-function-140: speed-tree
+	signoff run signoff/$(CORE_TOP)_140.toml -j $(THREADS) --only $(CORE_CHECK_ONLY) --out $(SIGNOFF_DIR)/$(CORE_TOP)_140.function
+	signoff run signoff/$(CHIP_TOP)_140.toml -j $(THREADS) --only $(CHECK_ONLY) --out $(SIGNOFF_DIR)/$(CHIP_TOP)_140.function
+
 # Everything CI runs, on the newest release: its function checks, the design check of 1.1's patched tree, the
-# flow of 2.0's partition through global placement and scan stitching, and that netlist's checks
-# make signoff holds 1.0 and 1.1 to their recorded digests, so CI runs the flow on 2.0 alone.
-check: digests-self-test check-function-lp eco-design lp-check
+# flow of 3.0's partition through global placement and scan stitching, and that netlist's checks
+# make signoff holds the older releases to their recorded digests, so CI runs the flow on 3.0 alone.
+.PHONY: check-function-lp check-function-140
+
+check: digests-self-test check-function-140 eco-design speed-check
 
 # Digests of releases 1.0, 1.1 and 2.0 against their record, and the comparison failing on a changed file
 DIGESTS = runs/digests.tsv
@@ -199,16 +208,43 @@ digests-1.0 digests-1.1 digests-2.0: digests-%:
 digests-self-test:
 	python3 scripts/digests.py self-test --folder build/digests_self_test
 
-# Sign-off of releases 1.0, 1.1 (the ECO on 1.0) and 2.0, each level rebuilt to GDS from the checkout, then the
-# project's own scripts on each layout
-# 1.0's layouts are built first, beside 2.0's, since the ECO starts from them, and 1.0's and 1.1's are held to
-# their recorded digests. The three releases then go side by side, each in its own order, and every step runs;
-# the target fails at the end if any of them failed.
+# Sign-off of releases 1.0, 1.1 (the ECO on 1.0), 2.0 and 3.0, each level rebuilt to GDS from the checkout, then
+# the project's own scripts and the hand-off views of each release
+# The patched trees are made first, then the layouts of 1.0, 2.0 and 3.0 side by side, since the ECO starts from
+# 1.0's. 1.0, 1.1 and 2.0 are held to their recorded digests. The four releases then go side by side, each in its
+# own order, and every step runs; the target fails at the end if any of them failed.
 SIGNOFF_SCRIPTS = scan-shift four-state latency flat-timing pad-timing layout-metrics
 RELEASE_LAYOUTS = layout-final layout-gds layout-views chip-layout chip-gds
+LP_LAYOUTS = lp-layout
+SPEED_LAYOUTS = speed-layout
 RELEASE_STEPS = digests-1.0 signoff-core signoff-chip $(SIGNOFF_SCRIPTS) views
 ECO_STEPS = eco-layout eco-chip digests-1.1 signoff-core-eco signoff-chip-eco eco-checks eco-views
-LP_STEPS = lp-chip lp-timing lp-equiv signoff-core-lp signoff-chip-lp lp-checks lp-views
+LP_STEPS = lp-chip digests-2.0 lp-timing lp-equiv signoff-core-lp signoff-chip-lp lp-checks lp-views
+SPEED_STEPS = speed-chip speed-timing speed-equiv signoff-core-140 signoff-chip-140 speed-checks speed-views
+
+# Plan for the build machine's 15 cores and 48 GB, from the times of run 11
+# The three layouts take 8 threads each. In run 11 those of 1.0 and 2.0 took 5 minutes side by side.
+# The four releases' sign-off runs then hold 14 cores: 3 jobs each for 1.0 and 1.1, and 4 each for 2.0 and 3.0,
+# whose steps take longest. In run 11 a partition's run took 57 to 58 minutes on 5 jobs (83 under --release) and a
+# chip's 25 to 31, against 50 minutes for a partition on 8 jobs in run L3. A run gains little from more jobs, so
+# four releases side by side end sooner than two waves of two (about 85 minutes a wave).
+# 3.0's steps are expected to take about 100 minutes, 130 under --release, and the whole target 105 and 135 minutes
+# (run 11 took 123 for three releases).
+# Four sign-off runs on 22 jobs peaked at 27 GB in run 11, and these four hold 14 jobs.
+SIGNOFF_LOGS = build/logs
+
+# Thread counts of the layouts
+# The digests of 1.0, 1.1 and 2.0 were recorded from layouts on 8 threads, so they keep that count whatever
+# THREADS says. 3.0 has its own.
+DIGEST_THREADS = 8
+SPEED_THREADS ?= 8
+
+# Sign-off jobs of each release side by side; SIGNOFF_JOBS on the command line gives every release that many
+release_jobs = $(if $(filter command line,$(origin SIGNOFF_JOBS)),$(SIGNOFF_JOBS),$(1))
+SIGNOFF_JOBS_1.0 = $(call release_jobs,3)
+SIGNOFF_JOBS_1.1 = $(call release_jobs,3)
+SIGNOFF_JOBS_2.0 = $(call release_jobs,4)
+SIGNOFF_JOBS_3.0 = $(call release_jobs,4)
 
 .PHONY: signoff signoff-core signoff-chip signoff-core-eco signoff-chip-eco views
 
@@ -220,7 +256,7 @@ ECO_SIGNOFF_ARGS = $(SIGNOFF_ARGS)
 LP_SIGNOFF_ARGS = $(SIGNOFF_ARGS)
 LP_CHIP_SIGNOFF_ARGS = $(LP_SIGNOFF_ARGS)
 
-# 1.0's pad timing table goes beside its run, since the documents hold 1.1's
+# 1.0's pad timing table goes beside its run, since the documents hold 3.0's
 RELEASE_PAD_TABLE = build/timing/pad_timing.rst
 
 # The partition is signed off first, since the chip's run takes its passing report on the same GDS
@@ -236,37 +272,54 @@ signoff-core-eco: eco-tree eco-layout
 signoff-chip-eco: eco-tree eco-chip
 	signoff run signoff/$(CHIP_TOP)_eco.toml -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS)
 
+# Makes that run side by side once the patched trees are made
+# The ECO tree's self-test works in one fixed folder, so it runs once before them and is left out of each.
+SIDE_MAKE = $(MAKE) --no-print-directory -o eco-tree-self-test
+
 # Run each step of a release in order and list the ones that failed: $(call release_steps,NAME,STEPS,ARGS)
+# A release whose tree or layouts failed runs no step.
 define release_steps
 failed=""; \
-for target in $(2); do \
-	echo "signoff $(1): make $$target"; \
-	$(MAKE) --no-print-directory $$target THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) $(3) \
-		|| failed="$$failed $$target"; \
-done; \
+if ! building $(1); then failed=" tree or layouts"; else \
+	for target in $(2); do \
+		echo "signoff $(1): make $$target"; \
+		$(SIDE_MAKE) $$target SIGNOFF_JOBS=$(SIGNOFF_JOBS_$(1)) $(3) || failed="$$failed $$target"; \
+	done; \
+fi; \
 if [ -n "$$failed" ]; then echo "signoff $(1): failed:$$failed"; exit 1; fi; \
 echo "signoff $(1): every step passed"
 endef
 
 signoff:
-	@mkdir -p build/logs
-	@echo "signoff: layouts of 1.0 and 2.0 side by side, logs in build/logs/layout_1.0.log and layout_2.0.log"
-	@$(MAKE) --no-print-directory $(RELEASE_LAYOUTS) THREADS=$(THREADS) > build/logs/layout_1.0.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory lp-layout THREADS=$(THREADS) > build/logs/layout_2.0.log 2>&1 & low=$$!; \
-	status=0; wait $$base || { status=1; echo "signoff: 1.0's layouts failed"; }; \
-	wait $$low || { status=1; echo "signoff: 2.0's layout failed"; }; \
-	exit $$status
-	@echo "signoff: releases 1.0, 1.1 and 2.0 side by side, logs in build/logs/signoff_1.0.log, _1.1.log and _2.0.log"
-	@( $(call release_steps,1.0,$(RELEASE_STEPS),SIGNOFF_ARGS="$(SIGNOFF_ARGS)" PAD_TABLE=$(RELEASE_PAD_TABLE)) ) \
-		> build/logs/signoff_1.0.log 2>&1 & release=$$!; \
-	( $(call release_steps,1.1,$(ECO_STEPS),ECO_SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)") ) \
-		> build/logs/signoff_1.1.log 2>&1 & eco=$$!; \
-	( $(call release_steps,2.0,$(LP_STEPS),LP_SIGNOFF_ARGS="$(LP_SIGNOFF_ARGS)" LP_CHIP_SIGNOFF_ARGS="$(LP_CHIP_SIGNOFF_ARGS)") ) \
-		> build/logs/signoff_2.0.log 2>&1 & low=$$!; \
-	status=0; wait $$release || status=1; wait $$eco || status=1; wait $$low || status=1; \
-	grep -h -E '^(signoff |SIGNOFF |digests: [0-9])' build/logs/signoff_1.0.log build/logs/signoff_1.1.log build/logs/signoff_2.0.log; \
+	@mkdir -p $(SIGNOFF_LOGS); \
+	echo "signoff: patched trees of 1.1, 2.0 and 3.0"; \
+	unbuilt=""; \
+	$(MAKE) --no-print-directory eco-tree || unbuilt="1.1 2.0 3.0"; \
+	if [ -z "$$unbuilt" ]; then $(SIDE_MAKE) lp-tree || unbuilt="2.0 3.0"; fi; \
+	if [ -z "$$unbuilt" ]; then $(SIDE_MAKE) speed-tree || unbuilt="3.0"; fi; \
+	building() { [[ " $$unbuilt " != *" $$1 "* ]]; }; \
+	echo "signoff: layouts side by side, logs in $(SIGNOFF_LOGS)/layout_1.0.log, _2.0.log and _3.0.log"; \
+	low=""; speed=""; \
+	$(SIDE_MAKE) $(RELEASE_LAYOUTS) THREADS=$(DIGEST_THREADS) > $(SIGNOFF_LOGS)/layout_1.0.log 2>&1 & base=$$!; \
+	if building 2.0; then $(SIDE_MAKE) $(LP_LAYOUTS) THREADS=$(DIGEST_THREADS) > $(SIGNOFF_LOGS)/layout_2.0.log 2>&1 & low=$$!; fi; \
+	if building 3.0; then $(SIDE_MAKE) $(SPEED_LAYOUTS) THREADS=$(SPEED_THREADS) > $(SIGNOFF_LOGS)/layout_3.0.log 2>&1 & speed=$$!; fi; \
+	wait $$base || unbuilt="$$unbuilt 1.0 1.1"; \
+	if [ -n "$$low" ]; then wait $$low || unbuilt="$$unbuilt 2.0"; fi; \
+	if [ -n "$$speed" ]; then wait $$speed || unbuilt="$$unbuilt 3.0"; fi; \
+	if [ -n "$$unbuilt" ]; then echo "signoff: left out for want of a tree or layout: $${unbuilt# }"; fi; \
+	echo "signoff: releases 1.0, 1.1, 2.0 and 3.0 side by side, logs in $(SIGNOFF_LOGS)/signoff_1.0.log to _3.0.log"; \
+	( $(call release_steps,1.0,$(RELEASE_STEPS),THREADS=$(DIGEST_THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" PAD_TABLE=$(RELEASE_PAD_TABLE)) ) \
+		> $(SIGNOFF_LOGS)/signoff_1.0.log 2>&1 & release=$$!; \
+	( $(call release_steps,1.1,$(ECO_STEPS),THREADS=$(DIGEST_THREADS) ECO_SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)") ) \
+		> $(SIGNOFF_LOGS)/signoff_1.1.log 2>&1 & eco=$$!; \
+	( $(call release_steps,2.0,$(LP_STEPS),THREADS=$(DIGEST_THREADS) LP_SIGNOFF_ARGS="$(LP_SIGNOFF_ARGS)" \
+		LP_CHIP_SIGNOFF_ARGS="$(LP_CHIP_SIGNOFF_ARGS)") ) > $(SIGNOFF_LOGS)/signoff_2.0.log 2>&1 & low=$$!; \
+	( $(call release_steps,3.0,$(SPEED_STEPS),THREADS=$(SPEED_THREADS) SPEED_SIGNOFF_ARGS="$(SPEED_SIGNOFF_ARGS)" \
+		SPEED_CHIP_SIGNOFF_ARGS="$(SPEED_CHIP_SIGNOFF_ARGS)") ) > $(SIGNOFF_LOGS)/signoff_3.0.log 2>&1 & speed=$$!; \
+	status=0; wait $$release || status=1; wait $$eco || status=1; wait $$low || status=1; wait $$speed || status=1; \
+	grep -h -E '^(signoff |SIGNOFF |digests: [0-9])' $(foreach release,1.0 1.1 2.0 3.0,$(SIGNOFF_LOGS)/signoff_$(release).log) || true; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see the logs"; exit 1; fi; \
-	echo "signoff: every level and script of the three releases passed"
+	echo "signoff: every level and script of the four releases passed"
 
 # Hand-off views of both levels, each as COPY=SOURCE=RUN
 HANDOFF_DIR = build/handoff

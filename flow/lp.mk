@@ -101,7 +101,10 @@ lp-check: lp-synth
 # Checks of 2.0's layout, each the 1.0 target on 2.0's files in folders of their own
 LP_SIM_DIR = $(LP_DIR)/sim
 LP_TIMING_DIR = $(LP_DIR)/timing
-LP_PAD_TABLE = doc/pad_timing.rst
+
+# The pad timing table goes beside the run, since the documents hold 3.0's
+LP_PAD_TABLE = $(LP_TIMING_DIR)/pad_timing.rst
+
 LP_CORE_NETLIST = $(LP_BUILD)/final.v
 LP_RTL = $(sort $(wildcard $(LP_TREE)/rtl/*.v))
 LP_CHIP_RTL = $(LP_TREE)/rtl/$(CHIP_TOP).v $(wildcard $(LP_TREE)/rtl/pad_*.v)
