@@ -66,6 +66,22 @@ tcr_core,setup_slack_ns,0.289392
 tcr_core,synth_cells,46154
 tcr_core,timed_endpoints,68580
 tcr_core,wire_length_um,3.00955e+06
+tcr_core_140,bench_acq_bin_cycles,131105
+tcr_core_140,bench_acq_correlators,32
+tcr_core_140,cell_area_um2,1.16838e+06
+tcr_core_140,core_area_um2,3.21569e+06
+tcr_core_140,die_area_um2,3.24728e+06
+tcr_core_140,excepted_endpoints,23388
+tcr_core_140,exceptions,27
+tcr_core_140,hold_slack_ns,0.093587
+tcr_core_140,max_delays_ns,30.284
+tcr_core_140,multicycles,10
+tcr_core_140,period_ns,7.142
+tcr_core_140,power_mw,26.6687
+tcr_core_140,setup_slack_ns,0.445228
+tcr_core_140,synth_cells,43291
+tcr_core_140,timed_endpoints,70668
+tcr_core_140,wire_length_um,3.0043e+06
 tcr_core_eco,bench_acq_bin_cycles,131105
 tcr_core_eco,bench_acq_correlators,32
 tcr_core_eco,cell_area_um2,1.14887e+06
