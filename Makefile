@@ -44,6 +44,7 @@ include flow/eco.mk
 include flow/lp.mk
 include flow/speed.mk
 include flow/speed_checks.mk
+include scripts/capture_proof.mk
 
 .PHONY: synth chip-netlist bench place equiv early check check-function FORCE
 
@@ -195,7 +196,7 @@ check-function-140: speed-tree
 # make signoff holds the older releases to their recorded digests, so CI runs the flow on 3.0 alone.
 .PHONY: check-function-lp check-function-140
 
-check: digests-self-test check-function-140 eco-design speed-check
+check: digests-self-test check-function-140 eco-design capture-proof speed-check
 
 # Digests of releases 1.0, 1.1 and 2.0 against their record, and the comparison failing on a changed file
 DIGESTS = runs/digests.tsv

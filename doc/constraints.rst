@@ -486,7 +486,9 @@ single-cycle check and fails at once. The half-cycle path from
 ``ready_sample`` to ``taken`` is an ordinary path of ``core_clk``.
 
 The multicycles are true because ``taken`` is the only reader of
-``ready_sample`` and loads only when ``cmd_phase`` is 2. The testbench's
+``ready_sample`` and loads only when ``cmd_phase`` is 2, which ``make
+capture-proof`` proves (Timing checks, section Command port capture proof).
+The testbench's
 command sink changes ``cmd_ready`` 5 to 20 ns after ``cmd_clk`` rises, and
 it fails the run if the port's outputs move on while ``cmd_ready`` is low.
 

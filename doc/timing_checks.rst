@@ -46,11 +46,17 @@ The inputs are make variables, and ``CORNER`` in a file name stands for
 The pad timing table goes to ``PAD_TABLE``, ``doc/pad_timing.rst`` by
 default. ``make signoff`` writes release 1.0's table to
 ``build/timing/pad_timing.rst``, release 1.1's to
-``build/eco/pad_timing.rst`` and release 2.0's to ``doc/pad_timing.rst``,
-since the documents describe 2.0. ``make eco-checks`` runs all three checks
-on the layouts of the ECO (``build/tcr_core_eco`` and ``build/tcr_chip_eco``)
-into ``build/eco/timing``, and ``make lp-checks`` on those of 2.0
-(``build/tcr_core_lp`` and ``build/tcr_chip_lp``) into ``build/lp/timing``.
+``build/eco/pad_timing.rst``, release 2.0's to
+``build/lp/timing/pad_timing.rst`` and release 3.0's to
+``doc/pad_timing.rst``, since the documents describe 3.0. ``make
+eco-checks`` runs all three checks on the layouts of the ECO
+(``build/tcr_core_eco`` and ``build/tcr_chip_eco``) into
+``build/eco/timing``, ``make lp-checks`` on those of 2.0
+(``build/tcr_core_lp`` and ``build/tcr_chip_lp``) into ``build/lp/timing``,
+and ``make speed-checks`` on those of 3.0 (``build/tcr_core_140`` and
+``build/tcr_chip_140``) into ``build/speed/timing``, with 3.0's flat
+constraints (``constraints/tcr_chip_flat_140.func.sdc`` and
+``.shift.sdc``) and 3.0's partition constraints for the layout metrics.
 
 Before routing you can try the scripts on the placed partition with
 ``make flat-timing-dev``, ``make pad-timing-dev`` and
@@ -276,3 +282,142 @@ Known limits
   if you set ``FLAT_CORNERS`` or ``METRICS_CORNERS``.
 * The pad table counts the board's driver as the SDC models it, a
   ``sg13g2_buf_4`` at every input.
+
+Command port capture proof
+--------------------------
+
+In release 3.0 the command port divides ``core_clk`` by four into
+``cmd_clk`` with the counter ``cmd_phase``. The flip-flop ``ready_sample``
+samples ``cmd_ready`` on every falling edge of ``core_clk``, and ``taken``
+loads ``cmd_valid & ready_sample`` at the rising edge after ``cmd_phase``
+2. The multicycles of the command clock in 3.0's functional constraints
+(Timing constraints, section Command ready) hold only because of three facts
+of this RTL, and ``make capture-proof`` proves them:
+
+(a) ``taken`` changes only at a rising core edge at which ``cmd_phase`` was
+    2, or through reset. It then takes the value that
+    ``cmd_valid & ready_sample`` had before that edge, which is ``cmd_ready``
+    as sampled at the falling edge half a core period after ``cmd_clk``
+    rose.
+(b) ``ready_sample`` is read by nothing but the next-state logic of
+    ``taken``, and ``cmd_ready`` by nothing but ``ready_sample``.
+(c) ``cmd_data``, ``cmd_user``, ``cmd_start``, ``cmd_end`` and
+    ``cmd_valid`` change only at a rising core edge at which ``cmd_phase``
+    was 3, or through the synchronous reset, and ``cmd_clk`` falls at that
+    edge.
+
+By (c), every output that a rising edge of ``cmd_clk`` captures was launched
+two core cycles earlier, where ``cmd_clk`` fell, and the next load comes two
+core cycles after that rise. This is the setup multicycle of 2 and the hold
+multicycle of 3. By (a) and (b), the only sample of ``cmd_ready`` that
+reaches a register is the one made 4.5 core periods after the rise of
+``cmd_clk`` that launched the board's answer, at the fifth falling edge
+(``-end 5``). The falling edge half a period after the launch still samples
+the answer to the previous rise, so the new answer must not reach it
+(``-hold -end 3``). The samples of the other three falling edges are never
+loaded, and their setup and hold need no check.
+
+How the proof works
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/capture_proof.sv`` wraps the port with assertions and covers, and
+SymbiYosys (``sby``) proves them with Yosys and the Yices solver in its
+multiclock mode. One solver step is half a period of ``core_clk``, which the
+wrapper toggles on every step. Every input, ``rst_n`` included, is free at
+every step, so the asynchronous reset and the falling-edge flip-flop are
+modelled as they are. The proof script brings ``taken`` and ``ready_sample``
+out as ports, because the front end reads no hierarchical references.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Fact
+     - Holds that
+   * - ``taken_edge``
+     - \(a)
+     - ``taken`` changes only at a rising edge after ``cmd_phase`` 2, or
+       while ``rst_n`` is low
+   * - ``taken_value``
+     - \(a)
+     - at that edge ``taken`` becomes ``cmd_valid & ready_sample`` of the
+       step before
+   * - ``taken_capture``
+     - \(a)
+     - at that edge ``taken`` becomes ``cmd_valid`` before the edge and
+       ``cmd_ready`` at the falling edge before, and ``cmd_clk`` rose at the
+       rising edge before that
+   * - ``outputs_edge``
+     - \(c)
+     - the five outputs change only at a rising edge after ``cmd_phase`` 3,
+       or at one in reset
+   * - ``cmd_clk_edge``, ``cmd_clk_rise``, ``cmd_clk_fall``
+     - \(c)
+     - outside reset ``cmd_clk`` changes only at rising edges, rises at
+       every one after ``cmd_phase`` 1 and falls at every one after
+       ``cmd_phase`` 3
+
+The divider has only a synchronous reset, so the ``cmd_clk`` assertions and
+``taken_capture`` apply from the first rising edge in reset on. Facts (a)
+and (c) are proved by k-induction at a depth of 24 steps. Induction closes
+at 3 steps with no added invariant, and is undecided at 2 because
+``taken_capture`` looks three steps back. Three covers show that the
+premises are reached from reset. A byte is presented at step 9, and one is
+accepted and one refused at step 15.
+
+Fact (b) is shown on the elaborated port. The target lists every register
+and output port that the combinational fanout of ``ready_sample`` and of
+``cmd_ready`` reaches. It must be ``taken`` and ``ready_sample``
+respectively, each reached only at its data input.
+
+Running the proof
+~~~~~~~~~~~~~~~~~
+
+Run it with::
+
+    make capture-proof
+
+The target runs its self-test, builds 3.0's tree and proves
+``CAPTURE_RTL``, which is ``build/speed/tree/rtl/cmd_port.v`` by default,
+into ``build/capture_proof/proof``. ``make capture-proof-run
+CAPTURE_RTL=FILE CAPTURE_OUT=DIR`` proves another file without the
+self-test. It needs ``sby``, ``yosys``, ``yosys-smtbmc`` and
+``yices-smt2``. The run fails on a counterexample, which it names with its
+assertion, fact and trace, and on an induction that does not close, an
+unreached cover, a second reader, a missing tool or file, a front-end error
+or a run over 600 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input of the self-test
+     - Failure shown
+   * - ``tests/cases/cmd_port_capture_late.v``, 3.0's port with ``taken``
+       loaded when ``cmd_phase`` is not 2 (mutant 103 of sign-off's control
+       draw)
+     - counterexample to ``taken_value`` (fact (a)), while fact (b) holds
+   * - the same file with ``ready_sample`` added to ``advance``, which the
+       target writes
+     - ``ready_sample`` read by eight registers besides ``taken``
+
+Mutant 103 survives the testbench, because no ``cmd_ready`` within the
+board's window of 5 to 20 ns tells the two capture edges apart in a
+simulation without delays. The proof finds it at the first solver step.
+
+``make capture-proof THREADS=2`` on 3.0's tree of commit ddac169 took 1.9 s
+with its self-test, and the proof itself 0.9 s::
+
+    capture proof self-test: PASS, the late capture breaks fact (a) and the second reader breaks fact (b)
+    capture proof: PASS, facts (a) and (c) proved by k-induction at depth 24 and fact (b) by the fanout, 3 covers reached, in 0.9 s
+
+The proof has these limits:
+
+* It reads ``cmd_port`` alone. That the core connects ``cmd_ready`` and the
+  five outputs straight between its ports and the port was read in the RTL
+  and is not checked. The netlists rest on their equivalence proofs to the
+  RTL.
+* ``sync_strobe`` shares the outputs' multicycles. Its register in the
+  strobe block also loads after ``cmd_phase`` 3, but the proof does not
+  read that block.
+* The solver's model has no delays. The proof shows which edge captures each
+  signal, and timing analysis checks the delays against those edges.
