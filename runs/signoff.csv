@@ -16,6 +16,23 @@ tcr_chip,setup_slack_ns,5.72886
 tcr_chip,synth_cells,48
 tcr_chip,timed_endpoints,64
 tcr_chip,wire_length_um,40117.1
+tcr_chip_140,acq_correlator_cycles,4.19536e+06
+tcr_chip_140,bench_acq_bin_cycles,131105
+tcr_chip_140,bench_acq_correlators,32
+tcr_chip_140,cell_area_um2,136.08
+tcr_chip_140,core_area_um2,3.46455e+06
+tcr_chip_140,die_area_um2,7.11646e+06
+tcr_chip_140,excepted_endpoints,50
+tcr_chip_140,exceptions,16
+tcr_chip_140,hold_slack_ns,2.45718
+tcr_chip_140,max_delays_ns,41.184
+tcr_chip_140,multicycles,10
+tcr_chip_140,period_ns,7.142
+tcr_chip_140,power_mw,32.2882
+tcr_chip_140,setup_slack_ns,3.49042
+tcr_chip_140,synth_cells,48
+tcr_chip_140,timed_endpoints,64
+tcr_chip_140,wire_length_um,39592.3
 tcr_chip_eco,acq_correlator_cycles,4.19536e+06
 tcr_chip_eco,bench_acq_bin_cycles,131105
 tcr_chip_eco,bench_acq_correlators,32
