@@ -236,9 +236,10 @@ SIGNOFF_LOGS = build/logs
 
 # Thread counts of the layouts
 # The digests of 1.0, 1.1 and 2.0 were recorded from layouts on 8 threads, so they keep that count whatever
-# THREADS says. 3.0 has its own.
+# THREADS says. 3.0 keeps the 5 threads on which its signed-off layout (run S10) was built, so that the rebuild
+# gives the figures that runs/signoff.csv records.
 DIGEST_THREADS = 8
-SPEED_THREADS ?= 8
+SPEED_THREADS ?= 5
 
 # Sign-off jobs of each release side by side; SIGNOFF_JOBS on the command line gives every release that many
 release_jobs = $(if $(filter command line,$(origin SIGNOFF_JOBS)),$(SIGNOFF_JOBS),$(1))
