@@ -419,3 +419,90 @@ the others.
        ``tcr_core_lp`` and ``tcr_chip_lp``); the equivalence proofs of 2.0's
        placed and final netlists with the patched RTL; sign-off crossings
        on ``tcr_core_lp``
+
+Speed grade release
+-------------------
+
+Release 3.0 is 2.0's design at a core clock of 140 MHz (Bardolino-TCR
+specification, section Release 3.0). Its plan was read in the same way,
+with figures from 2.0's layout, pad table, testbench and the kit's Liberty.
+Rows S1 to S5 come from that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Sign-off runs the bench at the first clock's period, 7.142 ns. The
+       locked bench takes a code period as 38,333 core cycles and its
+       watchdog budgets are 115 MHz figures, so the CLTU run, about 7.06
+       million cycles at 140 MHz, overruns its budget of 6.4 million, and
+       its waits in code periods cover only 82% of what they name.
+     - high
+     - One patch in ``speed/`` derives the code period in core cycles, the
+       budgets and the waits from ``+period_ns``, scaled so that 8.695 ns
+       gives the locked bench's integers. Counts that are the design's own
+       cycles do not scale.
+     - runs BP1 to BP7 of the bench period record: at 8.695 ns every log
+       line of all ten runs equals the locked bench's; at 7.142 ns all ten
+       pass on 2.0's RTL (CLTU 7,056,922 of 7,791,655 cycles) and the locked
+       bench fails ``cltu`` on its watchdog; the sign-off bench on
+       ``tcr_core_140``
+   * - S2
+     - At 28.57 ns ``cmd_ready`` is 1.03 ns short at the slow corner (9.60
+       ns needed before ``cmd_clk`` rises at its pad, 8.57 ns left), and
+       moving the divider and capture registers saves only a few tenths.
+       Capturing on the next rising core edge meets the pads but loses or
+       repeats bytes in the zero-delay bench.
+     - high
+     - ``ready_sample`` captures ``cmd_ready`` on the falling core edge
+       3.571 ns after the edge on which ``cmd_clk`` rises, and ``taken``
+       reads it on the next rising edge. The multicycles name the falling
+       edge (``-fall_to``), and the half-cycle path is timed. The register
+       is scan-stitched between lockup latches like the MISO register.
+     - 3.0's pad table (``cmd_ready`` margin 2.98 ns over both corners);
+       every bench run at 7.142 ns on 3.0's RTL; sign-off slack and
+       exceptions on ``tcr_core_140`` and ``tcr_chip_140``; ``make
+       scan-shift`` on 3.0's layout. Mutant 103 of 3.0's control draw
+       (``taken`` loaded outside ``cmd_phase`` 2) survives, because no
+       ``cmd_ready`` within the board's window can tell the two capture
+       edges apart at zero delay
+   * - S3
+     - With sign-off's 5% late derate (6.69 ns of 512x32 read becomes
+       7.02 ns) and the read register's setup, a 512x32 read misses by up
+       to 0.46 ns before any wire with the SRAM clock at the registers'
+       arrival, and the advance also comes off the enables.
+     - medium
+     - The advance is derived from the read with derate, the register's
+       setup (0.392 ns), the uncertainty and 0.5 ns of wire: 1.032 ns, set
+       as 1.04 ns. Each SRAM is clocked from a held chain of its own, its
+       read registers stand at its pins, and the enables' paths are
+       reported at that advance.
+     - the layout's SRAM report (reads +0.686 ns or more, enables +1.04 ns
+       or more, hold into the inputs +0.22 ns or more); sign-off slack on
+       ``tcr_core_140``. ``u_ring0`` leads by 0.988 ns, 0.044 ns short of
+       the derived advance, and its reads keep +0.686 ns
+   * - S4
+     - The plan added tied spare gates and free spare flip-flops, against
+       the rule that every cell serves the function and the scan check.
+     - medium
+     - No spare cells. E4 stands, and a later change is again an ECO on
+       the base layers.
+     - sign-off structure and size on ``tcr_core_140``; ``make
+       scan-shift`` (every flip-flop in a chain)
+   * - S5
+     - The crossing bounds of 8.0 ns were justified as one core period,
+       and 2.0's synthesis constraints put ``rst_n``'s input delay at
+       8.695 - 7.0 ns, which leaves 5.45 ns at 7.142 ns.
+     - low
+     - 3.0's own constraint files set ``core_period`` and derive every
+       bound from it: crossings at one core period, ``rst_n`` at one period
+       less 2.0 ns, and the synthesis additions from the same variables
+       (Timing constraints, section Release 3.0).
+     - sign-off sdc, constrained and exceptions on ``tcr_core_140`` and
+       ``tcr_chip_140``; the synthesis log of 3.0 (clock 7.14 ns)

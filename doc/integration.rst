@@ -542,5 +542,25 @@ A host write to a register takes effect one core cycle later in 2.0 than in
 1.1, still within 0.3 us of the word's last bit. No read, port or latency
 of this page changes.
 
+Release 3.0 is the 140 MHz speed grade of 2.0's design (Bardolino-TCR
+specification, section Release 3.0). Drive ``core_clk`` at 7.142 ns, and
+expect ``cmd_clk`` at 28.57 ns. The board figures, loads, pads, pins and
+outline are 2.0's, and scan shift still runs at 25 MHz. Take the partition's
+netlist, timing views, scan chains and parasitics from ``make speed-views``
+(``build/handoff_3.0``): its chains hold one more flip-flop than 2.0's, the
+falling-edge ``cmd_ready`` register, with its lockup latches. The partition
+draws 26.67 mW on the sign-off workload at the typical corner (run S10 of
+the Bardolino-TCR runs), and 0.118% of static drop inside it. Its setup
+slack is +0.679 ns in functional mode and +0.445 ns in scan shift at the slow
+corner, and its hold slack +0.094 ns at the fast corner. Flat, pad to pad,
+the chip has +0.457 ns of setup and +0.082 ns of hold in functional mode and
++0.848 ns and +0.082 ns in scan shift, and every board figure is met with
+2.98 ns to spare at ``cmd_ready`` and 3.96 ns at the command outputs
+(Pad timing). The command processor sees 14.3 ns, half a ``cmd_clk`` period,
+between the outputs' change and the rising edge, and its ``cmd_ready``
+answer must still change 5 to 20 ns after that edge. The loop update takes
+15 core cycles, about 107 ns, and the strobe keeps its 4 and 5 cycles, so
+its latency in time is shorter than 2.0's.
+
 Nothing on this page has been measured on a board or on silicon, and no chip
 other than ``tcr_chip`` has been built around the partition.

@@ -495,6 +495,13 @@ byte is taken at a rising edge at which ``cmd_valid`` and ``cmd_ready`` are
 both high. The next byte, if any, is presented at the following falling
 edge.
 
+In release 3.0 ``cmd_clk`` runs at 28.57 ns, so the half period is 14.3 ns.
+The port then samples ``cmd_ready`` half a core period (3.571 ns) after the
+core edge that raises ``cmd_clk``, where 2.0 sampled it at that edge. Seen
+at the pads, the level taken is still the one that the processor set in
+answer to the previous rising edge, and the board's window of 5 to 20 ns
+after the rising edge is unchanged.
+
 Each decoded codeblock gives one record of seven bytes. Byte 0 holds the
 first eight information bits, the first received bit in bit 7. The port
 sends a record's seven bytes in order, with ``cmd_user`` set to the record's

@@ -97,6 +97,19 @@ required again. The scan shift runs through the clock gates that synthesis
 inferred, whose test enable is ``scan_en``, so a gate left on its tie would
 show as chains that lose bits.
 
+On the layout of release 3.0, ``make speed-checks`` does the same with 3.0's
+tree (``build/speed/tree``), its netlist ``build/tcr_core_140/final.v`` and
+the runs' folder ``build/speed/sim``. The scan shift is held to 3.0's chain
+and order lists, whose chains also pass the falling-edge ``cmd_ready``
+register and its lockup latches. The latency runs use 3.0's latency bench
+patch, which follows the new service schedule, and require 15 cycles for
+the loop update and 4 and 5 for the strobe for every user in both runs
+(``SPEED_LOOP_CYCLES``, ``SPEED_STROBE_CYCLES``, ``SPEED_DECISION_CYCLES``).
+On run S10's layout every check passed: four chains of 2,867, 2,868, 2,868
+and 2,866 shift cycles with every flip-flop at its listed position, no
+control output unknown after reset on the RTL or the routed netlist, and
+the latencies above for all eight users on both.
+
 Every netlist run puts the chip's pad RTL (``rtl/tcr_chip.v`` and the pad
 wrappers) around the netlist, with the kit's cell, pad and SRAM models, as
 the chip is built. ``scripts/scan_prepare.tcl`` reads the netlist and writes
