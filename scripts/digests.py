@@ -29,6 +29,11 @@ RELEASES = {
         "core_synth": "build/tcr_core_lp/synth/tcr_core.v",
         "chip": "build/tcr_chip_lp",
     },
+    "3.0": {
+        "core": "build/tcr_core_140",
+        "core_synth": "build/tcr_core_140/synth/tcr_core.v",
+        "chip": "build/tcr_chip_140",
+    },
 }
 
 
