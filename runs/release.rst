@@ -188,3 +188,97 @@ three surviving mutants of the partition's draws, sign-off's ``rtl`` check
 leaving 26 compare points to random cycles, 1,203 flip-flops still clocked
 in every cycle, the latencies measured without contention, and the CLTU
 lost whole while a record is kept back.
+
+Release 3.0
+-----------
+
+Release 3.0 is the layout of run S10 of the Bardolino-TCR runs (commit
+5c10d9a, 3.0's RTL of commit ba502f2), rebuilt bit for bit by run 12:
+``make signoff SPEED_SIGNOFF_ARGS=--release
+SPEED_CHIP_SIGNOFF_ARGS=--release`` in a clean checkout of commit 16c9cb5,
+with ``build/`` empty and a copy of the lock beside the checkout, from
+09:04 to 11:27 UTC (142 minutes). That commit already held the recorded
+figures of both 3.0 levels (3469e0c and 275477a), and the checkout was not
+moved while the run went on. The patched trees were made first, then the
+layouts of 1.0, 2.0 and 3.0 side by side (1.0 and 2.0 on 8 threads, 3.0 on
+5), then the four releases side by side with 3, 3, 4 and 4 sign-off jobs.
+Memory peaked at 39.3 GB of the machine's 48 GB, while the four partitions'
+runs went together.
+
+1.0, 1.1 and 2.0 came out equal to every recorded digest::
+
+    digests: 20 passed, 0 failed   (1.0)
+    digests: 20 passed, 0 failed   (1.1)
+    digests: 20 passed, 0 failed   (2.0)
+
+3.0's rebuild equals S10's build file for file, and its 20 digests, taken
+from run 12's build, are recorded in ``runs/digests.tsv`` for later
+releases to hold it to. The verdicts of all eight configurations, 3.0's as
+its release runs::
+
+    SIGNOFF PASS tcr_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tcr_chip: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS tcr_core_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS tcr_chip_eco: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS tcr_core_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tcr_chip_lp: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS tcr_core_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tcr_chip_140: 31 passed; not applicable: frozen, rebuilt, faults
+    signoff 1.0: every step passed
+    signoff 1.1: every step passed
+    signoff 2.0: every step passed
+    signoff 3.0: every step passed
+    signoff: every level and script of the four releases passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Time, sign-off jobs
+   * - ``tcr_core_140``
+     - ``SIGNOFF PASS tcr_core_140: 30 passed`` (``--release``)
+     - 99 minutes (09:12 to 10:51 UTC), 4 jobs, beside the whole runs of
+       1.0, 1.1 and 2.0
+   * - ``tcr_chip_140``
+     - ``SIGNOFF PASS tcr_chip_140: 31 passed`` (``--release``)
+     - 32 minutes (10:51 to 11:23 UTC), 4 jobs, beside 2.0's chip run
+
+``lock`` passed at both levels, ``goals`` held the partition to 30.4 mW and
+the chip to 36.2 mW, and ``record`` compared 18 figures of the partition and
+19 of the chip with run S10's rows and passed::
+
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Chip
+   * - Core clock
+     - 7.142 ns
+     - 7.142 ns, ``cmd_clk`` 28.57 ns
+   * - Setup slack, slow corner
+     - +0.679 ns (``func``), +0.445 ns (``shift``)
+     - +3.490 ns
+   * - Hold slack, fast corner
+     - +0.094 ns
+     - +2.457 ns
+   * - Power, typical corner, ``workload`` run
+     - 26.669 mW (goal 30.4)
+     - 32.288 mW (goal 36.2)
+   * - Static IR drop
+     - 0.118%
+     - 0.128%, pads to the partition's pins
+   * - Mutants caught (30 all, 20 control)
+     - 27, 18
+     - 29, 19
+
+In the same run every project script passed on 3.0's layout (``make
+speed-checks``), and ``make speed-views`` wrote 3.0's hand-off files with
+their manifest (``build/handoff_3.0/MANIFEST.tsv``). The hand-off files are
+not committed.
+
+Open at release 3.0 is listed in the README, section Status.
