@@ -350,6 +350,16 @@ It must then reach every register within the 30 ns to the next edge, so the
 chip bounds it at 20.0 ns, which keeps 10 ns for the spread of the clock, and
 the core at 18.0 ns.
 
+The frame-arming flag is cleared by ``rst_n`` and clocked by the falling
+edge of ``spi_cs_n``, and no constraint times one against the other. The
+release of ``rst_n`` reaches the flag within its bound from the pad, 9.0 ns
+(7.142 ns from release 3.0 on), and the flag needs up to 0.80 ns of
+recovery before its clock edge (the largest entry of the slow corner's
+table). The falling ``spi_cs_n`` can reach the flag no sooner than its own
+pad, so a frame must start at least 9.0 + 0.80 = 9.8 ns after ``rst_n``
+rises. The interface gives 10 ns. An earlier frame can find the flag clear or
+metastable, and is then ignored whole.
+
 Checking the constraints
 ------------------------
 
@@ -616,7 +626,7 @@ clock edge. At the chip the bound adds the 2.0 ns tree allowance and the
 
 ``rst_n`` is released through the reset synchronizers of both domains. The
 SPI frame logic takes it straight, because ``spi_sclk`` runs only in frames
-and no frame starts before ``rst_n`` rises. Its release must reach every register it clears within one core
+and no frame starts until 10 ns after ``rst_n`` rises (section Asynchronous paths). Its release must reach every register it clears within one core
 period of the pad, so the chip bounds it at 7.142 ns. It reaches the
 partition pin up to 2.0 ns after the pad, so the core's bound is 5.142 ns.
 For synthesis, ``tcr_core_140.synth.sdc`` turns that bound into an input

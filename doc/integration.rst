@@ -126,7 +126,8 @@ at the points that the Bardolino-TCR interface gives in section Resets.
 The chip's registers reset on the level of ``rst_n``. In an RTL simulation
 that starts in two states, however, an asynchronous reset acts only on an
 edge. The project's testbench therefore drives ``rst_n`` high at time 0 and
-low shortly after, as at power-up, with one low pulse of ``spi_cs_n`` before
+low shortly after, after at least two rising edges of ``core_clk`` and of
+``adc_clk``, as at power-up, with one low pulse of ``spi_cs_n`` before
 that, which arms the frame logic so that its reset sees an edge. A testbench
 for the chip or the partition must do the same. If it holds ``rst_n`` low
 from time 0, the SPI frame logic keeps a random state until its first

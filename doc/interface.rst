@@ -184,12 +184,16 @@ Frame timing
    * - ``spi_cs_n`` high between frames
      - 100 ns or more
    * - ``rst_n`` rising to ``spi_cs_n`` falling
-     - 0 ns or more
+     - 10 ns or more
 
 The frame logic is held in reset while ``spi_cs_n`` is high or ``rst_n``
 is low, and the falling edge of ``spi_cs_n`` releases it. If ``rst_n`` rises
 while ``spi_cs_n`` is low, the rest of that frame is ignored, and the next
-frame is served normally.
+frame is served normally. The frame-arming flag is cleared by ``rst_n`` and
+clocked by the falling ``spi_cs_n``, so the release of ``rst_n`` must reach
+it before that edge. A frame that starts less than 10 ns after ``rst_n``
+rises can be ignored whole (Bardolino-TCR timing constraints, section
+Asynchronous paths).
 
 Register map
 ------------
@@ -258,7 +262,8 @@ Global registers
      - RW
      - 0x0000
      - [7:0] channel n runs. The core sets a bit when it starts a channel;
-       the host clears it to stop the channel.
+       the host clears it to stop the channel. Write 1 only to bits that
+       read 1.
    * - 0x08
      - ``OVERFLOW``
      - W1C
@@ -449,12 +454,14 @@ Channel n (user n, 0 to 7) has eight registers at 0x40 + 8n.
      - RW
      - 0x0000
      - Writes set bits [31:16] of the start carrier word. Reads give bits
-       [31:16] of the channel's present carrier word.
+       [31:16] of the channel's present carrier word. A stopped channel
+       reads the last word that it ran with.
    * - +1
      - ``CH_CARRIER_LO``
      - RW
      - 0x0000
-     - The same for bits [15:0].
+     - The same for bits [15:0]. A stopped channel reads the last word
+       that it ran with.
    * - +2
      - ``CH_START``
      - WO
@@ -471,19 +478,22 @@ Channel n (user n, 0 to 7) has eight registers at 0x40 + 8n.
      - ``CH_STATUS``
      - RO
      - 0x0000
-     - [0] enabled. [1] locked. [2] inside a CLTU. [5:3] code period of
+     - [0] enabled. [1] locked. [2] inside a CLTU, from its start sequence
+       until an uncorrectable codeblock or a record kept back ends it. [5:3] code period of
        the symbol start (modulo the symbol length). [14:8] records in the
        user's ring (0 to 64).
    * - +5
      - ``CH_PROMPT_I``
      - RO
      - 0x0000
-     - Prompt in-phase sum of the last dump, two's complement.
+     - Prompt in-phase sum of the last dump, two's complement, kept until
+       the next dump, also through a stop and restart.
    * - +6
      - ``CH_PROMPT_Q``
      - RO
      - 0x0000
-     - Prompt quadrature sum of the last dump.
+     - Prompt quadrature sum of the last dump, kept until the next dump,
+       also through a stop and restart.
 
 Command port
 ------------
@@ -580,6 +590,12 @@ Requests that meet
        affected, and reads still give its present carrier word.
    * - ``CH_START`` write or hand-off to a channel that is enabled
      - Ignored. ``ACQ_STATUS.HANDED_OFF`` stays clear.
+   * - A hand-off and a ``CH_START`` in the same cycle
+     - The hand-off goes first. A ``CH_START`` for the same channel is
+       ignored, one for another channel follows a cycle later.
+   * - SPI write to ``ACQ_DOPP_START``, ``ACQ_DOPP_STEP``, ``ACQ_THRESHOLD``
+       or ``ACQ_RATIO`` while a search runs
+     - Settings written while a search runs act from the next search.
    * - Two dumps in one cycle
      - Both are served, in user order. The later one waits for the first to
        finish, so its loop update is late by the wait.
@@ -637,8 +653,8 @@ Resets
      - ``cmd_clk`` first rises at the fourth rising ``core_clk`` edge after
        ``rst_n`` rises (the fifth if ``rst_n`` rises within the
        synchronizer's setup window). The ADC sample at the third rising ``adc_clk`` edge after ``rst_n``
-       rises is captured. A frame whose ``spi_cs_n`` falls after ``rst_n``
-       rises is served, at the least lead.
+       rises is captured. A frame whose ``spi_cs_n`` falls 10 ns or more
+       after ``rst_n`` rises is served, at the least lead.
    * - ``CONTROL.ADC_RESET`` set
      - The ADC capture registers and both sides of the FIFO. Samples stop,
        so channels and the snapshot capture stop in place. The snapshot

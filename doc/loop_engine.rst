@@ -416,7 +416,8 @@ period 0, and p is the period modulo L. A symbol starts at the periods where
 p equals the offset o, which is reported as ``stat_sym_offset``
 (``CH_STATUS[5:3]``).
 
-While the user is locked, each change of sign of IP from the previous dump is
+While the user was locked before this dump's lock update, each change of sign
+of IP from the previous dump is
 a vote for a symbol start at p::
 
     p == o       k = min(k + 1, 7)

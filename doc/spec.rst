@@ -307,9 +307,9 @@ For every sample (6-bit y from the DC removal):
   sample, and a chip count 0 to 1,022 that steps on each carry and wraps to
   0 at the end of the code period (the epoch). The start value of C is 2^30
   (exactly four samples per chip).
-* Replicas: prompt is chip ``c``; early is chip c + 1 when the fraction's
-  top bit is set and chip c otherwise; late is chip c - 1 when that bit is
-  clear and chip c otherwise. The early-late spacing is one chip.
+* Replicas: prompt is chip ``c``; early is chip c + 1 (modulo 1,023) when
+  the fraction's top bit is set and chip c otherwise; late is chip c - 1
+  (modulo 1,023) when that bit is clear and chip c otherwise. The early-late spacing is one chip.
 * Six sums IE, QE, IP, QP, IL, QL of 20 bits, wide enough for a full-scale
   input over one code period (96 x 4,092 = 392,832).
 

@@ -93,7 +93,7 @@ scheme = "other"
 modes = ["func"]
 from = ["rst_n"]
 to = ["u_spi.*"]
-reason = "the SPI frame logic and its holding registers take rst_n straight, because spi_sclk runs only in frames and a frame starts no earlier than rst_n rises"
+reason = "the SPI frame logic and its holding registers take rst_n straight, because spi_sclk runs only in frames and a frame starts no earlier than 10 ns after rst_n rises"
 
 [[crossing]]
 scheme = "reset"
