@@ -289,7 +289,11 @@ Acquisition registers
      - A write starts a search. [2:0] user. [3] ``HANDOFF``: start the
        user's channel with the result. [7:4] ``DWELLS``, 1 to 10 (0 is taken
        as 1 and values above 10 as 10). [13:8] ``BINS`` minus 1 (1 to 64
-       Doppler bins). Reads give the last written value.
+       Doppler bins). Reads give the last written value. An accepted start
+       discards the snapshots that no dwell has taken, so the search uses
+       samples from the code period of its start on, and its first dwell
+       waits for such a snapshot (Bardolino-TCR specification, section
+       Snapshot).
    * - 0x11
      - ``ACQ_DOPP_START``
      - RW

@@ -152,8 +152,8 @@ rail::
 
 ``ACQ_SHIFT`` is the field of the ``INPUT`` register (0 to 7), applied to
 each pair as it is made. A change of it also discards the snapshots held
-(section Snapshot), so the first snapshot after reset is used only if
-``ACQ_SHIFT`` keeps its reset value. The half-chip sample number is ``m = index / 2`` (0 to
+(section Snapshot), so the first snapshot after reset is used only by a
+search accepted in code period 0 while ``ACQ_SHIFT`` keeps its reset value. The half-chip sample number is ``m = index / 2`` (0 to
 2,045).
 
 Snapshot
@@ -174,8 +174,17 @@ buffer while the acquisition may read the other:
 * A capture never writes into the buffer that a dwell is reading, nor
   over a complete buffer that no dwell has taken yet. When it has no free
   buffer it waits, and starts again at the next index 0 after one is freed.
+* When a search is accepted, every complete buffer that no dwell has taken
+  is discarded, so that no dwell of the search uses samples from before the
+  code period in which it was accepted. A capture in progress goes on,
+  because it began at index 0 of that code period.
 * Each dwell takes the most recent complete buffer and frees it when its
   passes end. A dwell that finds no complete buffer waits for one.
+* The first dwell of a search therefore takes the capture in progress when
+  the search was accepted, or else the next one, which starts at the next
+  index 0. That snapshot is complete at most two code periods (8,184 ADC
+  samples) after the search was accepted, unless ``ADC_RESET`` or a change
+  of ``ACQ_SHIFT`` discards it.
 * ``ADC_RESET`` discards a capture in progress.
 * A change of ``ACQ_SHIFT`` discards a capture in progress and every
   complete buffer that no dwell has taken, so that no dwell uses samples
@@ -284,7 +293,8 @@ test. Idle correlators are clock-gated, but the shadow registers keep their
 clock until the last results have shifted out.
 
 One bin with one dwell takes ceil(2046 / N) passes of 2,046 cycles, plus
-the delay line fill and the drain of the last pass. N is taken only among
+the delay line fill and the drain of the last pass. A search's wait for its
+first snapshot (section Snapshot) comes on top. N is taken only among
 the counts for which ceil(2046 / N) x N is at most 2,070, so that the
 measured cycles per bin times N stay within the specification's limit of
 4,266,000.

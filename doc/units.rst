@@ -162,7 +162,8 @@ Acquisition engine
    * - ``start``
      - in
      - 1
-     - pulse: start a search (only sent while ``busy`` is low)
+     - pulse: start a search (only sent while ``busy`` is low), and drop
+       the complete snapshot buffers not taken
    * - ``start_user``, ``start_handoff``, ``start_dwells``, ``start_bins``
      - in
      - 3, 1, 4, 6
