@@ -44,6 +44,7 @@ include flow/eco.mk
 include flow/lp.mk
 include flow/speed.mk
 include flow/speed_checks.mk
+include flow/snapshot.mk
 include scripts/capture_proof.mk
 
 .PHONY: synth chip-netlist bench place equiv early check check-function FORCE
@@ -188,77 +189,57 @@ check-function-lp: lp-tree
 
 # The same checks on release 3.0's RTL, 2.0's tree with 3.0's patches
 check-function-140: speed-tree
-	signoff run signoff/$(CORE_TOP)_140.toml -j $(THREADS) --only $(CORE_CHECK_ONLY) --out $(SIGNOFF_DIR)/$(CORE_TOP)_140.function
-	signoff run signoff/$(CHIP_TOP)_140.toml -j $(THREADS) --only $(CHECK_ONLY) --out $(SIGNOFF_DIR)/$(CHIP_TOP)_140.function
+	signoff run signoff/$(CORE_TOP)_$(SPEED_NAME).toml -j $(THREADS) --only $(CORE_CHECK_ONLY) --out $(SIGNOFF_DIR)/$(CORE_TOP)_$(SPEED_NAME).function
+	signoff run signoff/$(CHIP_TOP)_$(SPEED_NAME).toml -j $(THREADS) --only $(CHECK_ONLY) --out $(SIGNOFF_DIR)/$(CHIP_TOP)_$(SPEED_NAME).function
 
 # Everything CI runs, on the newest release: its function checks, the design check of 1.1's patched tree, the
-# flow of 3.0's partition through global placement and scan stitching, and that netlist's checks
-# make signoff holds the older releases to their recorded digests, so CI runs the flow on 3.0 alone.
+# flow of 3.1's partition through global placement and scan stitching, and that netlist's checks
+# make signoff holds the older releases to their recorded digests, so CI runs the flow on 3.1 alone.
 .PHONY: check-function-lp check-function-140
 
-check: digests-self-test check-function-140 eco-design capture-proof speed-check
+check: digests-self-test check-function-31 eco-design capture-proof snapshot-check
 
-# Digests of releases 1.0, 1.1 and 2.0 against their record, and the comparison failing on a changed file
+# Digests of the released databases against their record, and the comparison failing on a changed file
 DIGESTS = runs/digests.tsv
 
-.PHONY: digests-1.0 digests-1.1 digests-2.0 digests-self-test
+.PHONY: digests-1.0 digests-1.1 digests-2.0 digests-3.0 digests-3.1 digests-self-test
 
-digests-1.0 digests-1.1 digests-2.0: digests-%:
+digests-1.0 digests-1.1 digests-2.0 digests-3.0 digests-3.1: digests-%:
 	python3 scripts/digests.py check --record $(DIGESTS) --release $*
 
 digests-self-test:
 	python3 scripts/digests.py self-test --folder build/digests_self_test
 
-# Sign-off of releases 1.0, 1.1 (the ECO on 1.0), 2.0 and 3.0, each level rebuilt to GDS from the checkout, then
-# the project's own scripts and the hand-off views of each release
-# The patched trees are made first, then the layouts of 1.0, 2.0 and 3.0 side by side, since the ECO starts from
-# 1.0's. 1.0, 1.1 and 2.0 are held to their recorded digests. The four releases then go side by side, each in its
-# own order, and every step runs; the target fails at the end if any of them failed.
-SIGNOFF_SCRIPTS = scan-shift four-state latency flat-timing pad-timing layout-metrics
-RELEASE_LAYOUTS = layout-final layout-gds layout-views chip-layout chip-gds
-LP_LAYOUTS = lp-layout
-SPEED_LAYOUTS = speed-layout
-RELEASE_STEPS = digests-1.0 signoff-core signoff-chip $(SIGNOFF_SCRIPTS) views
-ECO_STEPS = eco-layout eco-chip digests-1.1 signoff-core-eco signoff-chip-eco eco-checks eco-views
-LP_STEPS = lp-chip digests-2.0 lp-timing lp-equiv signoff-core-lp signoff-chip-lp lp-checks lp-views
-SPEED_STEPS = speed-chip speed-timing speed-equiv signoff-core-140 signoff-chip-140 speed-checks speed-views
-
-# Plan for the build machine's 15 cores and 48 GB, from the times of run 11
-# The three layouts take 8 threads each. In run 11 those of 1.0 and 2.0 took 5 minutes side by side.
-# The four releases' sign-off runs then hold 14 cores: 3 jobs each for 1.0 and 1.1, and 4 each for 2.0 and 3.0,
-# whose steps take longest. In run 11 a partition's run took 57 to 58 minutes on 5 jobs (83 under --release) and a
-# chip's 25 to 31, against 50 minutes for a partition on 8 jobs in run L3. A run gains little from more jobs, so
-# four releases side by side end sooner than two waves of two (about 85 minutes a wave).
-# 3.0's steps are expected to take about 100 minutes, 130 under --release, and the whole target 105 and 135 minutes
-# (run 11 took 123 for three releases).
-# Four sign-off runs on 22 jobs peaked at 27 GB in run 11, and these four hold 14 jobs.
+# Sign-off of release 3.1 at both levels, with the released databases of 1.0, 1.1, 2.0 and 3.0 rebuilt beside it
+# The patched trees are made first. 3.1 is then built to GDS and signed off at both levels, with the project's own
+# checks and its hand-off views, while the older releases are rebuilt one after another and held to their recorded
+# digests (each was signed off by its own release run, runs/release.rst). Every step runs; the target fails at the
+# end if any of them failed.
+SNAPSHOT_STEPS = snapshot-layout snapshot-chip digests-3.1 snapshot-timing snapshot-equiv signoff-core-31 \
+    signoff-chip-31 snapshot-checks snapshot-views
+HELD_STEPS = layout-final layout-gds layout-views chip-layout chip-gds digests-1.0 eco-layout eco-chip digests-1.1 \
+    lp-layout lp-chip digests-2.0
+HELD_SPEED_STEPS = speed-layout speed-chip digests-3.0
 SIGNOFF_LOGS = build/logs
 
 # Thread counts of the layouts
 # The digests of 1.0, 1.1 and 2.0 were recorded from layouts on 8 threads, so they keep that count whatever
-# THREADS says. 3.0 keeps the 5 threads on which its signed-off layout (run S10) was built, so that the rebuild
-# gives the figures that runs/signoff.csv records.
+# THREADS says. 3.0 and 3.1 keep the 5 threads on which their signed-off layouts (runs S10 and T1) were built.
+# The older releases' 8 threads and 3.1's sign-off jobs hold the build machine's 15 cores between them.
 DIGEST_THREADS = 8
 SPEED_THREADS ?= 5
-
-# Sign-off jobs of each release side by side; SIGNOFF_JOBS on the command line gives every release that many
-release_jobs = $(if $(filter command line,$(origin SIGNOFF_JOBS)),$(SIGNOFF_JOBS),$(1))
-SIGNOFF_JOBS_1.0 = $(call release_jobs,3)
-SIGNOFF_JOBS_1.1 = $(call release_jobs,3)
-SIGNOFF_JOBS_2.0 = $(call release_jobs,4)
-SIGNOFF_JOBS_3.0 = $(call release_jobs,4)
+SNAPSHOT_SIGNOFF_JOBS = $(if $(filter command line,$(origin SIGNOFF_JOBS)),$(SIGNOFF_JOBS),8)
 
 .PHONY: signoff signoff-core signoff-chip signoff-core-eco signoff-chip-eco views
 
-# Sign-off's own jobs for each release, and its options (--record to renew runs/signoff.csv after a change that
-# moves the figures). 1.0's figures are held to its release record, so its options are apart.
+# Sign-off's own jobs and options (--record to renew runs/signoff.csv after a change that moves the figures)
 SIGNOFF_JOBS = $(THREADS)
 SIGNOFF_ARGS =
 ECO_SIGNOFF_ARGS = $(SIGNOFF_ARGS)
 LP_SIGNOFF_ARGS = $(SIGNOFF_ARGS)
 LP_CHIP_SIGNOFF_ARGS = $(LP_SIGNOFF_ARGS)
 
-# 1.0's pad timing table goes beside its run, since the documents hold 3.0's
+# 1.0's pad timing table goes beside its run, since the documents hold the newest release's
 RELEASE_PAD_TABLE = build/timing/pad_timing.rst
 
 # The partition is signed off first, since the chip's run takes its passing report on the same GDS
@@ -278,50 +259,36 @@ signoff-chip-eco: eco-tree eco-chip
 # The ECO tree's self-test works in one fixed folder, so it runs once before them and is left out of each.
 SIDE_MAKE = $(MAKE) --no-print-directory -o eco-tree-self-test
 
-# Run each step of a release in order and list the ones that failed: $(call release_steps,NAME,STEPS,ARGS)
-# A release whose tree or layouts failed runs no step.
+# Run steps in order and list the ones that failed: $(call release_steps,NAME,STEPS,ARGS)
 define release_steps
 failed=""; \
-if ! building $(1); then failed=" tree or layouts"; else \
-	for target in $(2); do \
-		echo "signoff $(1): make $$target"; \
-		$(SIDE_MAKE) $$target SIGNOFF_JOBS=$(SIGNOFF_JOBS_$(1)) $(3) || failed="$$failed $$target"; \
-	done; \
-fi; \
+for target in $(2); do \
+	echo "signoff $(1): make $$target"; \
+	$(SIDE_MAKE) $$target $(3) || failed="$$failed $$target"; \
+done; \
 if [ -n "$$failed" ]; then echo "signoff $(1): failed:$$failed"; exit 1; fi; \
 echo "signoff $(1): every step passed"
 endef
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); \
-	echo "signoff: patched trees of 1.1, 2.0 and 3.0"; \
-	unbuilt=""; \
-	$(MAKE) --no-print-directory eco-tree || unbuilt="1.1 2.0 3.0"; \
-	if [ -z "$$unbuilt" ]; then $(SIDE_MAKE) lp-tree || unbuilt="2.0 3.0"; fi; \
-	if [ -z "$$unbuilt" ]; then $(SIDE_MAKE) speed-tree || unbuilt="3.0"; fi; \
-	building() { [[ " $$unbuilt " != *" $$1 "* ]]; }; \
-	echo "signoff: layouts side by side, logs in $(SIGNOFF_LOGS)/layout_1.0.log, _2.0.log and _3.0.log"; \
-	low=""; speed=""; \
-	$(SIDE_MAKE) $(RELEASE_LAYOUTS) THREADS=$(DIGEST_THREADS) > $(SIGNOFF_LOGS)/layout_1.0.log 2>&1 & base=$$!; \
-	if building 2.0; then $(SIDE_MAKE) $(LP_LAYOUTS) THREADS=$(DIGEST_THREADS) > $(SIGNOFF_LOGS)/layout_2.0.log 2>&1 & low=$$!; fi; \
-	if building 3.0; then $(SIDE_MAKE) $(SPEED_LAYOUTS) THREADS=$(SPEED_THREADS) > $(SIGNOFF_LOGS)/layout_3.0.log 2>&1 & speed=$$!; fi; \
-	wait $$base || unbuilt="$$unbuilt 1.0 1.1"; \
-	if [ -n "$$low" ]; then wait $$low || unbuilt="$$unbuilt 2.0"; fi; \
-	if [ -n "$$speed" ]; then wait $$speed || unbuilt="$$unbuilt 3.0"; fi; \
-	if [ -n "$$unbuilt" ]; then echo "signoff: left out for want of a tree or layout: $${unbuilt# }"; fi; \
-	echo "signoff: releases 1.0, 1.1, 2.0 and 3.0 side by side, logs in $(SIGNOFF_LOGS)/signoff_1.0.log to _3.0.log"; \
-	( $(call release_steps,1.0,$(RELEASE_STEPS),THREADS=$(DIGEST_THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" PAD_TABLE=$(RELEASE_PAD_TABLE)) ) \
-		> $(SIGNOFF_LOGS)/signoff_1.0.log 2>&1 & release=$$!; \
-	( $(call release_steps,1.1,$(ECO_STEPS),THREADS=$(DIGEST_THREADS) ECO_SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)") ) \
-		> $(SIGNOFF_LOGS)/signoff_1.1.log 2>&1 & eco=$$!; \
-	( $(call release_steps,2.0,$(LP_STEPS),THREADS=$(DIGEST_THREADS) LP_SIGNOFF_ARGS="$(LP_SIGNOFF_ARGS)" \
-		LP_CHIP_SIGNOFF_ARGS="$(LP_CHIP_SIGNOFF_ARGS)") ) > $(SIGNOFF_LOGS)/signoff_2.0.log 2>&1 & low=$$!; \
-	( $(call release_steps,3.0,$(SPEED_STEPS),THREADS=$(SPEED_THREADS) SPEED_SIGNOFF_ARGS="$(SPEED_SIGNOFF_ARGS)" \
-		SPEED_CHIP_SIGNOFF_ARGS="$(SPEED_CHIP_SIGNOFF_ARGS)") ) > $(SIGNOFF_LOGS)/signoff_3.0.log 2>&1 & speed=$$!; \
-	status=0; wait $$release || status=1; wait $$eco || status=1; wait $$low || status=1; wait $$speed || status=1; \
-	grep -h -E '^(signoff |SIGNOFF |digests: [0-9])' $(foreach release,1.0 1.1 2.0 3.0,$(SIGNOFF_LOGS)/signoff_$(release).log) || true; \
+	echo "signoff: patched trees of 1.1, 2.0, 3.0 and 3.1"; \
+	if ! { $(MAKE) --no-print-directory eco-tree && $(SIDE_MAKE) lp-tree && $(SIDE_MAKE) speed-tree && \
+		$(SIDE_MAKE) snapshot-tree; }; then echo "signoff: a patched tree failed"; exit 1; fi; \
+	echo "signoff: 3.1, and 1.0 to 3.0 beside it, logs in $(SIGNOFF_LOGS)/signoff_3.1.log and _held.log"; \
+	( $(call release_steps,3.1,$(SNAPSHOT_STEPS),THREADS=$(SPEED_THREADS) SIGNOFF_JOBS=$(SNAPSHOT_SIGNOFF_JOBS) \
+		SPEED_SIGNOFF_ARGS="$(SNAPSHOT_SIGNOFF_ARGS)" SPEED_CHIP_SIGNOFF_ARGS="$(SNAPSHOT_CHIP_SIGNOFF_ARGS)") ) \
+		> $(SIGNOFF_LOGS)/signoff_3.1.log 2>&1 & current=$$!; \
+	( $(call release_steps,1.0 to 2.0,$(HELD_STEPS),THREADS=$(DIGEST_THREADS)); \
+		$(call release_steps,3.0,$(HELD_SPEED_STEPS),THREADS=$(SPEED_THREADS)) ) > $(SIGNOFF_LOGS)/signoff_held.log 2>&1 & held=$$!; \
+	status=0; wait $$current || status=1; wait $$held || status=1; \
+	grep -h -E '^(signoff |SIGNOFF |digests: [0-9])' $(SIGNOFF_LOGS)/signoff_3.1.log $(SIGNOFF_LOGS)/signoff_held.log || true; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see the logs"; exit 1; fi; \
-	echo "signoff: every level and script of the four releases passed"
+	echo "signoff: 3.1 signed off at both levels with every script, and 1.0 to 3.0 equal to their digests"
+
+# Sign-off options of 3.1, whose chip takes the partition's
+SNAPSHOT_SIGNOFF_ARGS = $(SIGNOFF_ARGS)
+SNAPSHOT_CHIP_SIGNOFF_ARGS = $(SNAPSHOT_SIGNOFF_ARGS)
 
 # Hand-off views of both levels, each as COPY=SOURCE=RUN
 HANDOFF_DIR = build/handoff

@@ -8,8 +8,11 @@ SPEED_CORE_RTL = $(addprefix $(SPEED_TREE)/,$(CORE_RTL))
 SPEED_CHIP_RTL = $(addprefix $(SPEED_TREE)/,$(CHIP_RTL))
 
 # Builds of both levels, and the partition's settings
-SPEED_BUILD = build/tcr_core_140
-SPEED_CHIP_BUILD = build/tcr_chip_140
+# A later release of this design builds beside 3.0 with its own release, name, folder and patches on the command line.
+SPEED_RELEASE = 3.0
+SPEED_NAME = 140
+SPEED_BUILD = build/$(CORE_TOP)_$(SPEED_NAME)
+SPEED_CHIP_BUILD = build/$(CHIP_TOP)_$(SPEED_NAME)
 SPEED_SETTINGS = flow/tcr_core/speed.tcl
 
 # Constraints of 3.0, and the core period that the simulation recipes take
@@ -25,11 +28,11 @@ SPEED_SYNTH_ADDED = constraints/$(CORE_TOP)_140.synth.sdc
 SPEED_VARS = THREADS=$(THREADS) BUILD=$(SPEED_BUILD) CORE_RTL="$(SPEED_CORE_RTL)" CORE_PERIOD=$(SPEED_PERIOD) \
     FUNC_SDC=$(SPEED_FUNC_SDC) SHIFT_SDC=$(SPEED_SHIFT_SDC) LAYOUT_VIEW_SDC=constraints/$(CORE_TOP)_140.MODE.sdc \
     SYNTH_SDC=$(SPEED_SYNTH_SDC) SYNTH_CLOCK_GATE=$(LP_GATE_CELL) SYNTH_GATE_MIN_BITS=$(LP_GATE_MIN_BITS) \
-    SYNTH_STAMP_EXTRA=flow/speed.mk LAYOUT_SETTINGS=$(SPEED_SETTINGS) \
+    SYNTH_STAMP_EXTRA=flow/speed.mk LAYOUT_SETTINGS="$(SPEED_SETTINGS)" \
     EQUIV_JOB=tools/equiv_lp.yaml EQUIV_HINTS=$(SPEED_BUILD)/synth/hints \
-    PLACED_PICTURE=doc/img/tcr_core_140_placed.png LAYOUT_ROUTED_PICTURE=doc/img/tcr_core_140_routed.png \
+    PLACED_PICTURE=doc/img/$(CORE_TOP)_$(SPEED_NAME)_placed.png LAYOUT_ROUTED_PICTURE=doc/img/$(CORE_TOP)_$(SPEED_NAME)_routed.png \
     CHIP_BUILD=$(SPEED_CHIP_BUILD) CHIP_DIR=$(SPEED_CHIP_BUILD)/synth CHIP_RTL="$(SPEED_CHIP_RTL)" \
-    ROUTED_PICTURE=doc/img/tcr_chip_140_routed.png \
+    ROUTED_PICTURE=doc/img/$(CHIP_TOP)_$(SPEED_NAME)_routed.png \
     CORE_LEF=$(SPEED_BUILD)/views/$(CORE_TOP).lef CORE_GDS=$(SPEED_BUILD)/final.gds
 SPEED_MAKE = $(MAKE) --no-print-directory $(SPEED_VARS)
 
@@ -49,7 +52,7 @@ $(SPEED_TREE)/applied: $(SPEED_DIR)/tree.sha256
 		patch -d $(SPEED_TREE) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $$patch > $(SPEED_DIR)/patch.log 2>&1 \
 			|| { cat $(SPEED_DIR)/patch.log; echo "speed: $$patch does not apply to 2.0's tree"; rm -rf $(SPEED_TREE); exit 1; }; \
 	done
-	@echo "speed: 2.0's tree with $(words $(SPEED_PATCHES)) patches of 3.0's own"
+	@echo "speed: $(SPEED_RELEASE)'s tree, 2.0's with $(words $(SPEED_PATCHES)) patches"
 	@touch $@
 
 # Stop at once when a constraint file of 3.0 is missing
@@ -86,15 +89,15 @@ speed-timing: speed-inputs $(SPEED_BUILD)/reports/mode_timing.txt $(SPEED_BUILD)
 $(SPEED_BUILD)/reports/mode_timing.txt: $(SPEED_BUILD)/final.odb flow/tcr_core/mode_timing.tcl $(SPEED_SETTINGS) $(LAYOUT_COMMON) \
     $(SPEED_FUNC_SDC) $(SPEED_SHIFT_SDC)
 	@echo "layout: timing of both modes"
-	@BUILD=$(SPEED_BUILD) LAYOUT_SETTINGS=$(SPEED_SETTINGS) FUNC_SDC=$(SPEED_FUNC_SDC) SHIFT_SDC=$(SPEED_SHIFT_SDC) \
+	@BUILD=$(SPEED_BUILD) LAYOUT_SETTINGS="$(SPEED_SETTINGS)" FUNC_SDC=$(SPEED_FUNC_SDC) SHIFT_SDC=$(SPEED_SHIFT_SDC) \
 		$(PNR) flow/tcr_core/mode_timing.tcl > $(SPEED_BUILD)/logs/mode_timing.log 2>&1 \
 		|| (tail -n 20 $(SPEED_BUILD)/logs/mode_timing.log; exit 1)
 	@grep -E '^(worst|tns|gated|gate placement|timing|clock arrival|check)' $(SPEED_BUILD)/logs/mode_timing.log | tee $@
 
 $(SPEED_BUILD)/reports/speed_timing.txt: $(SPEED_BUILD)/final.odb flow/tcr_core/speed_timing.tcl $(SPEED_SETTINGS) $(LAYOUT_COMMON) \
     $(SPEED_FUNC_SDC) $(SPEED_SHIFT_SDC)
-	@echo "layout: timing of 3.0's steps"
-	@BUILD=$(SPEED_BUILD) THREADS=$(THREADS) LAYOUT_SETTINGS=$(SPEED_SETTINGS) FUNC_SDC=$(SPEED_FUNC_SDC) SHIFT_SDC=$(SPEED_SHIFT_SDC) \
+	@echo "layout: timing of 3.0's steps on $(SPEED_RELEASE)"
+	@BUILD=$(SPEED_BUILD) THREADS=$(THREADS) LAYOUT_SETTINGS="$(SPEED_SETTINGS)" FUNC_SDC=$(SPEED_FUNC_SDC) SHIFT_SDC=$(SPEED_SHIFT_SDC) \
 		PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(PNR) flow/tcr_core/speed_timing.tcl > $(SPEED_BUILD)/logs/speed_timing.log 2>&1 \
 		|| (tail -n 20 $(SPEED_BUILD)/logs/speed_timing.log; exit 1)
@@ -115,6 +118,6 @@ speed-check: speed-synth
 	@$(SPEED_MAKE) layout-global
 	@$(SPEED_MAKE) equiv
 	@$(SPEED_MAKE) chip-netlist
-	signoff run signoff/$(CORE_TOP)_140.toml -j $(THREADS) --early $(SPEED_BUILD)/scan_stitch.def --out $(SIGNOFF_DIR)/$(CORE_TOP)_140.early
-	signoff run signoff/$(CHIP_TOP)_140.toml -j $(THREADS) --early $(SPEED_CHIP_BUILD)/synth/$(CHIP_TOP).v --out $(SIGNOFF_DIR)/$(CHIP_TOP)_140.early
+	signoff run signoff/$(CORE_TOP)_$(SPEED_NAME).toml -j $(THREADS) --early $(SPEED_BUILD)/scan_stitch.def --out $(SIGNOFF_DIR)/$(CORE_TOP)_$(SPEED_NAME).early
+	signoff run signoff/$(CHIP_TOP)_$(SPEED_NAME).toml -j $(THREADS) --early $(SPEED_CHIP_BUILD)/synth/$(CHIP_TOP).v --out $(SIGNOFF_DIR)/$(CHIP_TOP)_$(SPEED_NAME).early
 	@$(SPEED_MAKE) floorplan-check

@@ -53,11 +53,11 @@ speed-checks: speed-tree
 		echo "speed checks: make $$target"; \
 		$(SPEED_MAKE) $$target $(SPEED_CHECK_VARS) || failed="$$failed $$target"; \
 	done; \
-	echo "speed checks: latencies against 3.0's"; \
+	echo "speed checks: latencies against 3.0's on $(SPEED_RELEASE)"; \
 	awk $(ECO_LATENCY_FIGURES) $(SPEED_SIM_DIR)/latency_rtl/run.log $(SPEED_SIM_DIR)/latency_netlist/run.log \
 		|| failed="$$failed latency-figures"; \
 	if [ -n "$$failed" ]; then echo "speed checks: FAIL:$$failed"; exit 1; fi; \
-	echo "speed checks: PASS, every check passed on 3.0's layout"
+	echo "speed checks: PASS, every check passed on $(SPEED_RELEASE)'s layout"
 
 # Pad timing table from 3.0's flat run
 # The 1.0 target reads 1.0's board file, so 3.0's table is written here.
@@ -71,18 +71,19 @@ SPEED_SIGNOFF_ARGS = $(SIGNOFF_ARGS)
 SPEED_CHIP_SIGNOFF_ARGS = $(SPEED_SIGNOFF_ARGS)
 
 signoff-core-140: speed-tree
-	signoff run signoff/$(CORE_TOP)_140.toml -j $(SIGNOFF_JOBS) $(SPEED_SIGNOFF_ARGS)
+	signoff run signoff/$(CORE_TOP)_$(SPEED_NAME).toml -j $(SIGNOFF_JOBS) $(SPEED_SIGNOFF_ARGS)
 
 signoff-chip-140: speed-tree
-	signoff run signoff/$(CHIP_TOP)_140.toml -j $(SIGNOFF_JOBS) $(SPEED_CHIP_SIGNOFF_ARGS)
+	signoff run signoff/$(CHIP_TOP)_$(SPEED_NAME).toml -j $(SIGNOFF_JOBS) $(SPEED_CHIP_SIGNOFF_ARGS)
 
 # Hand-off views of release 3.0, each as COPY=SOURCE=RUN, with both levels' sign-off reports
 # The partition's constraints are taken as committed, as sign-off reads them. Its views folder must hold the same.
-SPEED_HANDOFF_DIR = build/handoff_3.0
+SPEED_HANDOFF_DIR = build/handoff_$(SPEED_RELEASE)
 SPEED_CHIP_SDC = constraints/$(CHIP_TOP)_140.MODE.sdc
 SPEED_CORE_VIEWS = $(SPEED_BUILD)/views
-SPEED_CORE_LAYOUT = make:speed-layout
-SPEED_CHIP_LAYOUT = make:speed-chip
+SPEED_CORE_LAYOUT = make:$(SPEED_TARGET)-layout
+SPEED_CHIP_LAYOUT = make:$(SPEED_TARGET)-chip
+SPEED_TARGET = speed
 SPEED_HANDOFF = \
 	$(CHIP_TOP)/$(CHIP_TOP).gds=$(SPEED_CHIP_BUILD)/final.gds=$(SPEED_CHIP_LAYOUT) \
 	$(CHIP_TOP)/$(CHIP_TOP).v=$(SPEED_CHIP_BUILD)/final.v=$(SPEED_CHIP_LAYOUT) \
@@ -111,16 +112,16 @@ speed-views:
 	@printf '%s\n' $(foreach entry,$(SPEED_HANDOFF),"$(entry)") | while IFS='=' read -r copy source run; do \
 		cp "$$source" "$(SPEED_HANDOFF_DIR)/$$copy" || exit 1; \
 	done
-	@python3 scripts/manifest.py --out $(SPEED_HANDOFF_DIR) --report $(CORE_TOP)_140=$(SIGNOFF_DIR)/$(CORE_TOP)_140/report.json \
-		--report $(CHIP_TOP)_140=$(SIGNOFF_DIR)/$(CHIP_TOP)_140/report.json $(foreach entry,$(SPEED_HANDOFF),"$(entry)")
+	@python3 scripts/manifest.py --out $(SPEED_HANDOFF_DIR) --report $(CORE_TOP)_$(SPEED_NAME)=$(SIGNOFF_DIR)/$(CORE_TOP)_$(SPEED_NAME)/report.json \
+		--report $(CHIP_TOP)_$(SPEED_NAME)=$(SIGNOFF_DIR)/$(CHIP_TOP)_$(SPEED_NAME)/report.json $(foreach entry,$(SPEED_HANDOFF),"$(entry)")
 
 # Picture of the partition with its clock gates marked, which 3.0 keeps from 2.0
-SPEED_PICTURE = doc/img/tcr_core_140.png
+SPEED_PICTURE = doc/img/$(CORE_TOP)_$(SPEED_NAME).png
 
 speed-picture: $(SPEED_PICTURE)
 
 $(SPEED_PICTURE): $(SPEED_BUILD)/final.def flow/tcr_core/gates_picture.tcl
-	@echo "layout: picture of 3.0's partition"
+	@echo "layout: picture of $(SPEED_RELEASE)'s partition"
 	@$(if $(DRAW),,echo "DRAW is not set: include the tools' make file first" && exit 1)
 	@mkdir -p $(SPEED_BUILD)/logs $(dir $@)
 	@LAYOUT_DEF=$< PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE=$@ QT_QPA_PLATFORM=offscreen $(DRAW) flow/tcr_core/gates_picture.tcl \

@@ -34,6 +34,11 @@ RELEASES = {
         "core_synth": "build/tcr_core_140/synth/tcr_core.v",
         "chip": "build/tcr_chip_140",
     },
+    "3.1": {
+        "core": "build/tcr_core_31",
+        "core_synth": "build/tcr_core_31/synth/tcr_core.v",
+        "chip": "build/tcr_chip_31",
+    },
 }
 
 

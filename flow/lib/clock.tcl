@@ -300,3 +300,66 @@ proc report_macro_clocks {} {
             [$inst getName] $arrival [expr {$mean - $arrival}]]
     }
 }
+
+# Hang a register's clock on whichever net of its own branch gives it the earliest arrival, with a buffer of its own
+# Each net that the climb passes is tried with the buffer in place and then taken back, because a net high in the
+# tree can lie far from the register, and the wire to it can cost more than the levels that it skips.
+proc clock_register_earliest {pattern buffer max_fanout} {
+    global report_corner
+    set block [ord::get_db_block]
+    set cells [get_cells $pattern]
+    if {[llength $cells] != 1} {
+        utl::error FLW 35 "early clock: [llength $cells] registers match $pattern"
+    }
+    set register [$block findInst [get_full_name [lindex $cells 0]]]
+    set pin [$register findITerm CLK]
+    set driver [clock_driver [$pin getNet]]
+    if {[llength $driver] && [lindex $driver 2]} {
+        set pin [lindex $driver 1]
+    }
+    set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    set leaf [$pin getNet]
+    set before [clock_arrival $name $report_corner]
+
+    # Try each net up the branch, past buffers only
+    set best $leaf
+    set best_arrival $before
+    set net $leaf
+    while {1} {
+        set driver [clock_driver $net]
+        if {![llength $driver]} break
+        lassign $driver cell input inverts
+        if {$inverts} break
+        set net [$input getNet]
+        if {[llength [$net getITerms]] - 1 >= $max_fanout} continue
+        $pin disconnect
+        $pin connect $net
+        insert_buffer -buffer_cell $buffer -load_pins [list $name] -buffer_name early_clock_trial -net_name early_clock_trial
+        estimate_parasitics -placement
+        set arrival [clock_arrival $name $report_corner]
+        puts [format "early clock: %s on %s would arrive at %.3f ns" $name [$net getName] $arrival]
+        if {$arrival < $best_arrival} {
+            set best $net
+            set best_arrival $arrival
+        }
+
+        # Take the trial back
+        set trial_net [$pin getNet]
+        set trial_buffer [lindex [clock_driver $trial_net] 0]
+        $pin disconnect
+        odb::dbInst_destroy $trial_buffer
+        odb::dbNet_destroy $trial_net
+        $pin connect $leaf
+    }
+    estimate_parasitics -placement
+    if {$best eq $leaf} {
+        puts [format "early clock: %s stays on %s at %.3f ns, no net gives an earlier arrival" $name [$leaf getName] $before]
+        return
+    }
+    $pin disconnect
+    $pin connect $best
+    insert_buffer -buffer_cell $buffer -load_pins [list $name] -buffer_name early_clock_buffer -net_name early_clock
+    estimate_parasitics -placement
+    puts [format "early clock: %s of %s moved to %s, its arrival from %.3f to %.3f ns" $name [$register getName] \
+        [$best getName] $before [clock_arrival $name $report_corner]]
+}

@@ -40,9 +40,13 @@ if {$sram_clock_gain > 0} {
 }
 report_macro_clocks
 
-# Clock some registers ahead of their branch
+# Clock some registers ahead of their branch, by a lead or as early as their branch allows
 foreach {register lead} $early_clock_registers {
-    clock_register_early $register $lead $cts_macro_buffer $cts_cluster_size
+    if {$lead eq "earliest"} {
+        clock_register_earliest $register $cts_macro_buffer $cts_cluster_size
+    } else {
+        clock_register_early $register $lead $cts_macro_buffer $cts_cluster_size
+    }
 }
 
 # Repair setup, then hold with the SRAMs' margin

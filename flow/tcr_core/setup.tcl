@@ -187,7 +187,7 @@ set sram_report 0
 # the reset tree is, with these buffers and gain (0 moves each SRAM's pin up its own branch by sram_early_ns).
 set sram_clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sram_clock_gain 0
-# Registers clocked ahead of their branch after the tree is built, each with its lead in ns.
+# Registers clocked ahead of their branch after the tree is built, each with its lead in ns or "earliest".
 set early_clock_registers {}
 # Timing sessions read each scene's constraints in a mode of its own with its corner alone in view, and the last
 # report times with the Liberty views that sign-off reads.
@@ -195,5 +195,7 @@ set signoff_timing 0
 
 # Settings of another release, read last
 if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
-    source $::env(LAYOUT_SETTINGS)
+    foreach settings $::env(LAYOUT_SETTINGS) {
+        source $settings
+    }
 }
