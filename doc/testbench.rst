@@ -372,9 +372,11 @@ Limits of the checks
 * A write takes effect up to 0.3 us after its last bit, so the samples
   skipped by ``ADC_RESET`` are known only within about a dozen, and the
   found phase is accepted anywhere in that window.
-* ``spi_cs_n`` falls 1 ns after ``rst_n`` rises, not at the same instant
-  that the interface allows, because the arming flag is clocked by
-  ``spi_cs_n`` and the two edges would race in the simulator.
+* ``spi_cs_n`` falls 1 ns after ``rst_n`` rises, less than the 10 ns that
+  the interface asks for. The simulation has no delays, so the frame is
+  served, and the check stands for the order of the two edges only. At
+  0 ns the two edges would race in the simulator, because the arming flag
+  is clocked by ``spi_cs_n``.
 * ``rst_n`` is asserted in the low phase of ``core_clk``, or at a chosen
   point of a core cycle, never on a rising edge.
 * Only ``regs``, ``loops`` and ``test_mode`` change the loop settings, so
@@ -963,3 +965,251 @@ runs.
 
 The case files are still read from ``build/eco/tree/tests/cases`` unless
 you name another folder with ``+cases=DIR``, as in releases 1.1 and 2.0.
+
+Release 3.1 bench
+-----------------
+
+In release 3.1 an accepted search discards every complete snapshot that no
+dwell has taken. Its first dwell takes the capture in progress at the start,
+or else the next one, and waits for it. No dwell uses
+samples from before the code period in which its search was started, or the
+one before it (Bardolino-TCR specification, section Snapshot).
+
+The release 3.1 bench is the release 3.0 bench with one more patch,
+``snapshot/02_bench.patch``, which is applied after 3.1's RTL patch and
+changes ``tb/tcr_tb.sv`` and ``tb/tcr_source.sv``. The runs, their
+arguments and the pad checks are those of 3.0. The source has one more
+setting for each user, ``first_sample``, before which the user adds nothing
+to the samples. ``set_user`` puts it a code period before sample 0, so every
+other user is present from the first sample, as before.
+
+Snapshot checks
+~~~~~~~~~~~~~~~
+
+The code period in which a search starts is taken from the sample on the
+pads when ``spi_cs_n`` rises at the end of the ``ACQ_START`` frame. The
+chip's count stops while ``ADC_RESET`` is set, so after it the bench takes
+off the largest number of samples that it may have skipped. Every check
+prints its result with the code periods that it compared, for example::
+
+    [26386855] acq_limits: search: ACQ_STAMP 9, started in code period 8
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Check
+   * - every search
+     - After each search that the bench reads through its result task
+       (``acq``, ``acq_limits``, ``resets``, ``workload``) and after the
+       first search of ``regs``, ``ACQ_STAMP`` must not be older than the
+       code period before the one of the start.
+   * - ``acq``
+     - ``phase0`` is started in code period 0, while the first capture after
+       reset is in progress, and must give ``ACQ_STAMP`` 0.
+   * - ``acq_limits``
+     - The ``INPUT`` write in code period 0 changes the shift and discards
+       the capture of that period, and the hand-off search started right
+       after it must give ``ACQ_STAMP`` 1. The new search after an idle time
+       is described below.
+   * - ``regs``
+     - Each of the four trials around the ``ACQ_DONE`` set starts within a
+       code period of the previous ``ACQ_DONE``. That search's dwell freed
+       its buffer in the code period of its ``ACQ_DONE``, so the trial's
+       dwell must take the capture of the next code period, and
+       ``ACQ_STAMP`` must name it. The clears are placed from the end of
+       that code period, as described below.
+   * - ``workload``
+     - The timed search must start in one of the two code periods after
+       the ``INPUT`` write that changes the shift, whose captures run into
+       the two free buffers. Its first dwell takes the capture of that code
+       period, which must be complete within two code periods of the start.
+       ``acq_bin_cycles`` is counted from the end of that capture.
+
+Search after an idle time
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last step of ``acq_limits`` starts a search after the snapshots taken at
+reset have waited, untaken, for several code periods. They hold noise
+alone, and the user appears only later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Step
+     - Setting or check
+   * - Reset
+     - ``rst_n`` pulsed, then user 5's code loaded and ``IRQ_ENABLE`` set
+       to 0x0001. ``INPUT`` keeps its reset value, so ``ACQ_SHIFT`` is 3.
+   * - Input
+     - Noise of 4 LSB rms on each rail from sample 0. User 5 from sample
+       16,368 (code period 4) on, with a random code phase, the carrier of the
+       reset value of ``ACQ_DOPP_START`` (0 Hz) at 45 degrees so that each
+       rail carries a random 12 to 20 LSB, and no data.
+   * - Start
+     - At sample 32,836 (code period 8, about 2.67 ms after reset),
+       ``ACQ_THRESHOLD`` 200 and ``ACQ_RATIO`` 0x20 in one frame, then
+       ``ACQ_START`` for user 5 with one bin and one dwell. The start must
+       fall in code period 8.
+   * - Result
+     - ``FOUND`` set for user 5 in bin 0 at the user's phase.
+       ``ACQ_STAMP`` from 7 to 9, the code period before the start to the
+       one after it. ``ACQ_PEAK`` equal to the specification's metric over
+       the stamped snapshot at ``ACQ_SHIFT`` 3.
+
+On release 3.0's RTL the dwell takes the snapshot of code period 1, and the
+step fails with ``FOUND`` clear, ``ACQ_PEAK`` 45 and ``ACQ_STAMP`` 1 (seed 1).
+On 3.1's RTL it takes the capture of period 9 and finds the user with
+``ACQ_PEAK`` 3,086, the specification's value.
+
+Placed clears
+~~~~~~~~~~~~~
+
+In release 3.1 the time at which a search sets ``ACQ_DONE`` follows the ADC
+clock, not the ``ACQ_START`` frame. The set comes a fixed number of core
+cycles after the read slot that takes the snapshot's last sample, and the
+slot is open in one core cycle of four (Bardolino-TCR specification, section
+Input chain).
+Every set therefore falls on one grid of four core cycles, at its first
+point after the end of the snapshot's code period plus a fixed lag.
+
+``regs`` does not know the lag, but each search bounds it to a window of
+less than four core cycles. The first search of the run opens the window,
+and trial 0 and every later trial narrow it. A trial's clear is placed at
+the grid point that the middle of the window gives, one core cycle before
+it, on it or one after it, as in 3.0. Each trial prints how far the set
+came from that point::
+
+    [6064626] regs: trial 1: set 0.0 core cycles from the prediction, lag now 939599.2 to 939610.8 ns
+
+Figures
+~~~~~~~
+
+``acq_bin_cycles`` is the number of core cycles from the ``adc_clk`` edge
+that takes the last sample of the timed search's first snapshot to ``irq``
+rising, divided by four. The search covers four bins of one dwell each, so
+the figure holds each bin's passes, delay line fill and drain, and the wait
+for the first snapshot is kept out of it. The run prints that wait against
+the limit of two code periods (93,336 core cycles at 7.142 ns)::
+
+    [5198213] workload: first snapshot, code period 3, complete 20753 core cycles after the start, at most 93336 allowed
+    FIGURE acq_bin_cycles 131103
+    FIGURE acq_correlators 32
+
+Budget and run times
+~~~~~~~~~~~~~~~~~~~~
+
+The budget of ``acq_limits`` is 4,000,000 core cycles at 8.695 ns (4,869,784
+at 7.142 ns), for the search after an idle time, which takes about 600,000
+cycles. Each trial of ``regs`` waits up to two code periods for its
+snapshot, and ``resets`` waits for its search's snapshot after
+``ADC_RESET``. Their budgets are unchanged, and each of the three runs stays
+below 80% of its budget at 7.142 ns.
+
+The table gives the runs that changed, at 7.142 ns with seed 1, before
+(the 3.0 bench on 3.0's RTL) and after (the 3.1 bench on 3.1's RTL). The
+simulator ran four runs side by side on a shared machine, and Verilator is
+sign-off's bench simulator, three or four side by side, so the seconds vary
+with the load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles, 3.0
+     - Core cycles, 3.1
+     - Simulator (s), 3.0
+     - Simulator (s), 3.1
+     - Verilator (s), 3.0
+     - Verilator (s), 3.1
+   * - ``regs``
+     - 1,011,448
+     - 1,224,729
+     - 31.5
+     - 31.4
+     - 10.6
+     - 12.4
+   * - ``workload``
+     - 732,409
+     - 738,663
+     - 29.8
+     - 27.7
+     - 8.7
+     - 8.3
+   * - ``acq``
+     - 2,888,968
+     - 2,888,968
+     - 91.6
+     - 91.7
+     - 29.9
+     - 30.8
+   * - ``acq_limits``
+     - 3,041,097
+     - 3,695,676
+     - 89.8
+     - 96.9
+     - 30.9
+     - 40.3
+   * - ``resets``
+     - 412,015
+     - 433,707
+     - 8.0
+     - 8.7
+     - 4.3
+     - 5.3
+
+The other five runs are unchanged in core cycles. All ten runs pass on 3.1's
+RTL in both simulators.
+
+Tests of the discard
+~~~~~~~~~~~~~~~~~~~~
+
+Two changes of 3.1's RTL were each run with the five runs that changed
+(``regs``, ``workload``, ``acq``, ``acq_limits`` and ``resets``). The bench
+fails both, each in two runs, and the other three runs pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Change
+     - Failing run
+     - Failing check
+   * - No discard at the start (``drop`` tied to 0), as in 3.0
+     - ``acq_limits``, ``regs``
+     - the search after an idle time (``FOUND`` clear, ``ACQ_STAMP`` 1),
+       the hand-off search to a running channel (``ACQ_STAMP`` 5 in code
+       period 18), and the stamps of all four trials
+   * - The start also discards the capture in progress
+     - ``acq``, ``workload``
+     - ``phase0`` gives ``ACQ_STAMP`` 1, and the timed search exceeds
+       4,266,000 cycles per bin times correlators
+
+Limits of the 3.1 checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* When the lag window of ``regs`` holds a point of the grid, the middle of
+  the window can give the wrong point, and that trial's clear lands four
+  core cycles off. In the simulator with seed 1 this happens to trial 3.
+* The wait of the timed search is worked out by the bench from the sample
+  count, so it cannot fail while the search starts in the right code period.
+  A chip that waits longer fails the rate check instead, because the figure
+  is counted from the end of the code period that the bench expects.
+* The general stamp check allows the code period before the start, because
+  the chip's count lags the pads by a few samples. Only ``phase0``, the
+  first hand-off search, the trials of ``regs`` and the search after an idle
+  time check the stamp more closely.
+* A start that is rejected during a search must leave the snapshots alone.
+  The rejected start in ``regs`` comes before the search's first snapshot is
+  complete, when there is nothing to discard, so this is not checked.
+
+Running it
+~~~~~~~~~~
+
+Sign-off runs the bench from the tree of release 3.1, which ``make
+snapshot-tree`` builds in ``build/snapshot/tree`` from 3.0's patches and
+then 3.1's, with ``+period_ns=7.142``. To see the new checks fail, apply
+``snapshot/02_bench.patch`` alone to a copy of ``build/speed/tree`` and run
+``+test=acq_limits`` and ``+test=regs`` there.
