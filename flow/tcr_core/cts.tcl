@@ -17,7 +17,7 @@ place_clock_root core_clk $cts_root_buffer
 # Build the trees
 # Liberty's fanout limit of 8 binds the tree too, so clusters stay at 8 sinks.
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
-    -root_buf $cts_root_buffer -buf_list $cts_buffers -apply_ndr none
+    -root_buf $cts_root_buffer -buf_list $cts_buffers -apply_ndr none {*}$cts_tree_args
 report_clock_roots
 
 # Buffer the gated nets that the tree builder left without a tree

@@ -147,6 +147,8 @@ set cts_max_skew 0.15
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_macro_buffer sg13g2_buf_4
+# Further options of the tree builder
+set cts_tree_args {}
 set sram_early_ns 0.5
 
 # Timing repair
