@@ -1205,6 +1205,21 @@ Limits of the 3.1 checks
   The rejected start in ``regs`` comes before the search's first snapshot is
   complete, when there is nothing to discard, so this is not checked.
 
+Mutant draw on 3.1
+~~~~~~~~~~~~~~~~~~
+
+Sign-off's draw on 3.1's RTL and bench (run T3 of the Bardolino-TCR runs)
+catches 27 of the 30 mutants over all modules and 18 of the 20 in control
+logic, against bars of 85% and 70%. Survivors 6 and 26 of the whole draw and
+92 and 103 of the control draw are those of 3.0 (section Release 1.1 bench
+and the Bardolino-TCR runs, section Release 3.0 sign-off). Survivor 30 is
+new to this draw: it inverts bit 5 of ``late_size`` in the loop engine's
+``size_difference``, which shifts the code discriminator by 32 in some
+dumps. The loops settle and lock with it, and no check of the bench
+compares the code loop's updates with the specification's arithmetic, so
+no test catches it yet. A check of the code error against the loop
+engine's formula on a few dumps would.
+
 Running it
 ~~~~~~~~~~
 

@@ -33,6 +33,22 @@ tcr_chip_140,setup_slack_ns,3.49042
 tcr_chip_140,synth_cells,48
 tcr_chip_140,timed_endpoints,64
 tcr_chip_140,wire_length_um,39592.3
+tcr_chip_31,acq_correlator_cycles,4.1953e+06
+tcr_chip_31,bench_acq_bin_cycles,131103
+tcr_chip_31,bench_acq_correlators,32
+tcr_chip_31,cell_area_um2,136.08
+tcr_chip_31,core_area_um2,3.46455e+06
+tcr_chip_31,die_area_um2,7.11646e+06
+tcr_chip_31,excepted_endpoints,50
+tcr_chip_31,exceptions,16
+tcr_chip_31,hold_slack_ns,2.45146
+tcr_chip_31,max_delays_ns,41.184
+tcr_chip_31,multicycles,10
+tcr_chip_31,period_ns,7.142
+tcr_chip_31,setup_slack_ns,3.29202
+tcr_chip_31,synth_cells,48
+tcr_chip_31,timed_endpoints,64
+tcr_chip_31,wire_length_um,39920.1
 tcr_chip_eco,acq_correlator_cycles,4.19536e+06
 tcr_chip_eco,bench_acq_bin_cycles,131105
 tcr_chip_eco,bench_acq_correlators,32
@@ -99,6 +115,22 @@ tcr_core_140,setup_slack_ns,0.445228
 tcr_core_140,synth_cells,43291
 tcr_core_140,timed_endpoints,70668
 tcr_core_140,wire_length_um,3.0043e+06
+tcr_core_31,bench_acq_bin_cycles,131103
+tcr_core_31,bench_acq_correlators,32
+tcr_core_31,cell_area_um2,1.17374e+06
+tcr_core_31,core_area_um2,3.21569e+06
+tcr_core_31,die_area_um2,3.24728e+06
+tcr_core_31,excepted_endpoints,23388
+tcr_core_31,exceptions,27
+tcr_core_31,hold_slack_ns,0.112742
+tcr_core_31,max_delays_ns,30.284
+tcr_core_31,multicycles,10
+tcr_core_31,period_ns,7.142
+tcr_core_31,power_mw,27.1162
+tcr_core_31,setup_slack_ns,0.088667
+tcr_core_31,synth_cells,43290
+tcr_core_31,timed_endpoints,70668
+tcr_core_31,wire_length_um,2.94274e+06
 tcr_core_eco,bench_acq_bin_cycles,131105
 tcr_core_eco,bench_acq_correlators,32
 tcr_core_eco,cell_area_um2,1.14887e+06
