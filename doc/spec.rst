@@ -859,3 +859,32 @@ left to the layout, which is placed and repaired at 7.142 ns:
   that the layout builds anyway.
 
 The reference model has no timing in core cycles, so it does not change.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with the snapshot rule of section Snapshot: an
+accepted search discards the complete snapshots that no dwell has taken. In
+releases 1.0 to 3.0 it does not, so a search there can analyse snapshots as
+old as the reset or the end of the previous search. Every figure of 3.0 is
+kept. The RTL and bench changes are patches in ``snapshot/``, applied after
+3.0's (``make snapshot-tree``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Module
+     - Change
+     - Reason
+   * - ``snapshot_ctrl``
+     - A ``drop`` input clears both complete marks and leaves a capture
+       in progress. A capture that completes in the cycle of the drop stays
+       complete.
+     - The capture stops while both buffers are complete, so without the
+       drop a search takes whatever the buffers hold.
+   * - ``acq_engine``
+     - ``drop`` is the accepted start pulse.
+     - The start is sent only while no search runs.
+
+The reference model has no snapshot timing, so it does not change.
