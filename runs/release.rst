@@ -282,3 +282,103 @@ their manifest (``build/handoff_3.0/MANIFEST.tsv``). The hand-off files are
 not committed.
 
 Open at release 3.0 is listed in the README, section Status.
+
+Release 3.1
+-----------
+
+Release 3.1 is the layout of run T3 of the Bardolino-TCR runs (commit
+7cc29c3, 3.1's RTL of commit 371153e and bench of commit 10a16a9), rebuilt
+bit for bit by run 13: ``make signoff SNAPSHOT_SIGNOFF_ARGS=--release
+SNAPSHOT_CHIP_SIGNOFF_ARGS=--record`` in a clean checkout of commit
+49ae1bc, with ``build/`` empty and a copy of the lock beside the checkout,
+from 01:18 to 02:50 UTC (92 minutes). That commit already held the recorded
+figures of the partition and of the chip but for the chip's power, which
+needs the partition's whole report. The checkout was not moved while the
+run went on. 3.1 was built on 5 threads and signed off on 8 jobs, while
+1.0, 1.1, 2.0 and 3.0 were rebuilt one after another on 8 and 5 threads.
+The largest process took 7.5 GB.
+
+Every release came out equal to its recorded digests::
+
+    digests: 20 passed, 0 failed   (3.1, against run T3)
+    digests: 20 passed, 0 failed   (1.0)
+    digests: 20 passed, 0 failed   (1.1)
+    digests: 20 passed, 0 failed   (2.0)
+    digests: 20 passed, 0 failed   (3.0)
+
+The verdicts, and the chip's release run on the same build afterwards::
+
+    SIGNOFF PASS tcr_core_31: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tcr_chip_31: 30 passed; not applicable: frozen, rebuilt, faults, record
+    signoff 3.1: every step passed
+    signoff 3.0: every step passed
+    signoff: 3.1 signed off at both levels with every script, and 1.0 to 3.0 equal to their digests
+    SIGNOFF PASS tcr_chip_31: 31 passed; not applicable: frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Time, sign-off jobs
+   * - ``tcr_core_31``
+     - ``SIGNOFF PASS tcr_core_31: 30 passed`` (``--release``)
+     - 58 minutes (01:26 to 02:24 UTC), 8 jobs
+   * - ``tcr_chip_31``
+     - ``SIGNOFF PASS tcr_chip_31: 30 passed`` (``--record``)
+     - about 23 minutes from 02:24 UTC (its longest check, mutants, took
+       1,342 s), 8 jobs
+   * - ``tcr_chip_31``
+     - ``SIGNOFF PASS tcr_chip_31: 31 passed`` (``--release``)
+     - 18 minutes (02:54 to 03:12 UTC), 12 jobs
+
+``lock`` passed at both levels, ``goals`` held the partition to 30.4 mW and
+the chip to 36.2 mW, and the partition's ``record`` compared 18 figures with
+run T3's rows and passed. The chip's first run wrote its power into
+``runs/signoff.csv``, and its release run compared 19 figures with those
+rows and passed::
+
+    PASS  record       19 of 19 items passed, 0 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Chip
+   * - Core clock
+     - 7.142 ns
+     - 7.142 ns, ``cmd_clk`` 28.57 ns
+   * - Setup slack, slow corner
+     - +0.694 ns (``func``), +0.089 ns (``shift``)
+     - +3.292 ns
+   * - Hold slack, fast corner
+     - +0.113 ns
+     - +2.451 ns
+   * - Power, typical corner, ``workload`` run
+     - 27.116 mW (goal 30.4)
+     - 32.740 mW (goal 36.2)
+   * - Static IR drop
+     - 0.097%
+     - 0.130%, pads to the partition's pins
+   * - Mutants caught (30 all, 20 control)
+     - 27, 18
+     - 29, 19
+   * - Bench runs in sign-off's simulator
+     - 207 s
+     - 190 s
+
+The partition's survivors are 6, 26 and 30 of the whole draw and 92 and 103
+of the control draw (Bardolino-TCR testbench, section Mutant draw on 3.1).
+The chip's are 13, the loop multiplier's product register without a reset,
+which is always written before it is read, and 106, the sums memory enabled
+in idle cycles, as chip 105 of 1.1's draw. The ``rtl`` check left 35 of
+35,939 compare points, bits of the multiplier's partial products, to 20,000
+random cycles, as in 3.0.
+
+In the same run every project script passed on 3.1's layout (``make
+snapshot-checks``), with the pad table equal to run T3's, and ``make
+snapshot-views`` wrote 3.1's hand-off files with their manifest
+(``build/handoff_3.1/MANIFEST.tsv``). The hand-off files are not committed.
+
+Open at release 3.1 is listed in the README, section Status.

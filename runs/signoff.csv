@@ -45,6 +45,7 @@ tcr_chip_31,hold_slack_ns,2.45146
 tcr_chip_31,max_delays_ns,41.184
 tcr_chip_31,multicycles,10
 tcr_chip_31,period_ns,7.142
+tcr_chip_31,power_mw,32.7398
 tcr_chip_31,setup_slack_ns,3.29202
 tcr_chip_31,synth_cells,48
 tcr_chip_31,timed_endpoints,64
