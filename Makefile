@@ -45,6 +45,7 @@ include flow/lp.mk
 include flow/speed.mk
 include flow/speed_checks.mk
 include flow/snapshot.mk
+include flow/vias.mk
 include scripts/capture_proof.mk
 
 .PHONY: synth chip-netlist bench place equiv early check check-function FORCE
@@ -192,31 +193,33 @@ check-function-140: speed-tree
 	signoff run signoff/$(CORE_TOP)_$(SPEED_NAME).toml -j $(THREADS) --only $(CORE_CHECK_ONLY) --out $(SIGNOFF_DIR)/$(CORE_TOP)_$(SPEED_NAME).function
 	signoff run signoff/$(CHIP_TOP)_$(SPEED_NAME).toml -j $(THREADS) --only $(CHECK_ONLY) --out $(SIGNOFF_DIR)/$(CHIP_TOP)_$(SPEED_NAME).function
 
-# Everything CI runs, on the newest release: its function checks, the design check of 1.1's patched tree, the
-# flow of 3.1's partition through global placement and scan stitching, and that netlist's checks
+# Everything CI runs, on the newest release: the self-tests of the digest comparison and of the tiled DRC run,
+# the function checks of 3.1, whose RTL and bench 3.2 keeps, the design check of 1.1's patched tree, the flow of
+# 3.1's partition (3.2's) through global placement and scan stitching, and that netlist's checks
 # make signoff holds the older releases to their recorded digests, so CI runs the flow on 3.1 alone.
 .PHONY: check-function-lp check-function-140
 
-check: digests-self-test check-function-31 eco-design capture-proof snapshot-check
+check: digests-self-test kit-drc-self-test check-function-31 eco-design capture-proof snapshot-check
 
 # Digests of the released databases against their record, and the comparison failing on a changed file
 DIGESTS = runs/digests.tsv
 
-.PHONY: digests-1.0 digests-1.1 digests-2.0 digests-3.0 digests-3.1 digests-self-test
+.PHONY: digests-1.0 digests-1.1 digests-2.0 digests-3.0 digests-3.1 digests-3.2 digests-self-test
 
-digests-1.0 digests-1.1 digests-2.0 digests-3.0 digests-3.1: digests-%:
+digests-1.0 digests-1.1 digests-2.0 digests-3.0 digests-3.1 digests-3.2: digests-%:
 	python3 scripts/digests.py check --record $(DIGESTS) --release $*
 
 digests-self-test:
 	python3 scripts/digests.py self-test --folder build/digests_self_test
 
-# Sign-off of release 3.1 at both levels, with the released databases of 1.0, 1.1, 2.0 and 3.0 rebuilt beside it
-# The patched trees are made first. 3.1 is then built to GDS and signed off at both levels, with the project's own
-# checks and its hand-off views, while the older releases are rebuilt one after another and held to their recorded
-# digests (each was signed off by its own release run, runs/release.rst). Every step runs; the target fails at the
-# end if any of them failed.
-SNAPSHOT_STEPS = snapshot-layout snapshot-chip digests-3.1 snapshot-timing snapshot-equiv signoff-core-31 \
-    signoff-chip-31 snapshot-checks snapshot-views
+# Sign-off of release 3.2 at both levels, with the released databases of 1.0 to 3.1 rebuilt beside it
+# The patched trees are made first. 3.2's partition, which is 3.1's, and 3.1's chip are then built and held to
+# 3.1's digests, and 3.2's chip is built and held to its own. Both levels of 3.2 are signed off, with the project's
+# own checks, the kit's decks over the whole chip and the hand-off views, while 1.0 to 3.0 are rebuilt one after
+# another and held to their recorded digests (each release was signed off by its own release run,
+# runs/release.rst). Every step runs; the target fails at the end if any of them failed.
+VIAS_STEPS = snapshot-layout snapshot-chip digests-3.1 vias-chip digests-3.2 snapshot-timing snapshot-equiv \
+    signoff-core-31 signoff-chip-32 vias-checks vias-drc vias-views
 HELD_STEPS = layout-final layout-gds layout-views chip-layout chip-gds digests-1.0 eco-layout eco-chip digests-1.1 \
     lp-layout lp-chip digests-2.0
 HELD_SPEED_STEPS = speed-layout speed-chip digests-3.0
@@ -224,11 +227,13 @@ SIGNOFF_LOGS = build/logs
 
 # Thread counts of the layouts
 # The digests of 1.0, 1.1 and 2.0 were recorded from layouts on 8 threads, so they keep that count whatever
-# THREADS says. 3.0 and 3.1 keep the 5 threads on which their signed-off layouts (runs S10 and T1) were built.
-# The older releases' 8 threads and 3.1's sign-off jobs hold the build machine's 15 cores between them.
+# THREADS says. 3.0, 3.1 and 3.2 keep the 5 threads on which their signed-off layouts (runs S10, T3 and V1) were
+# built. The older releases' 8 threads and 3.2's sign-off jobs hold the build machine's 15 cores between them;
+# the kit's decks, the last long step, run once the older releases are done.
 DIGEST_THREADS = 8
 SPEED_THREADS ?= 5
 SNAPSHOT_SIGNOFF_JOBS = $(if $(filter command line,$(origin SIGNOFF_JOBS)),$(SIGNOFF_JOBS),8)
+VIAS_DRC_JOBS = 14
 
 .PHONY: signoff signoff-core signoff-chip signoff-core-eco signoff-chip-eco views
 
@@ -275,20 +280,20 @@ signoff:
 	echo "signoff: patched trees of 1.1, 2.0, 3.0 and 3.1"; \
 	if ! { $(MAKE) --no-print-directory eco-tree && $(SIDE_MAKE) lp-tree && $(SIDE_MAKE) speed-tree && \
 		$(SIDE_MAKE) snapshot-tree; }; then echo "signoff: a patched tree failed"; exit 1; fi; \
-	echo "signoff: 3.1, and 1.0 to 3.0 beside it, logs in $(SIGNOFF_LOGS)/signoff_3.1.log and _held.log"; \
-	( $(call release_steps,3.1,$(SNAPSHOT_STEPS),THREADS=$(SPEED_THREADS) SIGNOFF_JOBS=$(SNAPSHOT_SIGNOFF_JOBS) \
-		SPEED_SIGNOFF_ARGS="$(SNAPSHOT_SIGNOFF_ARGS)" SPEED_CHIP_SIGNOFF_ARGS="$(SNAPSHOT_CHIP_SIGNOFF_ARGS)") ) \
-		> $(SIGNOFF_LOGS)/signoff_3.1.log 2>&1 & current=$$!; \
+	echo "signoff: 3.2 and 3.1, and 1.0 to 3.0 beside them, logs in $(SIGNOFF_LOGS)/signoff_3.2.log and _held.log"; \
+	( $(call release_steps,3.2,$(VIAS_STEPS),THREADS=$(SPEED_THREADS) SIGNOFF_JOBS=$(SNAPSHOT_SIGNOFF_JOBS) \
+		KIT_DRC_JOBS=$(VIAS_DRC_JOBS) SPEED_SIGNOFF_ARGS="$(SNAPSHOT_SIGNOFF_ARGS)" \
+		VIAS_CHIP_SIGNOFF_ARGS="$(VIAS_CHIP_SIGNOFF_ARGS)") ) > $(SIGNOFF_LOGS)/signoff_3.2.log 2>&1 & current=$$!; \
 	( $(call release_steps,1.0 to 2.0,$(HELD_STEPS),THREADS=$(DIGEST_THREADS)); \
 		$(call release_steps,3.0,$(HELD_SPEED_STEPS),THREADS=$(SPEED_THREADS)) ) > $(SIGNOFF_LOGS)/signoff_held.log 2>&1 & held=$$!; \
 	status=0; wait $$current || status=1; wait $$held || status=1; \
-	grep -h -E '^(signoff |SIGNOFF |digests: [0-9])' $(SIGNOFF_LOGS)/signoff_3.1.log $(SIGNOFF_LOGS)/signoff_held.log || true; \
+	grep -h -E '^(signoff |SIGNOFF |digests: [0-9]|kit drc: (PASS|FAIL))' $(SIGNOFF_LOGS)/signoff_3.2.log \
+		$(SIGNOFF_LOGS)/signoff_held.log || true; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see the logs"; exit 1; fi; \
-	echo "signoff: 3.1 signed off at both levels with every script, and 1.0 to 3.0 equal to their digests"
+	echo "signoff: 3.2 signed off at both levels with every script, and 1.0 to 3.1 equal to their digests"
 
-# Sign-off options of 3.1, whose chip takes the partition's
+# Sign-off options of 3.2's partition, which is 3.1's (its chip's are VIAS_CHIP_SIGNOFF_ARGS)
 SNAPSHOT_SIGNOFF_ARGS = $(SIGNOFF_ARGS)
-SNAPSHOT_CHIP_SIGNOFF_ARGS = $(SNAPSHOT_SIGNOFF_ARGS)
 
 # Hand-off views of both levels, each as COPY=SOURCE=RUN
 HANDOFF_DIR = build/handoff

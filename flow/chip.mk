@@ -9,9 +9,11 @@ PAD_LIST = doc/pads.csv
 ROUTED_PICTURE = doc/img/tcr_chip_routed.png
 KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-CHIP_COMMON := $(CHIP_SCRIPTS)/setup.tcl $(CHIP_SCRIPTS)/pad_list.tcl flow/lib/stage.tcl
+# Settings of a later release, read after the chip's own (none for 1.0 to 3.1)
+CHIP_SETTINGS =
+CHIP_COMMON = $(CHIP_SCRIPTS)/setup.tcl $(CHIP_SCRIPTS)/pad_list.tcl flow/lib/stage.tcl $(CHIP_SETTINGS)
 CHIP_ENV = BUILD=$(CHIP_BUILD) THREADS=$(THREADS) SYNTH_NETLIST=$(CHIP_INPUT) CORE_LEF=$(CORE_LEF) PAD_LIST=$(PAD_LIST) \
-    PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR)
+    PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) CHIP_SETTINGS="$(CHIP_SETTINGS)"
 
 # Cell views of the chip's GDS
 # The SRAMs come inside the partition's GDS, which holds the layouts it was checked with.

@@ -77,6 +77,8 @@ signoff-chip-140: speed-tree
 	signoff run signoff/$(CHIP_TOP)_$(SPEED_NAME).toml -j $(SIGNOFF_JOBS) $(SPEED_CHIP_SIGNOFF_ARGS)
 
 # Hand-off views of release 3.0, each as COPY=SOURCE=RUN, with both levels' sign-off reports
+# A release whose chip alone is new names its chip's configuration apart.
+SPEED_CHIP_NAME = $(SPEED_NAME)
 # The partition's constraints are taken as committed, as sign-off reads them. Its views folder must hold the same.
 SPEED_HANDOFF_DIR = build/handoff_$(SPEED_RELEASE)
 SPEED_CHIP_SDC = constraints/$(CHIP_TOP)_140.MODE.sdc
@@ -113,7 +115,7 @@ speed-views:
 		cp "$$source" "$(SPEED_HANDOFF_DIR)/$$copy" || exit 1; \
 	done
 	@python3 scripts/manifest.py --out $(SPEED_HANDOFF_DIR) --report $(CORE_TOP)_$(SPEED_NAME)=$(SIGNOFF_DIR)/$(CORE_TOP)_$(SPEED_NAME)/report.json \
-		--report $(CHIP_TOP)_$(SPEED_NAME)=$(SIGNOFF_DIR)/$(CHIP_TOP)_$(SPEED_NAME)/report.json $(foreach entry,$(SPEED_HANDOFF),"$(entry)")
+		--report $(CHIP_TOP)_$(SPEED_CHIP_NAME)=$(SIGNOFF_DIR)/$(CHIP_TOP)_$(SPEED_CHIP_NAME)/report.json $(foreach entry,$(SPEED_HANDOFF),"$(entry)")
 
 # Picture of the partition with its clock gates marked, which 3.0 keeps from 2.0
 SPEED_PICTURE = doc/img/$(CORE_TOP)_$(SPEED_NAME).png

@@ -39,6 +39,12 @@ RELEASES = {
         "core_synth": "build/tcr_core_31/synth/tcr_core.v",
         "chip": "build/tcr_chip_31",
     },
+    # 3.2's partition is 3.1's, the same build
+    "3.2": {
+        "core": "build/tcr_core_31",
+        "core_synth": "build/tcr_core_31/synth/tcr_core.v",
+        "chip": "build/tcr_chip_32",
+    },
 }
 
 

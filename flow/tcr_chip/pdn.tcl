@@ -145,6 +145,43 @@ define_pdn_grid -name pad_wires -existing
 add_pdn_connect -grid pad_wires -layers {TopMetal1 TopMetal2}
 pdngen
 
+# Vias over the pads and the bond pads
+# The grid takes the supply pins of the pads and of the bond pads for its own shapes, and sets TopVia2 arrays
+# of its own pitch on them, over the cells' own TopVia2. Where the two overlap, the merged cuts break the kit's
+# TopVia2 width and space rules (TV2.a, TV2.b). The cells join their own TopMetal1 and TopMetal2, and the pad
+# wires meet the pads' supply pins on the pins' own layer, so with clear_pad_vias set such vias are taken out.
+if {$clear_pad_vias} {
+    set kit_boxes {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match PAD* [$master getType]] || [$master getName] eq $bondpad_cell} {
+            lappend kit_boxes [$inst getBBox]
+        }
+    }
+    set cleared 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            set doomed {}
+            foreach shape [$swire getWires] {
+                if {![$shape isVia]} continue
+                foreach box $kit_boxes {
+                    if {[$shape xMin] < [$box xMax] && [$shape xMax] > [$box xMin] &&
+                        [$shape yMin] < [$box yMax] && [$shape yMax] > [$box yMin]} {
+                        lappend doomed $shape
+                        break
+                    }
+                }
+            }
+            foreach shape $doomed {
+                odb::dbSBox_destroy $shape
+                incr cleared
+            }
+        }
+    }
+    puts "pdn: $cleared via arrays over pads and bond pads taken out"
+}
+
 # Check that every supply pin is joined, and estimate the drop from the pads at the assumed power
 foreach net [list $power_net $ground_net] {
     check_power_grid -net $net

@@ -53,6 +53,10 @@ set supply_pins {
     IOVSS {^iovss$}
 }
 
+# Whether the grid's vias over the pads' and the bond pads' supply pins are taken out. Release 3.2 does so;
+# 1.0 to 3.1 keep them, and break the kit's TopVia2 rules there (Bardolino-TCR release record, section Release 3.2).
+set clear_pad_vias 0
+
 # Straps across the partition, joining its TopMetal1 supply pins
 set strap {layer TopMetal2 width 10.0 pitch 100.8 offset 50.4}
 set rail_width 0.44
@@ -79,3 +83,10 @@ set route_iterations 64
 
 # Row fill, without decap cells
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Settings of another release, read last
+if {[info exists ::env(CHIP_SETTINGS)] && $::env(CHIP_SETTINGS) ne ""} {
+    foreach settings $::env(CHIP_SETTINGS) {
+        source $settings
+    }
+}
