@@ -165,6 +165,33 @@ The strips keep 5 um from the other net's straps. They are drawn after the
 grid, because the grid generator cuts its own ring around shapes that are
 already there.
 
+The grid generator takes the supply pins of the pads and of the bond pads
+for grid shapes of its own, and sets TopVia2 arrays on them where TopMetal1
+and TopMetal2 of a supply meet: 35 x 35 cuts over each of the eight supply
+bond pads and 7 x 33 cuts over the TopMetal2 pin of each of the four VDD
+pads. Those cells hold TopVia2 cuts of their own under the arrays, at another
+pitch, and where the two overlap the merged cuts break the kit's TopVia2
+rules (TV2.a, a cut of exactly 0.9 um, and TV2.b, 1.06 um between cuts).
+From release 3.2 the power grid stage takes these 12 arrays out after the
+grid is built (``clear_pad_vias`` in ``flow/tcr_chip/pad_vias.tcl``). The
+cells join their own TopMetal1 and TopMetal2, and the strips meet the pads'
+supply pins on the pins' own layer, so the grid check still finds every
+supply pin joined. The chips of releases 1.0 to 3.1 keep the arrays, as
+released: the kit's ``topvia2`` table marks 3,056 TV2.a and 6,116 TV2.b
+faults on the chips of 1.0 and 3.1 alike, and none on 3.2's (run V3 of the
+Bardolino-TCR runs, section Release 3.2 runs).
+
+.. image:: img/tcr_chip_pad_vias.png
+   :width: 640
+   :alt: the west VDD pad and its bond pad in 3.1's chip and in 3.2's
+
+The picture (``make vias-pad-picture``, on the chips of runs T3 and V1)
+shows the west VDD pad's bond pad (left in each half), the pad, and the
+pad's strips on TopMetal1 in grey and TopVia2 in blue, with every merged cut
+that is not 0.9 um square in red: 3.1's chip on the left, with the grid's
+arrays over the bond pad and the pad's pin (564 such cuts in the window),
+and 3.2's on the right, with the cells' own cuts alone.
+
 Straps of TopMetal2, 10 um wide, cross the partition from west to east at a
 pitch of 100.8 um per net, with VDD and VSS 50.4 um apart. They end on the
 ring's vertical sides and are joined by vias to every TopMetal1 supply
@@ -192,7 +219,10 @@ partition's estimate of 60 mW at the typical corner, which is 83 mA.
 
 The power grid stage analyzes the grid with the partition drawing 100 mW
 over its supply pins and the pads as sources. It gives 4.1 mV on VDD and
-3.3 mV on VSS (0.34% and 0.27%), a third of the budget. The sign-off check of
+3.3 mV on VSS (0.34% and 0.27%), a third of the budget. On the chips of 3.1
+and 3.2 it gives 3.93 and 3.99 mV on VDD and 3.26 mV on VSS (runs T3 and
+V1); 3.2's VDD pads reach the strips without the grid's vias over their
+pins. The sign-off check of
 the drop feeds each net at one point on each strip over a supply pad, as
 ``[power]`` in ``signoff/tcr_chip.toml`` lists them, with the partition's
 own power.
@@ -310,6 +340,43 @@ the chip's GDS built around the partition of commit 228bdc7. Metal2 keeps
 less than a point above the kit's 35%, so a partition with less routing room
 could fall under it again.
 
+The kit's decks over the whole chip
+-----------------------------------
+
+Sign-off's DRC takes the kit's pads, SRAMs and the platform's bond pad as
+black boxes, whose pins and metal it checks against the layout's but whose
+own cuts it does not see, so the TopVia2 arrays of the grid merged with the
+cells' own cuts passed it. On a release of over 10,000 cells it also leaves
+out the kit's extra rules. ``make vias-drc`` therefore runs both of the
+kit's decks, the main rules and the extra rules, over the whole of the
+chip's GDS, cells and partition included, with ``scripts/kit_drc.py``:
+
+* The die is cut into 30 tiles of about 490 x 490 um. Each tile is cut out
+  of the GDS with a border of 40 um and checked by the kit's ``run_drc.py``
+  in flat mode on one core, 14 tiles at a time. A marker counts in the tile
+  that holds its centre, so each counts once. A cut-out leaves shapes open
+  at its edge, and the markers that this makes lie in the border, where
+  they do not count. A bond pad whose centre lies in a tile is whole in its
+  cut-out.
+* The main deck's seal ring rules, which judge the ring as a whole, run
+  once over the whole die. The density rules are left to sign-off, which
+  judges them over the whole die.
+* Markers in the kit's SRAM and I/O cells and in the platform's bond pad are
+  listed, each rule and cell with its reason, in
+  ``flow/tcr_chip/kit_drc_known.toml``. They are counted and printed on
+  every run, and an entry that holds no marker fails the check. Any other
+  marker fails it, and so does a tile whose decks did not finish.
+
+On 3.2's chip the first run (run V2) took 23 minutes and left 15,473
+markers, every one in those entries: 5,120 Metal1 pin shapes off the 5 nm
+grid inside the SRAMs and 192 inside the ``sg13g2_IOPadOut30mA`` cells,
+9,216 markers of the recommended rule Pad.kR (no TopVia2 under a pad
+opening) on the bond pads' own 144 cuts each, 829 markers of the
+recommended rules Pad.fR and 116 of Pad.d1R where the flow abuts each bond
+pad on its I/O cell. ``make kit-drc-self-test`` shows the check passing a
+plate with one cut and failing overlapping and close cuts on TV2.a and
+TV2.b.
+
 Running the flow
 ----------------
 
@@ -331,7 +398,8 @@ leaves them, and the chip's make file never rebuilds them.
        and ports
    * - ``pdn``
      - core ring, rails, straps, vias to the partition, wires from the supply
-       pads, drop estimate
+       pads, from 3.2 the grid's vias over the pads and bond pads taken out,
+       drop estimate
    * - ``antenna``
      - diodes at the partition's inputs
    * - ``global_route``
@@ -363,6 +431,11 @@ leaves them, and the chip's make file never rebuilds them.
      - the pad list's self-test, then the check of ``doc/pads.csv``
    * - ``make chip-merge-self-test``
      - the GDS merge's self-test
+   * - ``make vias-chip``, ``make vias-drc``, ``make kit-drc-self-test``,
+       ``make vias-pad-picture``
+     - 3.2's chip in ``build/tcr_chip_32``, the kit's decks over its whole
+       GDS, that check's self-test, and the picture of a VDD pad in 3.1's
+       and 3.2's chips
 
 ``CORE_LEF`` and ``CORE_GDS`` name the partition's abstract and GDS
 (``build/tcr_core/views/tcr_core.lef`` and ``build/tcr_core/final.gds`` by

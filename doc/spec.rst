@@ -888,3 +888,11 @@ kept. The RTL and bench changes are patches in ``snapshot/``, applied after
      - The start is sent only while no search runs.
 
 The reference model has no snapshot timing, so it does not change.
+
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1's design, with no change of function, timing or
+figure: its RTL, bench and partition are 3.1's. Only the chip's layout
+changes, whose power grid sets no TopVia2 of its own over the pads and the
+bond pads (Bardolino-TCR chip assembly, section Rings and straps).
