@@ -178,8 +178,8 @@ cells join their own TopMetal1 and TopMetal2, and the strips meet the pads'
 supply pins on the pins' own layer, so the grid check still finds every
 supply pin joined. The chips of releases 1.0 to 3.1 keep the arrays, as
 released: the kit's ``topvia2`` table marks 3,056 TV2.a and 6,116 TV2.b
-faults on the chips of 1.0 and 3.1 alike, and none on 3.2's (run V3 of the
-Bardolino-TCR runs, section Release 3.2 runs).
+faults on each chip of 1.0, 1.1, 2.0, 3.0 and 3.1, and none on 3.2's (run
+V3 of the Bardolino-TCR runs, section Release 3.2 runs).
 
 .. image:: img/tcr_chip_pad_vias.png
    :width: 640
