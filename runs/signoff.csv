@@ -50,6 +50,23 @@ tcr_chip_31,setup_slack_ns,3.29202
 tcr_chip_31,synth_cells,48
 tcr_chip_31,timed_endpoints,64
 tcr_chip_31,wire_length_um,39920.1
+tcr_chip_32,acq_correlator_cycles,4.1953e+06
+tcr_chip_32,bench_acq_bin_cycles,131103
+tcr_chip_32,bench_acq_correlators,32
+tcr_chip_32,cell_area_um2,136.08
+tcr_chip_32,core_area_um2,3.46455e+06
+tcr_chip_32,die_area_um2,7.11646e+06
+tcr_chip_32,excepted_endpoints,50
+tcr_chip_32,exceptions,16
+tcr_chip_32,hold_slack_ns,2.45146
+tcr_chip_32,max_delays_ns,41.184
+tcr_chip_32,multicycles,10
+tcr_chip_32,period_ns,7.142
+tcr_chip_32,power_mw,32.7398
+tcr_chip_32,setup_slack_ns,3.29202
+tcr_chip_32,synth_cells,48
+tcr_chip_32,timed_endpoints,64
+tcr_chip_32,wire_length_um,39920.1
 tcr_chip_eco,acq_correlator_cycles,4.19536e+06
 tcr_chip_eco,bench_acq_bin_cycles,131105
 tcr_chip_eco,bench_acq_correlators,32
