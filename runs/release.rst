@@ -382,3 +382,95 @@ snapshot-views`` wrote 3.1's hand-off files with their manifest
 (``build/handoff_3.1/MANIFEST.tsv``). The hand-off files are not committed.
 
 Open at release 3.1 is listed in the README, section Status.
+
+Release 3.2
+-----------
+
+Release 3.2 is 3.1's partition, the layout of run T3, in the chip of run V1
+of the Bardolino-TCR runs (section Release 3.2 runs), whose power grid sets
+no TopVia2 of its own over the pads and the bond pads. Run 14 rebuilt both
+bit for bit: ``make signoff SNAPSHOT_SIGNOFF_ARGS=--release
+VIAS_CHIP_SIGNOFF_ARGS=--record`` in a clean checkout of commit 3ffdfd0,
+with ``build/`` empty and a copy of the lock beside the checkout, from 00:12
+to 02:34 UTC (142 minutes). That commit held the recorded figures of the
+partition (3.1's) and 3.2's digests, but not the chip's figures, which its
+first whole run writes. The checkout was not moved while the run went on.
+3.1 and 3.2 were built on 5 threads and signed off on 8 jobs, while 1.0,
+1.1, 2.0 and 3.0 were rebuilt one after another on 8 and 5 threads; the
+kit's decks then ran on 14 processes. CI ran beside the partition's sign-off
+for 27 of its minutes.
+
+Every release came out equal to its recorded digests::
+
+    digests: 20 passed, 0 failed   (3.1, against run T3)
+    digests: 20 passed, 0 failed   (3.2, against run V1)
+    digests: 20 passed, 0 failed   (1.0)
+    digests: 20 passed, 0 failed   (1.1)
+    digests: 20 passed, 0 failed   (2.0)
+    digests: 20 passed, 0 failed   (3.0)
+
+The verdicts, the kit's decks over the whole chip, and the chip's release
+run on the same build afterwards::
+
+    SIGNOFF PASS tcr_core_31: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tcr_chip_32: 30 passed; not applicable: frozen, rebuilt, faults, record
+    kit drc: PASS, no marker in 30 tile(s) and over the whole die (15473 known)
+    signoff 3.2: every step passed
+    signoff 3.0: every step passed
+    signoff: 3.2 signed off at both levels with every script, and 1.0 to 3.1 equal to their digests
+    SIGNOFF PASS tcr_chip_32: 31 passed; not applicable: frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Time, jobs
+   * - ``tcr_core_31``
+     - ``SIGNOFF PASS tcr_core_31: 30 passed`` (``--release``)
+     - 69 minutes (00:25 to 01:34 UTC), 8 jobs
+   * - ``tcr_chip_32``
+     - ``SIGNOFF PASS tcr_chip_32: 30 passed`` (``--record``)
+     - 27 minutes (01:35 to 02:02 UTC), 8 jobs
+   * - kit's decks, ``make vias-drc``
+     - ``kit drc: PASS``
+     - 28 minutes (02:07 to 02:34 UTC), 14 processes
+   * - ``tcr_chip_32``
+     - ``SIGNOFF PASS tcr_chip_32: 31 passed`` (``--release``)
+     - 20 minutes (02:35 to 02:54 UTC), 12 jobs
+
+The partition's run is 3.1's sign-off configuration on the same GDS as run
+13's, and its figures are 3.1's: setup +0.694 ns (``func``) and +0.089 ns
+(``shift``) at the slow corner, hold +0.113 ns, 27.116 mW against 30.4 mW,
+0.097% of static drop, and its ``record`` compared 18 figures with run T3's
+rows and passed. The chip's release run, in ``build/signoff/release/tcr_chip_32``
+of the same checkout, whose ``runs/signoff.csv`` then held the rows that the
+first run wrote (those of commit 14634b1), compared 19 figures with them and
+passed::
+
+    PASS  record       19 of 19 items passed, 0 s
+
+The chip's figures are 3.1's chip's to the last digit:
+setup +3.292 ns, hold +2.451 ns, 32.740 mW against 36.2 mW, 0.130% of
+static drop from the pads to the partition's pins (0.129% on VDD and
+0.130% on VSS), and 29 of 30 and
+19 of 20 mutants caught, with 13 and 106 surviving as in 3.1's draw. Its
+first run wrote 17 figures into ``runs/signoff.csv``.
+
+Sign-off's ``drc`` passed and noted that nothing fails under the pending
+row ``tcr_chip_32:drc``. That row stays: it says that sign-off's DRC takes
+the kit's pads, SRAMs and bond pad as black boxes and so cannot see a fault
+that the layout forms with their own shapes, and that ``make vias-drc``
+stands in. The kit's decks over the whole chip matched every marker to the
+five entries of ``flow/tcr_chip/kit_drc_known.toml``, as in run V2: 5,120
+and 192 Metal1 pin shapes off the grid in the SRAMs and the
+``sg13g2_IOPadOut30mA`` cells, and 9,216 Pad.kR, 829 Pad.fR and 116 Pad.d1R
+markers of recommended pad rules on the bond pads and the I/O cells. None
+of those is met; each is listed in the README, section Status.
+
+In the same run every project script passed on 3.2's layout (``make
+vias-checks``), with the pad table equal to 3.1's figure for figure, and
+``make vias-views`` wrote 3.2's hand-off files with their manifest
+(``build/handoff_3.2/MANIFEST.tsv``). The hand-off files are not committed.
+
+Open at release 3.2 is listed in the README, section Status.
